@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the
+requirements and the plan alone. Each finding gives the failing case, its severity, the fix and
+the test or run that covers it. Findings R10 to R14 come from a second reading of the plan and
+the requirements. The "Status" column says what the latest runs show; the run table in
+``runs/`` gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 22 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - R1
+     - I=3, D=2: the region is one location; three reads of it and one write in one beat; with reads merged the beat leaves two wrong bytes
+     - high
+     - ``addr_gen`` and ``bank_sched`` forward from earlier slots of the same beat and from writes in flight or queued; only the last write to a location is kept
+     - ``fec_top_tb +test=depths`` (D = 2 to 5 at I = 3, 17, 255), byte for byte against the reference model; Murphi ``bank_pipe``
+     - see runs/
+   * - R2
+     - four paths at N=255, R=16 complete together and nothing leaves during the array's latency, so input stalls
+     - high
+     - syndromes on entry; only the N-R data bytes are buffered; check positions take no readout cycle
+     - ``fec_part_tb +test=workload``, ``bench_bytes_per_kcycle`` >= 1000
+     - see runs/
+   * - R3
+     - N=35, R=2 on every partition: codeword-aligned beats give 36 beats per 35 cycles, so ``out_`` throttles
+     - medium
+     - beats packed across codeword boundaries, last marker per lane, status beside the beat; round-robin merge
+     - ``fec_top_tb +test=saturate``, output rate against the partitions' rates
+     - see runs/
+   * - R4
+     - 16 paths at I=254, D=25 use 48,576 bytes; a depth change needs a second region while the old one drains
+     - high
+     - the changed path drains its old depth and restarts in the same region, so it never holds more than max(old, new) bytes
+     - ``fec_top_tb +test=full_reconfig`` (49,152 bytes in use); reference model peak occupancy
+     - see runs/ and R10
+   * - R5
+     - I=3, D=2: bytes with j = I-1 and forwarded bytes have no path to the partitions
+     - medium
+     - 32-bit bypass lane delayed to edge 3 as the crossbar's thirteenth source
+     - ``fec_top_tb +test=depths``; bank-read latency script (not built yet)
+     - see runs/
+   * - R6
+     - BM_PE=9 folds by 3, so R=16 holds the array 48 cycles while N=32 codewords arrive every 32 cycles
+     - medium
+     - the specification states the shortest full-rate codeword for the chosen BM_PE
+     - ``fec_part_tb +test=short``
+     - see runs/
+   * - R7
+     - ``ring_rst_n`` alone clears the ring's request toggle while the core's seen flag stays set, so a false request writes the path table
+     - medium
+     - each reset asserts only in its own domain and reaches the far end through a synchronizer that blocks the strobe; a cut transfer is dropped and flagged
+     - ``fec_top_tb +test=reset_ring``, ``+test=reset_core``, ``+test=reset_all``; partition runs alike
+     - see runs/
+   * - R8
+     - SRAM input hold of 1.06 ns against a command register's 0.3 ns clock-to-output; delay cells would exceed the hold-buffer budget
+     - medium
+     - all 16 SRAM clock pins scheduled at -1.2 ns, reason "SRAM input hold"
+     - schedule report and fast-corner hold at the SRAM pins; hold-buffer area script
+     - not built yet
+   * - R9
+     - Metal1, Metal3, Metal5 and TopMetal2 run horizontally; TopMetal2 straps alone feed the middle band's rails from their ends
+     - medium
+     - vertical TopMetal1 straps over the top's cell areas, never over a partition
+     - ``signoff run`` ir at the top; summed drop script
+     - not built yet
+   * - R10
+     - in-place triangular addressing changes a location's byte index in an order set by powers of D modulo I, so each path needs a stored start address per byte index (about 49 kbit), which the top does not have
+     - high
+     - rows of D bytes that pair branch j with branch I-2-j, each a rotating circular buffer, so every address is a counter sum and no table is needed
+     - reference model layout check over all coprime (I, D) tested; ``+test=depths``
+     - open: costs (I-1)/2 bytes a path above the requirement (signoff/pending)
+   * - R11
+     - two extents per path cannot place every legal depth change once holes lie between live regions
+     - high
+     - not fixed: one region per path, sized by the host for the larger depth; no compaction
+     - none yet
+     - open (signoff/pending)
+   * - R12
+     - the codeword buffer's margin is 20 bytes, not 68, because Chien search takes 255 cycles per 239 bytes freed; with R=2 the peak is 1,018 bytes plus latency
+     - high
+     - Chien search steps only over data positions and the check positions' roots come from the array, so the readout frees one byte per cycle
+     - ``fec_part_tb +test=workload`` and ``+test=r2``
+     - see runs/
+   * - R13
+     - asynchronous reset of the far handshake end clears its two detector flops at different times and pulses the load strobe
+     - medium
+     - as R7: the far end sees the reset only through its own synchronizer, which blocks the strobe
+     - ``+test=reset_ring``, ``+test=reset_core``
+     - see runs/
+   * - R14
+     - the depth change is not tied to the codeword at which the transmitter changes, and the plan does not say which byte moves where two blocks meet in one slot
+     - medium
+     - the change is armed for a numbered input block K and both sides follow one transition order (old depth drains with fill, new depth starts empty)
+     - ``fec_top_tb +test=full_reconfig``; transmitter modelled from the byte positions, apart from the receiver
+     - see runs/

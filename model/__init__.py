@@ -1,0 +1,1 @@
+"""Byte-level reference model of the receive deinterleaver and RS decoder."""
