@@ -103,7 +103,8 @@ write the packet leaves with its data unchanged. For a read the packet leaves wi
 the previous accepted read of that node (0 after a ring reset), so a host reads a register by
 sending the read twice and taking the second answer. A transfer takes at most 8 ``ring_clk``
 cycles; the node is busy until it ends. A read of address 0xFF is answered at once from the
-ring side with ``NODE_STAT`` and starts no transfer.
+ring side with ``NODE_STAT`` and starts no transfer; a write to 0xFF is acknowledged and
+ignored.
 
 Reset of a ring node
 ~~~~~~~~~~~~~~~~~~~~
@@ -111,9 +112,12 @@ Reset of a ring node
 ``ring_rst_n`` clears the ring side of every node at once and reaches the core side of each
 handshake through a two-flop synchronizer in ``core_clk``; ``core_rst_n`` does the mirror. A
 reset of either side during a transfer drops the transfer: a write is either applied whole or
-not at all, a read returns the old read data, and ``NODE_STAT.DROPPED`` is set. A settings
-register that a dropped write did not reach keeps its value, because ``ring_rst_n`` does not
-clear core-domain settings.
+not at all, a read returns the old read data, and ``NODE_STAT.DROPPED`` is set. Because a ring
+reset also clears the ring side's record of the transfer, ``DROPPED`` leaves every ring reset
+set to 1, and the first read of ``NODE_STAT`` after a ring reset returns 1. A settings register
+that a dropped write did not reach keeps its value, because ``ring_rst_n`` does not clear
+core-domain settings. For up to three ring cycles after ``core_rst_n`` falls a node can still
+take a packet (ack 1); that transfer is then dropped with ``DROPPED`` set.
 
 Scan and test
 -------------

@@ -51,10 +51,10 @@ def encode(data, r):
         generator = product
     remainder = list(data) + [0] * r
     for i in range(len(data)):
-        lead = remainder[i]
-        if lead:
+        feedback = remainder[i]
+        if feedback:
             for j in range(r + 1):
-                remainder[i + j] ^= mul(lead, generator[r - j])
+                remainder[i + j] ^= mul(feedback, generator[r - j])
     return list(data) + remainder[len(data):]
 
 
@@ -296,6 +296,29 @@ def corrector_stream(rng, per_path, idle, coverage):
     return entries, expected
 
 
+def cross_check(codewords, model_root):
+    """Hold every codeword's expected decoding to the reference model's."""
+    import sys
+    sys.path.insert(0, model_root)
+    from model import rs
+    for cw in codewords:
+        d = cw['decode']
+        corrected = cw['received'][:]
+        for position, value in d['roots'].items():
+            corrected[cw['n'] - 1 - position] ^= value
+        if d['zero'] or cw['r'] == 0:
+            status = 0
+        elif d['fail_deg']:
+            status = 0x80
+        else:
+            status = len(d['roots']) | (0x80 if len(d['roots']) != d['deg'] else 0)
+        data, model_status = rs.decode(cw['received'], cw['r'])
+        assert (corrected[:cw['n'] - cw['r']], status) == (data, model_status), cw
+        if cw['r']:
+            lam, omega = rs.ribm(rs.syndromes(cw['received'], cw['r']))
+            assert lam[:9] == cw['lam_raw'] and omega == cw['omega_raw'], cw
+
+
 def write_hex(path, words, width):
     digits = (width + 3) // 4
     with open(path, 'w') as handle:
@@ -314,6 +337,7 @@ def main():
     parser.add_argument('--idle', type=float, default=0.2)
     parser.add_argument('--aligned', action='store_true',
                         help='every path carries the same N and R, bytes in turn, no idle cycles')
+    parser.add_argument('--model', help='repository root whose model/ package to cross-check against')
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -349,6 +373,9 @@ def main():
               [len(corrector_entries), len(corrector_expected)], 32)
 
     codewords = [c for cws in per_path for c in cws]
+    if args.model:
+        cross_check(codewords, args.model)
+        coverage['matched the reference model'] = len(codewords)
     coverage['codewords'] = len(codewords)
     coverage['R = 0'] = sum(1 for c in codewords if c['r'] == 0)
     coverage['all syndromes zero'] = sum(1 for c in codewords if c['decode']['zero'])
