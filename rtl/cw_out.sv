@@ -187,7 +187,8 @@ module cw_out (
   assign beat_head = beat_q[beat_read_q];
   assign cw_valid  = beat_count_q != 3'd0;
   assign cw_path   = beat_head[45:44];
-  assign cw_last   = beat_head[43:40];
+  // The beat queue has no reset, so the marker is masked while no beat is offered.
+  assign cw_last   = cw_valid ? beat_head[43:40] : 4'b0000;
   assign cw_status = beat_head[39:32];
   assign cw_data   = beat_head[31:0];
 
