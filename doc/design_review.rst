@@ -20,7 +20,7 @@ the requirements. The "Status" column says what the latest runs show; the run ta
    * - R1
      - I=3, D=2: the region is one location; three reads of it and one write in one beat; with reads merged the beat leaves two wrong bytes
      - high
-     - ``addr_gen`` and ``bank_sched`` forward from earlier slots of the same beat and from writes in flight or queued; only the last write to a location is kept
+     - ``addr_gen`` and ``bank_sched`` forward from earlier slots of the same beat and from writes in flight or queued; a forwarded read frees its queue entry
      - ``fec_top_tb +test=depths`` (D = 2 to 5 at I = 3, 17, 255), byte for byte against the reference model; Murphi ``bank_pipe``
      - see runs/
    * - R2

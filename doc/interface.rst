@@ -226,8 +226,8 @@ Reads of one beat in different words of one bank one extra cycle for each extra 
 Read and write of one location in one byte slot  the read returns the old byte, then the write lands
 Read of a location written earlier in the beat   the byte comes from that write (forwarding), not from the bank
   or in a beat still in flight
-Read of a location whose write is queued         the byte comes from the queue; only the last write to a
-                                                 location is kept
+Read of a location whose write is queued         the byte comes from the youngest matching queue entry, which
+                                                 the read frees
 Write queue of a bank full                       ``in_ready`` 0 until an entry drains in a cycle without a read
                                                  on that bank
 No credit for the tag's partition                ``in_ready`` 0; the beat is taken once a credit returns

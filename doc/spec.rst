@@ -90,27 +90,43 @@ pin edge), edge 2 (SRAM), edge 3 (64-bit read register, and the delayed bypass l
 
 Reads go first. The reads of one beat that fall in distinct banks issue in one cycle; two reads
 of one 64-bit word merge. Each further word in a bank that already has a read costs one cycle,
-with ``in_ready`` low. Writes wait in a queue of four entries per bank and drain in a cycle in
-which that bank has no read; a beat whose write finds its queue full waits with ``in_ready``
-low.
+with ``in_ready`` low. A beat's writes enter the per-bank queues (four entries each) in its last
+read cycle and drain oldest first in cycles in which that bank has no read; a beat whose write
+finds its queue full waits with ``in_ready`` low.
+
+``addr_gen`` runs six register stages ahead of the request register (input, settings fetch,
+context update, slot arithmetic, address and bank mapping), so a beat reaches edge 0 six cycles
+after ``in_port`` takes it. Credits for the partition are taken in the context stage. Some beats
+are walked one position per cycle, each position becoming a ``dl_`` beat of its own with its own
+credit: the beat that holds a path's first departure after the start of a path, the beat that
+can hold the last old byte of a depth change, and beats fetched before a change took effect.
 
 Forwarding rule
 ~~~~~~~~~~~~~~~
 
 Delays of fewer than four byte positions occur whenever D is 2 to 4, so a location can be
-written and read again within one beat or in the next beats before its write reaches a queue.
-``addr_gen`` compares each read location with the write locations of the earlier slots of the
-same beat and of the beats still in flight, and ``bank_sched`` compares it with the queued
-writes; the read takes the youngest matching write's byte. Only the last write to a location is
-queued. Bytes that pass straight through and bytes served by forwarding travel on the 32-bit
-bypass lane, which is delayed to edge 3 and is the crossbar's thirteenth source.
+written and read again within one beat or in the next beats before its write reaches a bank.
+A read takes the latest earlier write of its own beat to that location; failing that, the
+youngest matching write in flight or in the bank's queue, and it frees that queue entry,
+because every stored byte is read exactly once. Otherwise it reads the bank. Bytes that pass
+straight through and bytes served by forwarding travel on the 32-bit bypass lane, which is
+delayed to edge 3 and is the crossbar's thirteenth source.
+
+Settings
+~~~~~~~~
+
+After a write of ``PATH_CFG`` the top derives the path's walking constants in 11 cycles, so the
+host must not set EN in the same transfer (a separate ring transfer always takes longer). Each
+change of depth must be armed with a block K ahead of the path's input block counter, and
+``RCFG_CFG`` must not be written while a change is armed or draining.
 
 Output of the top's datapath
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bytes of a beat that exist (data index 0 or more, not drained) are packed to the low lanes
-and sent to the partition of the tag with ``dl_keep``. Missing bytes can only lead a beat (the
-start of a path, and the end of a drain), so packing never reorders bytes.
+before edge 0 and sent to the partition of the tag with ``dl_keep``. Gaps inside a beat occur
+at a path's first departure and across a depth switch; the packing keeps their order. On the
+``t_saturate`` mix with credits returned at once the datapath carried 0.93 beats per cycle.
 
 Depth change
 ------------
@@ -144,16 +160,63 @@ Decoder
 Partition datapath
 ~~~~~~~~~~~~~~~~~~
 
-``dl_fifo`` takes beats from the top and hands one byte per cycle to the syndrome unit, which
-forms the R syndromes of each of the four local paths as bytes enter. The N-R data bytes go to
-``cw_buf``; the check bytes only feed the syndromes. ``cw_buf`` keeps data words in arrival
-order in the 256x32 two-port SRAM, each word four data bytes of one path. When a codeword's last
-byte has entered, its syndromes go to the inversionless Berlekamp-Massey array (``ribm``),
-which runs R iterations, each taking ceil(25/BM_PE) cycles, and produces Lambda and Omega. The
-array also counts Lambda's roots at the R check positions. The readout takes the buffer's head
-word once its codeword's result is loaded, and Chien search and Forney correction (one byte per
-cycle, with state for each path) correct it. ``cw_out`` packs each path's bytes into four-byte
-beats.
+``dl_fifo`` takes beats from the top and ``byte_feed`` hands one byte per cycle to the syndrome
+unit, which forms the R syndromes of each of the four local paths as bytes enter; ``byte_feed``
+also counts each path's codeword bytes from N and R. The N-R data bytes go to ``cw_buf``; the
+check bytes only feed the syndromes. When a codeword's last byte has entered, its syndromes
+wait in a queue of four entries for the inversionless Berlekamp-Massey array (``ribm``), which
+runs R iterations of ceil((R+9)/BM_PE) cycles each and produces Lambda and Omega. The array
+keeps Lambda in its elements 8 to 16 for every R, so the true degree of Lambda is known even
+when it exceeds t. It also counts Lambda's roots at the R check positions, so the readout never
+spends a cycle on a check position. Each path keeps up to two decoded results. The readout takes
+a path's data words once its codeword's result is loaded into ``rs_corrector``, whose Chien
+search and Forney correction keep state for each path and correct one byte per cycle with a
+latency of five cycles. ``cw_out`` packs each path's bytes into four-byte beats.
+
+``cw_buf`` gives each local path a fixed region of 64 words (256 bytes) of the 256x32 two-port
+SRAM. We did not build the plan's single buffer read in arrival order, because it can deadlock:
+with path A at N = 255 and path B at N = 64, A's first word holds the head for about 1,000
+cycles while B completes four codewords, B's result queue fills, B's next codeword cannot end,
+and A's remaining bytes wait behind B's in the one input stream. A full fixed region always
+holds one whole codeword (at most 60 words of data), which can always be decoded and read out,
+so fixed regions cannot deadlock.
+
+Buffer and rate
+~~~~~~~~~~~~~~~
+
+The partition takes one byte per cycle while its four paths share the input. Four aligned
+paths at N = 255, R = 16 hold 4 x 239 = 956 data bytes (240 words with a partial last word each)
+when their codewords complete together. The array serves them one after another, so the last
+of the four results is ready about 4 x 17 = 68 cycles after the last byte; meanwhile each path
+receives a quarter of the input, about 17 bytes, against 4 spare words and 3 bytes in its
+packing register (about 76 cycles at a quarter rate). The measured peak is 245 of 256 words and
+the workload keeps 1,000 bytes per kilocycle.
+
+The fixed regions cost rate when one path has the input to itself: its next codeword arrives
+at one byte per cycle while the previous one is decoded and read out, and the region's 17
+spare bytes cover only part of the array's latency. The bring-up bench measured 956 bytes per
+kilocycle for one path at N = 255, R = 16 and 985 for two paths at half rate. This is a miss
+against the requirement that a partition sustains one byte per cycle, and it is listed as
+open. A shared pool with a queue of words for each path would recover it.
+
+Folding and the shortest full-rate codeword
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The array is busy R x ceil((R+9)/BM_PE) + 1 cycles per codeword. The four paths deliver a new
+codeword each at least every N cycles between them, so the rate holds while
+N >= R x ceil((R+9)/BM_PE) + 1, and never below R + 4.
+
+======= =================== ==========================================
+BM_PE   cycles per R = 16   shortest full-rate codeword at R = 16
+======= =================== ==========================================
+25      1 x 16 + 1 = 17     N = 20 (the floor R + 4)
+13      2 x 16 + 1 = 33     N = 33
+9       3 x 16 + 1 = 49     N = 49
+======= =================== ==========================================
+
+A smaller BM_PE also lengthens the wait for the fourth of four aligned results (about 4 x 49 =
+196 cycles at BM_PE = 9), which the fixed regions cannot absorb at N = 255, R = 16. BM_PE is
+therefore 25; the cell count at that size is recorded in ``runs/``.
 
 Decoding rules
 ~~~~~~~~~~~~~~
@@ -165,20 +228,6 @@ among them (i >= R) are corrected. If the number of roots found differs from the
 Lambda, the codeword is uncorrectable, but the corrections found are still applied. The status
 on the codeword's last beat gives the number of roots found ([3:0], 0 when the degree is over t)
 and the uncorrectable flag ([7]). R = 0 passes the data with status 0.
-
-Buffer and rate
-~~~~~~~~~~~~~~~
-
-The partition takes one byte per cycle. Readout frees one data byte per cycle, because Chien
-search visits only the data positions. Four paths at N = 255, R = 16 that complete together hold
-4 x 239 = 956 data bytes; the head codeword's result is ready L cycles later, during which L
-more bytes enter, so the buffer needs 956 + L + 4 words in flight, which leaves 1,024 - 956 - 4 =
-64 bytes for L. With R = 2 the four codewords hold 1,012 bytes, which leaves 8 bytes for L;
-this case is run by ``fec_part_tb +test=r2``.
-
-The array keeps the rate while R times the fold factor plus its hand-off fits in the time the
-four paths need to deliver their next codewords. At BM_PE = 25 (no folding) the shortest
-full-rate codeword at R = 16 is N = 32.
 
 Resets
 ------
