@@ -1,28 +1,98 @@
 {
   "top": "fec_part",
-  "files": ["rtl/gf_mul.sv", "rtl/gf_inv.sv", "rtl/syndrome.sv", "rtl/ribm_pe.sv", "rtl/ribm.sv",
-            "rtl/rs_engine.sv", "rtl/chien.sv", "rtl/forney.sv", "rtl/rs_corrector.sv",
-            "rtl/sync_2ff.sv", "rtl/rst_sync.sv", "rtl/ring_node.sv", "rtl/part_table.sv",
-            "rtl/dl_fifo.sv", "rtl/byte_feed.sv", "rtl/cwbuf_wrap.sv", "rtl/cw_buf.sv",
-            "rtl/readout.sv", "rtl/cw_out.sv", "rtl/fec_part.sv"],
+  "files": [
+    "rtl/gf_mul.sv",
+    "rtl/gf_inv.sv",
+    "rtl/syndrome.sv",
+    "rtl/ribm_pe.sv",
+    "rtl/ribm.sv",
+    "rtl/rs_engine.sv",
+    "rtl/chien.sv",
+    "rtl/forney.sv",
+    "rtl/rs_corrector.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/rst_sync.sv",
+    "rtl/ring_node.sv",
+    "rtl/part_table.sv",
+    "rtl/dl_fifo.sv",
+    "rtl/byte_feed.sv",
+    "rtl/cwbuf_wrap.sv",
+    "rtl/cw_buf.sv",
+    "rtl/readout.sv",
+    "rtl/cw_out.sv",
+    "rtl/fec_part.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 8.47, "target_ns": 8.47},
-             {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "fec_part_tb", "files": ["tb/fec_part_tb.sv"], "inc": [],
-            "data": ["tests/cases/p_basic", "tests/cases/p_workload", "tests/cases/p_short",
-                     "tests/cases/p_r2", "tests/cases/p_mixed"],
-            "seconds": 30,
-            "plusargs": ["+test=basic", "+test=workload", "+test=short", "+test=r2", "+test=mixed",
-                         "+test=backpressure", "+test=reset_core", "+test=reset_ring",
-                         "+test=reset_all +seed=3"]},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.47,
+      "target_ns": 8.47
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fec_part_tb",
+    "files": [
+      "tb/fec_part_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/p_basic",
+      "tests/cases/p_workload",
+      "tests/cases/p_short",
+      "tests/cases/p_r2",
+      "tests/cases/p_mixed"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=basic",
+      "+test=workload",
+      "+test=short",
+      "+test=r2",
+      "+test=mixed",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_all +seed=1 +verilator+rand+reset+2",
+      "+test=reset_all +seed=2 +verilator+rand+reset+2"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/partition.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/fec_part/config.mk",
-           "sdc": ["constraints/fec_part_func.sdc", "constraints/fec_part_shift.sdc"]},
-  "goal": {"figure": "bench_bytes_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fec_part/config.mk",
+    "sdc": [
+      "constraints/fec_part_func.sdc",
+      "constraints/fec_part_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bytes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1207 @@
+`timescale 1ns/1ps
+
+// Testbench of fec_top from its ports: input and output streams, tone bus, register ring
+module fec_top_tb;
+
+  localparam int MAX_IN_BEATS = 65536;
+  localparam int MAX_OUT_BEATS = 65536;
+  localparam int MAX_PACKETS = 256;
+  localparam int MAX_EVENTS = 64;
+  localparam int RING_STAGES = 6;
+  localparam int RING_NODES = 5;
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam real DMT_PERIOD_NS = 14.153;
+  localparam real SCAN_PERIOD_NS = 40.0;
+  localparam int STALL_CYCLES = 20000;
+  localparam int MAX_ERRORS = 40;
+
+  // Shortest legal reset pulses. The core and ring resets must be seen by the ring_clk
+  // end of every node's handshake, the tone reset only by dmt_clk.
+  localparam real RESET_MIN_NS = 4 * RING_PERIOD_NS;
+  localparam real DMT_RESET_MIN_NS = 29.0;
+
+  // Reset sweep registers: RCFG_CFG and PATH_BASE of a path that the case leaves off at
+  // the top, CW_CFG of local paths 3 and 2 in a partition.
+  localparam logic [7:0] TOP_SWEEP_ADDR = 8'h80;
+  localparam logic [31:0] TOP_SWEEP_FIELDS = 32'hff01_ff0f;
+  localparam logic [31:0] TOP_SOURCE_FIELDS = 32'h0000_ffff;
+  localparam logic [31:0] TOP_SWEEP_OLD = 32'h1101_0305;
+  localparam logic [31:0] TOP_SWEEP_NEW = 32'h2200_7a0a;
+  localparam logic [31:0] TOP_SOURCE_VALUE = 32'h0000_a5c3;
+  localparam logic [7:0] PART_SWEEP_ADDR = 8'h18;
+  localparam logic [7:0] PART_SOURCE_ADDR = 8'h10;
+  localparam logic [31:0] PART_FIELDS = 32'h0001_1fff;
+  localparam logic [31:0] PART_SWEEP_OLD = 32'h0000_065a;
+  localparam logic [31:0] PART_SWEEP_NEW = 32'h0000_0ca5;
+  localparam logic [31:0] PART_SOURCE_VALUE = 32'h0000_0a33;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic dmt_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic dmt_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // streams
+  logic in_valid = 1'b0;
+  wire in_ready;
+  logic [31:0] in_data = '0;
+  logic [3:0] in_tag = '0;
+  wire out_valid;
+  logic out_ready = 1'b0;
+  wire [31:0] out_data;
+  wire [3:0] out_tag;
+  wire [3:0] out_last;
+  wire [7:0] out_status;
+
+  // tone bus
+  logic [95:0] tone_in = '0;
+  wire [95:0] tone_out;
+
+  // ring
+  logic ring_in_valid = 1'b0;
+  logic ring_in_write = 1'b0;
+  logic ring_in_ack = 1'b0;
+  logic [2:0] ring_in_node = '0;
+  logic [7:0] ring_in_addr = '0;
+  logic [31:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire ring_out_write;
+  wire ring_out_ack;
+  wire [2:0] ring_out_node;
+  wire [7:0] ring_out_addr;
+  wire [31:0] ring_out_data;
+
+  // scan, held off
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+
+  fec_top dut (
+    .core_clk(core_clk),
+    .dmt_clk(dmt_clk),
+    .ring_clk(ring_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .dmt_rst_n(dmt_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_tag(in_tag),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_tag(out_tag),
+    .out_last(out_last),
+    .out_status(out_status),
+    .tone_in(tone_in),
+    .tone_out(tone_out),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_ack(ring_in_ack),
+    .ring_in_node(ring_in_node),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_ack(ring_out_ack),
+    .ring_out_node(ring_out_node),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clock generation
+  real core_period_ns = 8.47;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.0;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    #1.3;
+    forever #(DMT_PERIOD_NS / 2.0) dmt_clk = ~dmt_clk;
+  end
+
+  // scan_clk runs in every test to show that the functional clocks ignore it
+  initial begin
+    #7.9;
+    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // Random numbers come from the bench's own xorshift so that a seed gives the same
+  // run on every simulator and netlist.
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int bound);
+    return int'(random_word() % bound);
+  endfunction
+
+  // verdict
+  bit verbose = 1'b0;
+  int error_count = 0;
+  bit judged = 1'b0;
+  longint cycle = 0;
+  longint watchdog_cycles = 2000000;
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("BENCH FAIL %s (at %0.1f ns)", message, $realtime);
+    if (error_count >= MAX_ERRORS)
+      finish_run();
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: no verdict after %0d core_clk cycles", cycle);
+      $finish;
+    end
+  end
+
+  // case files
+  string test_name = "aligned";
+  string case_name = "";
+  logic [35:0] in_beats [MAX_IN_BEATS];
+  logic [47:0] out_beats [MAX_OUT_BEATS];
+  logic [47:0] ring_packets [MAX_PACKETS];
+  logic [79:0] events [MAX_EVENTS];
+  logic [31:0] case_counts [19];
+  int in_total = 0;
+  int packet_total = 0;
+  int event_total = 0;
+  int out_count [16] = '{default: 0};
+  int out_base [16] = '{default: 0};
+  int out_total = 0;
+  int tag_beats [16] = '{default: 0};
+  int interleaving [16] = '{default: 0};
+  bit path_on [16] = '{default: 1'b0};
+  bit codeword_on [16] = '{default: 1'b0};
+  int data_bytes [16] = '{default: 0};
+  int codeword_bytes [16] = '{default: 0};
+
+  task automatic load_case();
+    string folder;
+    int file;
+    logic [47:0] packet;
+    int path;
+    if (!$value$plusargs("case_dir=%s", folder))
+      folder = {"tests/cases/", case_name};
+    file = $fopen({folder, "/count.hex"}, "r");
+    if (file == 0) begin
+      fail({"no case files in ", folder});
+      finish_run();
+    end
+    $fclose(file);
+    $readmemh({folder, "/count.hex"}, case_counts);
+    in_total = int'(case_counts[0]);
+    packet_total = int'(case_counts[1]);
+    event_total = int'(case_counts[2]);
+    if (in_total > MAX_IN_BEATS || packet_total > MAX_PACKETS || event_total > MAX_EVENTS) begin
+      fail("case is larger than the bench holds");
+      finish_run();
+    end
+    $readmemh({folder, "/in.hex"}, in_beats);
+    $readmemh({folder, "/out.hex"}, out_beats);
+    $readmemh({folder, "/ring.hex"}, ring_packets);
+    $readmemh({folder, "/events.hex"}, events);
+    for (int tag = 0; tag < 16; tag++) begin
+      out_count[tag] = int'(case_counts[tag + 3]);
+      out_base[tag] = tag == 0 ? 0 : out_base[tag - 1] + out_count[tag - 1];
+    end
+    out_total = out_base[15] + out_count[15];
+    if (out_total > MAX_OUT_BEATS) begin
+      fail("case has more out beats than the bench holds");
+      finish_run();
+    end
+    for (int index = 0; index < in_total; index++)
+      tag_beats[in_beats[index][35:32]]++;
+
+    // settings the checks need
+    for (int index = 0; index < packet_total; index++) begin
+      packet = ring_packets[index];
+      if (packet[47:44] != 4'h1)
+        continue;
+      if (packet[43:40] == 4'h0 && packet[39:32] < 8'h80) begin
+        path = int'(packet[39:35]);
+        if (packet[34:32] == 3'd0)
+          interleaving[path] = int'(packet[7:0]);
+        if (packet[34:32] == 3'd2)
+          path_on[path] = packet[0];
+      end
+      if (packet[43:40] >= 4'h1 && packet[43:40] <= 4'h4 && packet[34:32] == 3'd0 && packet[39:37] == 3'd0) begin
+        path = 4 * int'(packet[43:40] - 4'h1) + int'(packet[36:35]);
+        codeword_on[path] = packet[16];
+        codeword_bytes[path] = int'(packet[7:0]);
+        data_bytes[path] = int'(packet[7:0]) - int'(packet[12:8]);
+      end
+    end
+    for (int path = 15; path >= 0; path--)
+      if (!path_on[path] && interleaving[path] == 0) begin
+        source_addr[0] = 8'(8 * path + 1);
+        break;
+      end
+    $display("case %s: %0d input beats, %0d ring packets, %0d events, %0d output beats", folder, in_total,
+             packet_total, event_total, out_total);
+  endtask
+
+  // Copy of the core reset synchronizer. While it holds, in_ready and out_valid stay low.
+  logic [1:0] core_sync = 2'b00;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      core_sync <= 2'b00;
+    else
+      core_sync <= {core_sync[0], 1'b1};
+  end
+
+  wire core_live = core_sync[1];
+
+  // input driver
+  bit feeding = 1'b0;
+  bit feed_gaps = 1'b0;
+  int in_next = 0;
+  int in_stop = 0;
+  longint in_bytes = 0;
+  longint stall_cycles_seen = 0;
+  longint last_progress = 0;
+  int in_window_first = 0;
+  int in_window_last = 0;
+  longint in_window_start = 0;
+  longint in_window_end = 0;
+
+  always @(posedge core_clk) begin
+    logic [31:0] junk;
+    if (judged && !core_live && in_ready)
+      fail("in_ready while the core is in reset");
+    if (core_live && in_valid && in_ready) begin
+      if (in_next == in_window_first)
+        in_window_start = cycle;
+      if (in_next == in_window_last)
+        in_window_end = cycle;
+      in_next++;
+      in_bytes += 4;
+      last_progress = cycle;
+    end
+    if (core_live && in_valid && !in_ready)
+      stall_cycles_seen++;
+    if (!feeding) begin
+      junk = random_word();
+      in_valid <= 1'b0;
+      in_tag <= junk[3:0];
+      in_data <= random_word();
+    end else if (!(in_valid && !in_ready)) begin
+      junk = random_word();
+      in_valid <= 1'b0;
+      in_tag <= junk[3:0];
+      in_data <= random_word();
+      if (in_next < in_stop && !(feed_gaps && random_below(5) == 0)) begin
+        in_valid <= 1'b1;
+        in_tag <= in_beats[in_next][35:32];
+        in_data <= in_beats[in_next][31:0];
+      end
+    end
+  end
+
+  // out_ready patterns
+  bit ready_random = 1'b0;
+  int ready_duty = 100;
+
+  always @(posedge core_clk) begin
+    if (ready_random && cycle % 300 == 0)
+      ready_duty = random_below(4) == 0 ? 0 : 10 + random_below(91);
+    out_ready <= !ready_random || random_below(100) < ready_duty;
+  end
+
+  // output checker
+  int out_index [16] = '{default: 0};
+  int lasts_seen [16] = '{default: 0};
+  int errors_seen [16] = '{default: 0};
+  int failures_seen [16] = '{default: 0};
+  int out_received = 0;
+  int out_window_first = 0;
+  int out_window_last = 0;
+  longint out_window_start = 0;
+  longint out_window_end = 0;
+  longint part_window_bytes [4] = '{default: 0};
+  bit hold_pending = 1'b0;
+  logic [47:0] held_beat = '0;
+
+  task automatic check_out_beat();
+    logic [47:0] expected;
+    int tag;
+    tag = int'(out_tag);
+    if (out_received == out_window_first)
+      out_window_start = cycle;
+    if (out_received == out_window_last)
+      out_window_end = cycle;
+    if (out_received >= out_window_first && out_received < out_window_last)
+      part_window_bytes[tag / 4] += 4;
+    out_received++;
+    last_progress = cycle;
+    if (out_index[tag] >= out_count[tag]) begin
+      fail($sformatf("path %0d: beat %08h beyond the %0d expected", tag, out_data, out_count[tag]));
+      return;
+    end
+    expected = out_beats[out_base[tag] + out_index[tag]];
+    if (out_data !== expected[31:0] || out_last !== expected[43:40]
+        || (expected[43:40] != 0 && out_status !== expected[39:32]))
+      fail($sformatf("path %0d beat %0d: data %08h last %04b status %02h, expected %08h %04b %02h",
+                     tag, out_index[tag], out_data, out_last, out_status,
+                     expected[31:0], expected[43:40], expected[39:32]));
+    if (out_last != 0) begin
+      lasts_seen[tag]++;
+      errors_seen[tag] += int'(out_status[3:0]);
+      failures_seen[tag] += int'(out_status[7]);
+    end
+    out_index[tag]++;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (judged && !core_live) begin
+      if (out_valid !== 1'b0)
+        fail("out_valid while the core is in reset");
+      hold_pending = 1'b0;
+    end else if (judged) begin
+      if (hold_pending && (out_valid !== 1'b1 || {out_tag, out_last, out_data} !== held_beat[47:8]
+                           || (out_last != 0 && out_status !== held_beat[7:0])))
+        fail("out_ beat changed while out_ready was low");
+      if (out_valid === 1'bx)
+        fail("out_valid unknown");
+      if (out_valid && out_ready)
+        check_out_beat();
+      hold_pending = out_valid && !out_ready;
+      held_beat = {out_tag, out_last, out_data, out_status};
+    end
+  end
+
+  // Tone bus. We change tone_in on the falling edge of dmt_clk, and tone_out must show
+  // the value taken two rising edges earlier. The check rests for six edges after a
+  // tone reset, which covers the synchronizer and both stages.
+  logic [95:0] tone_taken [2] = '{default: '0};
+  int dmt_quiet = 0;
+  longint tone_checked = 0;
+
+  always @(negedge dmt_clk)
+    tone_in <= {random_word(), random_word(), random_word()};
+
+  always @(posedge dmt_clk or negedge dmt_rst_n) begin
+    if (!dmt_rst_n) begin
+      dmt_quiet <= 0;
+    end else begin
+      if (dmt_quiet < 1000)
+        dmt_quiet <= dmt_quiet + 1;
+      if (judged && dmt_quiet >= 6) begin
+        tone_checked++;
+        if (tone_out !== tone_taken[1])
+          fail($sformatf("tone_out %024h, tone_in two dmt_clk cycles earlier was %024h", tone_out, tone_taken[1]));
+      end
+    end
+  end
+
+  always @(posedge dmt_clk) begin
+    tone_taken[1] <= tone_taken[0];
+    tone_taken[0] <= tone_in;
+  end
+
+  // Ring flight record. Every node is one register stage, so a packet captured at a
+  // ring_clk edge is due at ring_out exactly RING_STAGES edges later. A packet may be
+  // lost only to a ring reset, including the two release edges after it.
+  logic [7:0] ring_flight = '0;
+  logic [7:0] ring_excused = '0;
+  int ring_quiet = 0;
+  bit ring_disturbed = 1'b0;
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_flight <= '0;
+      ring_excused <= '0;
+      ring_quiet <= 0;
+    end else begin
+      ring_flight <= {ring_flight[6:0], ring_in_valid};
+      ring_excused <= {ring_excused[6:0], ring_in_valid && ring_quiet < 3};
+      if (ring_quiet < 1000)
+        ring_quiet <= ring_quiet + 1;
+      if (judged && ring_out_valid && !ring_flight[RING_STAGES - 1])
+        fail("ring_out_valid with no packet due");
+      if (judged && !ring_out_valid && ring_flight[RING_STAGES - 1] && !ring_excused[RING_STAGES - 1])
+        fail("ring packet lost without a ring reset");
+    end
+  end
+
+  always @(negedge ring_rst_n or negedge core_rst_n)
+    ring_disturbed = 1'b1;
+
+  // Ring host. It drives and samples on the falling edge of ring_clk, halfway between
+  // the edges at which the nodes capture.
+  task automatic ring_packet(input bit write, input logic [2:0] node, input logic [7:0] addr,
+                             input logic [31:0] data, output bit returned, output bit ack,
+                             output logic [31:0] answer);
+    logic [31:0] junk;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = write;
+    ring_in_node = node;
+    ring_in_addr = addr;
+    ring_in_data = data;
+    ring_in_ack = 1'b0;
+    for (int edge_count = 1; edge_count <= RING_STAGES; edge_count++) begin
+      @(negedge ring_clk);
+      if (edge_count == 1) begin
+        junk = random_word();
+        ring_in_valid = 1'b0;
+        ring_in_write = junk[0];
+        ring_in_node = junk[3:1];
+        ring_in_addr = junk[15:8];
+        ring_in_data = random_word();
+      end
+    end
+    returned = ring_out_valid;
+    ack = ring_out_ack;
+    answer = ring_out_data;
+    if (verbose)
+      $display("%0.1f ns ring %s node %0d addr %02h data %08h: returned %b ack %b answer %08h", $realtime,
+               write ? "write" : "read", node, addr, data, returned, ack, answer);
+    if (returned && judged) begin
+      if (ring_out_write !== write || ring_out_addr !== addr || ring_out_node !== node - 3'(RING_NODES))
+        fail($sformatf("ring packet came back as write %b node %0d addr %02h, sent %b %0d %02h",
+                       ring_out_write, ring_out_node, ring_out_addr, write, node, addr));
+      if ((write || !ack) && ring_out_data !== data)
+        fail($sformatf("ring packet data changed to %08h from %08h", ring_out_data, data));
+      if (node >= RING_NODES && ack)
+        fail("ring packet for no node came back acknowledged");
+    end
+  endtask
+
+  task automatic ring_take(input bit write, input logic [2:0] node, input logic [7:0] addr,
+                           input logic [31:0] data, output logic [31:0] answer);
+    bit returned;
+    bit ack;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      ring_packet(write, node, addr, data, returned, ack, answer);
+      if (returned && ack)
+        return;
+    end
+    fail($sformatf("ring packet to node %0d address %02h never accepted", node, addr));
+  endtask
+
+  task automatic ring_write(input logic [2:0] node, input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] answer;
+    ring_take(1'b1, node, addr, data, answer);
+  endtask
+
+  // A read answers with the value that the previous accepted read fetched, so we send
+  // it twice. A reset between the two packets spoils the answer, and we start again.
+  task automatic ring_read(input logic [2:0] node, input logic [7:0] addr, output logic [31:0] value);
+    logic [31:0] first;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      ring_disturbed = 1'b0;
+      ring_take(1'b0, node, addr, 32'h0, first);
+      ring_take(1'b0, node, addr, 32'h0, value);
+      if (!ring_disturbed)
+        return;
+    end
+    fail($sformatf("ring read of node %0d address %02h cut by resets four times", node, addr));
+  endtask
+
+  task automatic ring_dropped(input logic [2:0] node, output bit dropped);
+    logic [31:0] answer;
+    ring_take(1'b0, node, 8'hff, 32'h0, answer);
+    dropped = answer[0];
+  endtask
+
+  task automatic ring_wait(input int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  // resets
+  // Nothing more is sent after a core reset until the host sets the paths again, so
+  // the feed stops with the reset.
+  task automatic pulse_resets(input bit core, input bit ring, input bit dmt);
+    if (core) begin
+      feeding = 1'b0;
+      core_rst_n = 1'b0;
+    end
+    if (ring)
+      ring_rst_n = 1'b0;
+    if (dmt)
+      dmt_rst_n = 1'b0;
+    if (dmt) begin
+      #(DMT_RESET_MIN_NS);
+      dmt_rst_n = 1'b1;
+    end
+    if (core || ring) begin
+      #(RESET_MIN_NS - (dmt ? DMT_RESET_MIN_NS : 0.0));
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic wait_core_live();
+    while (!core_live)
+      @(posedge core_clk);
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    dmt_rst_n = 1'b0;
+    judged = 1'b1;
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    dmt_rst_n = 1'b1;
+    wait_core_live();
+  endtask
+
+  // sweep registers of the top and of the last partition
+  logic [7:0] sweep_addr [2] = '{TOP_SWEEP_ADDR, PART_SWEEP_ADDR};
+  logic [7:0] source_addr [2] = '{8'h79, PART_SOURCE_ADDR};
+  logic [31:0] sweep_fields [2] = '{TOP_SWEEP_FIELDS, PART_FIELDS};
+  logic [31:0] source_fields [2] = '{TOP_SOURCE_FIELDS, PART_FIELDS};
+  logic [31:0] sweep_old [2] = '{TOP_SWEEP_OLD, PART_SWEEP_OLD};
+  logic [31:0] sweep_new [2] = '{TOP_SWEEP_NEW, PART_SWEEP_NEW};
+  logic [31:0] source_value [2] = '{TOP_SOURCE_VALUE, PART_SOURCE_VALUE};
+  logic [31:0] sweep_reset [2] = '{default: '0};
+  logic [31:0] source_reset [2] = '{default: '0};
+
+  function automatic logic [2:0] sweep_node(int which);
+    return which == 0 ? 3'd0 : 3'd4;
+  endfunction
+
+  // The first reads after power-on give the reset values, and every later core reset
+  // must bring the same values back.
+  task automatic read_reset_values(input bit compare);
+    logic [31:0] value;
+    for (int which = 0; which < 2; which++) begin
+      ring_read(sweep_node(which), sweep_addr[which], value);
+      if (compare && (value & sweep_fields[which]) !== (sweep_reset[which] & sweep_fields[which]))
+        fail($sformatf("node %0d address %02h reads %08h after a core reset, %08h after power-on",
+                       sweep_node(which), sweep_addr[which], value, sweep_reset[which]));
+      sweep_reset[which] = value;
+      ring_read(sweep_node(which), source_addr[which], value);
+      if (compare && (value & source_fields[which]) !== (source_reset[which] & source_fields[which]))
+        fail($sformatf("node %0d address %02h reads %08h after a core reset, %08h after power-on",
+                       sweep_node(which), source_addr[which], value, source_reset[which]));
+      source_reset[which] = value;
+    end
+  endtask
+
+  // After a core reset every path of the case must read disabled.
+  task automatic check_disabled();
+    logic [31:0] value;
+    for (int path = 0; path < 16; path++) begin
+      if (path_on[path]) begin
+        ring_read(3'd0, 8'(8 * path + 2), value);
+        if (value[0] !== 1'b0)
+          fail($sformatf("path %0d PATH_CTRL.EN set after a core reset", path));
+      end
+      if (codeword_on[path]) begin
+        ring_read(3'(path / 4 + 1), 8'(8 * (path % 4)), value);
+        if (value[16] !== 1'b0)
+          fail($sformatf("path %0d CW_CFG.EN set after a core reset", path));
+      end
+    end
+  endtask
+
+  task automatic apply_packet(input logic [47:0] packet);
+    logic [31:0] value;
+    if (packet[47:44] == 4'h1)
+      ring_write(packet[42:40], packet[39:32], packet[31:0]);
+    else
+      ring_read(packet[42:40], packet[39:32], value);
+  endtask
+
+  task automatic configure();
+    for (int index = 0; index < packet_total; index++)
+      apply_packet(ring_packets[index]);
+  endtask
+
+  // Counters are compared with the beats seen. The last codeword of a path can end in
+  // a remainder of fewer than four bytes that never leaves, so it may be counted
+  // without its status showing on out_.
+  function automatic int saturated(longint value);
+    return value > 65535 ? 65535 : int'(value);
+  endfunction
+
+  task automatic check_counters();
+    logic [31:0] codewords;
+    logic [31:0] located;
+    logic [31:0] failed;
+    logic [2:0] node;
+    logic [7:0] base;
+    for (int path = 0; path < 16; path++) begin
+      if (!codeword_on[path])
+        continue;
+      node = 3'(path / 4 + 1);
+      base = 8'(8 * (path % 4));
+      ring_read(node, base + 8'd1, codewords);
+      ring_read(node, base + 8'd2, located);
+      ring_read(node, base + 8'd3, failed);
+      if (verbose)
+        $display("path %0d counters: %0d codewords, %0d errors, %0d failed", path,
+                 codewords[15:0], located[15:0], failed[15:0]);
+      if (codewords[15:0] == saturated(lasts_seen[path])) begin
+        if (located[15:0] != saturated(errors_seen[path]) || failed[15:0] != saturated(failures_seen[path]))
+          fail($sformatf("path %0d ERR_COUNT %0d FAIL_COUNT %0d, beats gave %0d and %0d", path,
+                         located[15:0], failed[15:0], errors_seen[path], failures_seen[path]));
+      end else if (codewords[15:0] == saturated(lasts_seen[path] + 1)) begin
+        if (located[15:0] < saturated(errors_seen[path]) || located[15:0] > saturated(errors_seen[path] + 8)
+            || failed[15:0] < saturated(failures_seen[path]) || failed[15:0] > saturated(failures_seen[path] + 1))
+          fail($sformatf("path %0d ERR_COUNT %0d FAIL_COUNT %0d, beats gave %0d and %0d", path,
+                         located[15:0], failed[15:0], errors_seen[path], failures_seen[path]));
+      end else
+        fail($sformatf("path %0d CW_COUNT %0d, %0d codewords ended on out_", path, codewords[15:0],
+                       lasts_seen[path]));
+    end
+  endtask
+
+  // After the run no path is armed or draining. Without a depth change a path's block
+  // counter is its input bytes over I, and a change restarts the counter.
+  task automatic check_path_status();
+    logic [31:0] value;
+    int blocks;
+    for (int path = 0; path < 16; path++) begin
+      if (!path_on[path] || interleaving[path] == 0)
+        continue;
+      ring_read(3'd0, 8'(8 * path + 3), value);
+      blocks = 4 * tag_beats[path] / interleaving[path];
+      if (value[17:16] !== 2'b00)
+        fail($sformatf("path %0d PATH_STAT %08h, still armed or draining", path, value));
+      if (event_total == 0 && value[15:0] !== 16'(blocks))
+        fail($sformatf("path %0d PATH_STAT %08h, expected block counter %0d", path, value, blocks));
+    end
+    ring_read(3'd0, 8'h81, value);
+    if (value[16] !== 1'b0)
+      fail($sformatf("RCFG_ARM %08h still armed after the run", value));
+  endtask
+
+  // traffic
+  bit poll_enable = 1'b0;
+  int poll_turn = 0;
+  logic [15:0] poll_seen [64] = '{default: '0};
+  int event_next = 0;
+
+  task automatic restart_traffic();
+    feeding = 1'b0;
+    for (int tag = 0; tag < 16; tag++) begin
+      out_index[tag] = 0;
+      lasts_seen[tag] = 0;
+      errors_seen[tag] = 0;
+      failures_seen[tag] = 0;
+    end
+    poll_seen = '{default: '0};
+    part_window_bytes = '{default: 0};
+    out_received = 0;
+    in_next = 0;
+    in_bytes = 0;
+    stall_cycles_seen = 0;
+    event_next = 0;
+    in_stop = event_total > 0 ? int'(events[0][79:48]) : in_total;
+    in_window_first = in_total / 8;
+    in_window_last = in_total * 7 / 8;
+    out_window_first = out_total / 8;
+    out_window_last = out_total * 7 / 8;
+    last_progress = cycle;
+    feeding = 1'b1;
+  endtask
+
+  function automatic bit traffic_done();
+    if (in_next < in_total)
+      return 1'b0;
+    for (int tag = 0; tag < 16; tag++)
+      if (out_index[tag] < out_count[tag])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic report_stall();
+    fail($sformatf("no progress for %0d cycles: input beat %0d of %0d", STALL_CYCLES, in_next, in_total));
+    for (int tag = 0; tag < 16; tag++)
+      if (out_count[tag] != 0)
+        $display("  path %0d: %0d of %0d out beats", tag, out_index[tag], out_count[tag]);
+    finish_run();
+  endtask
+
+  // Counters only grow while a path runs, so each poll must read at least the last value.
+  task automatic poll_counter();
+    logic [31:0] value;
+    int path;
+    int register;
+    path = poll_turn % 16;
+    register = 1 + (poll_turn / 16) % 3;
+    poll_turn++;
+    if (!codeword_on[path])
+      return;
+    ring_read(3'(path / 4 + 1), 8'(8 * (path % 4) + register), value);
+    if (value[15:0] < poll_seen[4 * path + register])
+      fail($sformatf("path %0d counter %0d fell from %0d to %0d", path, register,
+                     poll_seen[4 * path + register], value[15:0]));
+    poll_seen[4 * path + register] = value[15:0];
+  endtask
+
+  // Events are ring writes sent when the input reaches their beat. The input waits
+  // until each one is taken.
+  task automatic send_events();
+    while (event_next < event_total && in_next >= int'(events[event_next][79:48])) begin
+      apply_packet(events[event_next][47:0]);
+      event_next++;
+      in_stop = event_next < event_total ? int'(events[event_next][79:48]) : in_total;
+    end
+  endtask
+
+  task automatic wait_traffic(input int stop_beat);
+    while (stop_beat < in_total ? in_next < stop_beat : !traffic_done()) begin
+      send_events();
+      if (poll_enable)
+        poll_counter();
+      else
+        @(posedge core_clk);
+      if (cycle - last_progress > STALL_CYCLES)
+        report_stall();
+    end
+  endtask
+
+  task automatic finish_traffic();
+    wait_traffic(in_total);
+    repeat (400) @(posedge core_clk);
+    feeding = 1'b0;
+    check_counters();
+    check_path_status();
+  endtask
+
+  task automatic run_case();
+    restart_traffic();
+    finish_traffic();
+  endtask
+
+  task automatic print_rates(input bit figure);
+    longint in_rate;
+    longint out_rate;
+    longint expected_rate;
+    longint data;
+    longint line;
+    if (in_window_end <= in_window_start || out_window_end <= out_window_start) begin
+      fail("throughput window is empty");
+      return;
+    end
+    in_rate = 4 * longint'(in_window_last - in_window_first) * 1000 / (in_window_end - in_window_start);
+    out_rate = 4 * longint'(out_window_last - out_window_first) * 1000 / (out_window_end - out_window_start);
+    $display("input over beats %0d to %0d (cycles %0d to %0d): %0d bytes_per_kcycle, in_ready low in %0d cycles",
+             in_window_first, in_window_last, in_window_start, in_window_end, in_rate, stall_cycles_seen);
+    $display("output over beats %0d to %0d (cycles %0d to %0d): %0d bytes_per_kcycle",
+             out_window_first, out_window_last, out_window_start, out_window_end, out_rate);
+    for (int part = 0; part < 4; part++)
+      $display("  partition %0d: %0d bytes_per_kcycle", part,
+               part_window_bytes[part] * 1000 / (out_window_end - out_window_start));
+    if (figure)
+      $display("FIGURE top_bytes_per_kcycle %0d", out_rate);
+
+    // In steady state the output carries the data share of the input.
+    data = 0;
+    line = 0;
+    for (int tag = 0; tag < 16; tag++)
+      if (codeword_on[tag]) begin
+        data += longint'(tag_beats[tag]) * data_bytes[tag] / codeword_bytes[tag];
+        line += tag_beats[tag];
+      end
+    if (line != 0) begin
+      expected_rate = in_rate * data / line;
+      $display("output expected from the input rate: %0d bytes_per_kcycle", expected_rate);
+      if (test_name == "saturate" && out_rate * 100 < expected_rate * 97)
+        fail($sformatf("output rate %0d below the data share %0d of the input", out_rate, expected_rate));
+    end
+  endtask
+
+  // Resets in the middle of traffic, while a counter read of the last partition is in
+  // flight. The host reads the top node in the first ring_clk cycle after the resets end.
+  task automatic traffic_reset(input bit core_hit, input bit ring_hit, input bit dmt_hit);
+    logic [31:0] answer;
+    logic [31:0] first;
+    logic [31:0] value;
+    bit returned;
+    bit ack;
+    bit dropped;
+    fork
+      ring_packet(1'b0, 3'd4, 8'h01, 32'h0, returned, ack, answer);
+      begin
+        @(negedge ring_clk);
+        repeat (5) @(posedge ring_clk);
+        #(1.0 + random_below(9 * int'(RING_PERIOD_NS)));
+        pulse_resets(core_hit, ring_hit, dmt_hit);
+        ring_take(1'b0, 3'd0, TOP_SWEEP_ADDR, 32'h0, first);
+      end
+    join
+    ring_take(1'b0, 3'd0, TOP_SWEEP_ADDR, 32'h0, value);
+    for (int node = 0; node < RING_NODES; node++) begin
+      ring_dropped(3'(node), dropped);
+      if (ring_hit && !dropped)
+        fail($sformatf("node %0d DROPPED clear after a ring reset", node));
+    end
+    if (ring_hit && first !== 32'h0)
+      fail($sformatf("first read after a ring reset answered %08h, not 0", first));
+    if (core_hit && (value & TOP_SWEEP_FIELDS) !== (sweep_reset[0] & TOP_SWEEP_FIELDS))
+      fail($sformatf("RCFG_CFG reads %08h after a core reset, expected %08h", value, sweep_reset[0]));
+  endtask
+
+  // One step of the reset sweep on one node: a write (or a read) is taken and the
+  // resets hit offset_ns after the ring_clk edge at which that node captures it (node n
+  // is stage n+1 of the ring). The host accesses the node
+  // in the first ring_clk cycle after the resets end.
+  int sweep_cut = 0;
+  int sweep_done = 0;
+
+  task automatic sweep_step(input int which, input bit core_hit, input bit ring_hit, input bit dmt_hit,
+                            input bit read_kind, input real offset_ns);
+    logic [2:0] node;
+    logic [31:0] previous;
+    logic [31:0] answer;
+    logic [31:0] first;
+    logic [31:0] value;
+    logic [31:0] core_value;
+    logic [31:0] fields;
+    bit returned;
+    bit ack;
+    bit dropped;
+    bit again;
+    bit known;
+    bit finished;
+    real cut_ns;
+    string where;
+    node = sweep_node(which);
+    fields = sweep_fields[which];
+    where = core_hit && ring_hit ? "all resets" : core_hit ? "core reset" : ring_hit ? "ring reset" : "tone reset";
+    where = $sformatf("node %0d, %s %0.1f ns into a %s", node, where, offset_ns, read_kind ? "read" : "write");
+
+    // setup
+    ring_write(node, sweep_addr[which], sweep_old[which]);
+    ring_write(node, source_addr[which], source_value[which]);
+    ring_read(node, sweep_addr[which], previous);
+    ring_dropped(node, dropped);
+    ring_wait(10);
+
+    fork
+      if (read_kind)
+        ring_packet(1'b0, node, source_addr[which], 32'h0, returned, ack, answer);
+      else
+        ring_packet(1'b1, node, sweep_addr[which], sweep_new[which], returned, ack, answer);
+      begin
+        @(negedge ring_clk);
+        repeat (int'(node) + 1) @(posedge ring_clk);
+        #(offset_ns);
+        pulse_resets(core_hit, ring_hit, dmt_hit);
+        ring_take(1'b0, node, sweep_addr[which], 32'h0, first);
+      end
+    join
+    ring_take(1'b0, node, sweep_addr[which], 32'h0, value);
+    ring_dropped(node, dropped);
+    ring_dropped(node, again);
+
+    if (returned && !ack)
+      fail({where, ": an idle node refused the packet"});
+    if (returned && ack && read_kind && answer !== previous)
+      fail($sformatf("%s: read answered %08h, the previous read fetched %08h", where, answer, previous));
+    if (ring_hit && first !== 32'h0)
+      fail($sformatf("%s: first read after a ring reset answered %08h, not 0", where, first));
+    if (again)
+      fail({where, ": DROPPED still set after it was read"});
+
+    // A ring reset always leaves DROPPED set, so whether the transfer finished follows
+    // from the offset alone: it cannot have finished within 1.5 cycles of the clock that
+    // is reset, and it has finished after nine ring_clk cycles. A core reset alone
+    // leaves DROPPED set exactly when the transfer was cut, and a tone reset never.
+    cut_ns = ring_hit ? 1.5 * RING_PERIOD_NS : 1.5 * core_period_ns;
+    known = offset_ns < cut_ns || offset_ns > 9 * RING_PERIOD_NS || !ring_hit;
+    finished = offset_ns > 9 * RING_PERIOD_NS || !core_hit && !ring_hit
+               || (core_hit && !ring_hit && offset_ns >= cut_ns && !dropped);
+    if (ring_hit && !dropped)
+      fail({where, ": DROPPED clear after a ring reset"});
+    if (core_hit && !ring_hit && offset_ns < cut_ns && !dropped)
+      fail({where, ": transfer cannot have finished, DROPPED is clear"});
+    if (core_hit && !ring_hit && offset_ns > 9 * RING_PERIOD_NS && dropped)
+      fail({where, ": transfer had finished, DROPPED is set"});
+    if (!core_hit && !ring_hit && dropped)
+      fail({where, ": DROPPED is set"});
+    if (known && finished)
+      sweep_done++;
+    else if (known)
+      sweep_cut++;
+
+    core_value = core_hit ? sweep_reset[which] : sweep_old[which];
+    if (read_kind) begin
+      if (!ring_hit && known && !finished && first !== previous)
+        fail($sformatf("%s: dropped read left %08h, expected the old read data %08h", where, first, previous));
+      if (!ring_hit && known && finished && (first & source_fields[which]) !== source_value[which])
+        fail($sformatf("%s: finished read left %08h, expected %08h", where, first, source_value[which]));
+      if ((value & fields) !== (core_value & fields))
+        fail($sformatf("%s: register reads %08h, expected %08h", where, value, core_value));
+    end else begin
+      value = value & fields;
+      if (value !== (core_value & fields) && value !== sweep_new[which])
+        fail($sformatf("%s: register reads %08h, neither %08h nor %08h", where, value, core_value,
+                       sweep_new[which]));
+      if (known && finished && value !== (core_hit ? sweep_reset[which] & fields : sweep_new[which]))
+        fail($sformatf("%s: transfer finished but the register reads %08h", where, value));
+    end
+  endtask
+
+  // The top node is swept in every core_clk cycle of a transfer, the last partition's
+  // node in every fourth.
+  task automatic sweep(input bit core_hit, input bit ring_hit, input bit dmt_hit);
+    real offset_ns;
+    int count;
+    sweep_cut = 0;
+    sweep_done = 0;
+    count = 0;
+    for (int step = 0; 1.0 + step * core_period_ns <= 10 * RING_PERIOD_NS; step++) begin
+      offset_ns = 1.0 + step * core_period_ns;
+      for (int which = 0; which < 2; which++) begin
+        if (which == 1 && step % 4 != 0)
+          continue;
+        sweep_step(which, core_hit, ring_hit, dmt_hit, 1'b0, offset_ns);
+        sweep_step(which, core_hit, ring_hit, dmt_hit, 1'b1, offset_ns);
+        count++;
+      end
+    end
+    $display("reset sweep: %0d steps, %0d transfers dropped, %0d finished", count, sweep_cut, sweep_done);
+    if ((core_hit || ring_hit) && (sweep_cut == 0 || sweep_done == 0))
+      fail("reset sweep did not see both outcomes");
+  endtask
+
+  // ring rules: a packet for no node, and a packet to a busy node
+  task automatic check_ring_rules();
+    logic [31:0] value;
+    logic [31:0] answer;
+    bit returned [2];
+    bit ack [2];
+    logic [31:0] data [2];
+    bit dropped;
+
+    ring_packet(1'b1, 3'd5, TOP_SWEEP_ADDR, TOP_SWEEP_OLD, returned[0], ack[0], answer);
+    if (!returned[0])
+      fail("packet for no node did not come back");
+    ring_read(3'd0, TOP_SWEEP_ADDR, value);
+    if ((value & TOP_SWEEP_FIELDS) !== (sweep_reset[0] & TOP_SWEEP_FIELDS))
+      fail("packet for no node changed RCFG_CFG");
+
+    // Two writes in consecutive ring_clk cycles to the top node: the second finds the
+    // mailbox busy, because no transfer ends within one ring_clk cycle.
+    ring_wait(10);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_write = 1'b1;
+    ring_in_node = 3'd0;
+    ring_in_addr = TOP_SWEEP_ADDR;
+    ring_in_data = TOP_SWEEP_OLD;
+    for (int edge_count = 1; edge_count <= RING_STAGES + 1; edge_count++) begin
+      @(negedge ring_clk);
+      if (edge_count == RING_STAGES || edge_count == RING_STAGES + 1) begin
+        returned[edge_count - RING_STAGES] = ring_out_valid;
+        ack[edge_count - RING_STAGES] = ring_out_ack;
+        data[edge_count - RING_STAGES] = ring_out_data;
+      end
+      if (edge_count == 1) begin
+        ring_in_addr = source_addr[0];
+        ring_in_data = TOP_SOURCE_VALUE;
+      end
+      if (edge_count == 2)
+        ring_in_valid = 1'b0;
+    end
+    if (!returned[0] || !ack[0])
+      fail("first of two packets not accepted");
+    if (!returned[1] || ack[1] || data[1] !== TOP_SOURCE_VALUE)
+      fail("packet to a busy node not passed on unchanged with ack 0");
+    ring_write(3'd0, source_addr[0], TOP_SOURCE_VALUE);
+    ring_read(3'd0, TOP_SWEEP_ADDR, value);
+    if ((value & TOP_SWEEP_FIELDS) !== TOP_SWEEP_OLD)
+      fail($sformatf("first write lost, RCFG_CFG reads %08h", value));
+    ring_read(3'd0, source_addr[0], value);
+    if ((value & TOP_SOURCE_FIELDS) !== TOP_SOURCE_VALUE)
+      fail($sformatf("retried write lost, PATH_BASE reads %08h", value));
+    ring_write(3'd0, TOP_SWEEP_ADDR, sweep_reset[0]);
+    ring_write(3'd0, source_addr[0], source_reset[0]);
+
+    // NODE_STAT takes no write
+    ring_wait(10);
+    ring_packet(1'b1, 3'd0, 8'hff, 32'hffff_ffff, returned[0], ack[0], answer);
+    if (!returned[0] || !ack[0])
+      fail("write to NODE_STAT not acknowledged");
+
+    for (int node = 0; node < RING_NODES; node++) begin
+      ring_dropped(3'(node), dropped);
+      if (dropped)
+        fail($sformatf("node %0d DROPPED set with no reset", node));
+    end
+  endtask
+
+  // tests
+  // Every ring reset leaves DROPPED set, power-on included, and the first read clears it.
+  task automatic clear_dropped();
+    bit dropped;
+    for (int node = 0; node < RING_NODES; node++) begin
+      ring_dropped(3'(node), dropped);
+      if (!dropped)
+        fail($sformatf("node %0d DROPPED clear after a ring reset", node));
+    end
+  endtask
+
+  task automatic check_no_dropped();
+    bit dropped;
+    for (int node = 0; node < RING_NODES; node++) begin
+      ring_dropped(3'(node), dropped);
+      if (dropped)
+        fail($sformatf("node %0d DROPPED set with no reset", node));
+    end
+  endtask
+
+  task automatic test_plain();
+    power_on();
+    read_reset_values(1'b0);
+    clear_dropped();
+    if (test_name == "aligned" || test_name == "backpressure")
+      check_ring_rules();
+    configure();
+    run_case();
+    print_rates(test_name == "workload");
+    check_no_dropped();
+  endtask
+
+  task automatic test_reset_core();
+    power_on();
+    read_reset_values(1'b0);
+    configure();
+
+    // mid-traffic
+    restart_traffic();
+    wait_traffic(in_total / 2);
+    traffic_reset(1'b1, 1'b0, 1'b0);
+    read_reset_values(1'b1);
+    check_disabled();
+
+    // in each cycle of a transfer
+    sweep(1'b1, 1'b0, 1'b0);
+
+    configure();
+    run_case();
+  endtask
+
+  task automatic test_reset_ring();
+    power_on();
+    read_reset_values(1'b0);
+    sweep(1'b0, 1'b1, 1'b0);
+    configure();
+
+    // mid-traffic
+    restart_traffic();
+    for (int part = 1; part <= 3; part++) begin
+      wait_traffic(in_total * part / 4);
+      traffic_reset(1'b0, 1'b1, 1'b0);
+    end
+    finish_traffic();
+  endtask
+
+  // The tone reset must leave the datapath and every ring transfer alone.
+  task automatic test_reset_dmt();
+    power_on();
+    read_reset_values(1'b0);
+    clear_dropped();
+    configure();
+    restart_traffic();
+    for (int step = 0; 1.0 + step * core_period_ns <= 10 * RING_PERIOD_NS; step += 2) begin
+      if (step % 8 == 0)
+        wait_traffic(in_total * (step / 8 + 1) / 8);
+      sweep_step(0, 1'b0, 1'b0, 1'b1, step % 4 == 2, 1.0 + step * core_period_ns);
+    end
+    finish_traffic();
+    check_no_dropped();
+  endtask
+
+  // All resets together, from whatever state the simulator started in
+  task automatic test_reset_all();
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    dmt_rst_n = 1'b1;
+    #(100.0 + random_below(2000));
+    power_on();
+    read_reset_values(1'b0);
+
+    for (int round = 0; round < 2; round++) begin
+      configure();
+      restart_traffic();
+      wait_traffic(in_total * (1 + random_below(6)) / 8);
+      traffic_reset(1'b1, 1'b1, 1'b1);
+      read_reset_values(1'b1);
+    end
+
+    for (int step = 0; step < 6; step++)
+      sweep_step(step % 2, 1'b1, 1'b1, 1'b1, step % 3 == 1, 1.0 + random_below(int'(10 * RING_PERIOD_NS)));
+    configure();
+    run_case();
+  endtask
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("case=%s", case_name))
+      case (test_name)
+        "depths": case_name = "t_depths";
+        "saturate": case_name = "t_saturate";
+        "full_reconfig": case_name = "t_full_reconfig";
+        "workload": case_name = "t_workload";
+        "aligned": case_name = "t_aligned";
+        default: case_name = "t_depths";
+      endcase
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
+    load_case();
+    watchdog_cycles = 600000 + 30 * longint'(in_total);
+    poll_enable = test_name != "workload" && test_name != "saturate";
+    if (test_name == "backpressure") begin
+      ready_random = 1'b1;
+      feed_gaps = 1'b1;
+    end
+
+    case (test_name)
+      "depths", "aligned", "saturate", "full_reconfig", "workload", "backpressure": test_plain();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_dmt": test_reset_dmt();
+      "reset_all": test_reset_all();
+      default: fail({"unknown test ", test_name});
+    endcase
+    if (tone_checked == 0)
+      fail("tone bus never checked");
+    finish_run();
+  end
+
+endmodule
