@@ -13,7 +13,7 @@ const
   D_: 2;
   DINV_: 2;
   BASE_: 0;
-  PERIOD: 48;
+  PERIOD: 24;
 
   BANKS: 2;
   LANES: 2;
@@ -49,7 +49,7 @@ type
     source: source_t;
     rd_loc: location_t;
     data: tag_t;
-    issued: boolean;
+    sent: boolean;
     wr: boolean;
     wr_loc: location_t;
     wr_data: tag_t;
@@ -171,7 +171,7 @@ begin
   undefine s;
   s.depart := false;
   s.source := NOTHING;
-  s.issued := false;
+  s.sent := false;
   s.wr := false;
 end;
 
@@ -406,11 +406,11 @@ end;
 -- one core_clk edge
 procedure clock(offer: 0..2; length: length_t; rdmask: mask_t; wrmask: mask_t);
 var
-  issue_any: array[bank_t] of boolean;
-  issue_row: array[bank_t] of row_t;
-  issue_now: array[slot_t] of boolean;
+  read_any: array[bank_t] of boolean;
+  read_row: array[bank_t] of row_t;
+  read_now: array[slot_t] of boolean;
   needed: array[bank_t] of count_t;
-  all_issued: boolean;
+  all_sent: boolean;
   room: boolean;
   leaving: boolean;
   complete: boolean;
@@ -511,27 +511,27 @@ begin
     end;
   end;
 
-  -- read issue: one word per bank, reads of one word merge
+  -- reads: one word per bank, reads of one word merge
   for bb: bank_t do
-    issue_any[bb] := false;
-    undefine issue_row[bb];
+    read_any[bb] := false;
+    undefine read_row[bb];
   end;
   for s: slot_t do
-    issue_now[s] := false;
+    read_now[s] := false;
   end;
-  all_issued := true;
+  all_sent := true;
   if req.valid & !req.foreign then
     for s: slot_t do
-      if req.slot[s].source = MEMORY & !req.slot[s].issued then
+      if req.slot[s].source = MEMORY & !req.slot[s].sent then
         b := bank_of(req.slot[s].rd_loc);
-        if !issue_any[b] then
-          issue_any[b] := true;
-          issue_row[b] := row_of(req.slot[s].rd_loc);
+        if !read_any[b] then
+          read_any[b] := true;
+          read_row[b] := row_of(req.slot[s].rd_loc);
         end;
-        if issue_row[b] = row_of(req.slot[s].rd_loc) then
-          issue_now[s] := true;
+        if read_row[b] = row_of(req.slot[s].rd_loc) then
+          read_now[s] := true;
         else
-          all_issued := false;
+          all_sent := false;
         end;
       end;
     end;
@@ -539,7 +539,7 @@ begin
   if req.valid & req.foreign & req.first then
     for bb: bank_t do
       if req.foreign_rd[bb] then
-        issue_any[bb] := true;
+        read_any[bb] := true;
       end;
     end;
   end;
@@ -571,17 +571,17 @@ begin
       room := false;
     end;
   end;
-  leaving := req.valid & all_issued & (room | MUTANT = 6);
+  leaving := req.valid & all_sent & (room | MUTANT = 6);
 
   -- edge 1: bank command registers, reads first, writes drain otherwise
   for bb: bank_t do
     clear_command(cmd[bb]);
-    if issue_any[bb] then
+    if read_any[bb] then
       cmd[bb].op := READ;
       if !req.foreign then
-        cmd[bb].row := issue_row[bb];
+        cmd[bb].row := read_row[bb];
         for s: slot_t do
-          if issue_now[s] & bank_of(req.slot[s].rd_loc) = bb then
+          if read_now[s] & bank_of(req.slot[s].rd_loc) = bb then
             cmd[bb].dest[s].use := true;
             cmd[bb].dest[s].lane := lane_of(req.slot[s].rd_loc);
           end;
@@ -634,8 +634,8 @@ begin
   else
     req.first := false;
     for s: slot_t do
-      if issue_now[s] then
-        req.slot[s].issued := true;
+      if read_now[s] then
+        req.slot[s].sent := true;
       end;
     end;
   end;
@@ -673,17 +673,18 @@ end;
 
 ruleset length: 1..SLOTS do
   rule "beat offered"
-    true
+    length = SLOTS | position = 0 & !wrapped
   ==>
   begin
     clock(1, length, 0, 0);
   end;
 end;
 
-ruleset rdmask: 0..MASKS-1 do
+-- foreign beats read and write one bank, or read both banks
+ruleset rdmask: 1..MASKS-1 do
   ruleset wrmask: 0..MASKS-1 do
     rule "foreign beat offered"
-      FOREIGN
+      FOREIGN & (wrmask = rdmask & rdmask != MASKS-1 | wrmask = 0 & rdmask = MASKS-1)
     ==>
     begin
       clock(2, 0, rdmask, wrmask);
