@@ -113,8 +113,7 @@
   "flow": {
     "config": "flow/fec_top/config.mk",
     "sdc": [
-      "constraints/fec_top_func.sdc",
-      "constraints/fec_top_shift.sdc"
+      "constraints/fec_top_func.sdc"
     ]
   },
   "goal": {

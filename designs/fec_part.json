@@ -58,7 +58,8 @@
       "tests/cases/p_workload",
       "tests/cases/p_short",
       "tests/cases/p_r2",
-      "tests/cases/p_mixed"
+      "tests/cases/p_mixed",
+      "tests/cases/p_gap"
     ],
     "seconds": 30,
     "plusargs": [
@@ -67,6 +68,7 @@
       "+test=short",
       "+test=r2",
       "+test=mixed",
+      "+test=basic +case=p_gap",
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_ring",
@@ -83,8 +85,7 @@
   "flow": {
     "config": "flow/fec_part/config.mk",
     "sdc": [
-      "constraints/fec_part_func.sdc",
-      "constraints/fec_part_shift.sdc"
+      "constraints/fec_part_func.sdc"
     ]
   },
   "goal": {

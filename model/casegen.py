@@ -8,7 +8,7 @@ from pathlib import Path
 if __name__ == "__main__" and not __package__:
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import rs
+from model import gf, rs
 from model.block import PATH_BASE, PATH_CFG, PATH_CTRL, RCFG_ARM, RCFG_CFG, path_cfg, rcfg_cfg, run
 from model.interleaver import MEMORY_BYTES, region_size, transmit
 from model.partition import Partition, cw_cfg
@@ -106,6 +106,56 @@ def write_partition_case(root, name, settings, streams, beats):
     return f"{name}: {len(beats)} dl beats, {sum(map(len, expected))} cw beats; " + "; ".join(summary)
 
 
+# codewords with nonzero syndromes whose Lambda has a degree below L
+def only_first_syndrome(rng, codeword, check_bytes):
+    pattern = [rng.randrange(1, 256)]
+    for power in range(1, check_bytes):
+        pattern = gf.poly_mul(pattern, [gf.alpha(power), 1])
+    shift = rng.randrange(check_bytes, len(codeword) - check_bytes + 1)
+    received = list(codeword)
+    for j, coefficient in enumerate(pattern):
+        received[len(codeword) - 1 - shift - j] ^= coefficient
+    return received
+
+
+def short_lambda_all_roots(rng, codeword, check_bytes):
+    t = check_bytes // 2
+    while True:
+        received = list(codeword)
+        for position in rng.sample(range(len(codeword)), rng.randint(t + 1, t + 6)):
+            received[position] ^= rng.randrange(1, 256)
+        lam, length = rs.berlekamp_massey(rs.syndromes(received, check_bytes))
+        degree = len(lam) - 1
+        if not 0 < degree < length:
+            continue
+        data, status = rs.decode(received, check_bytes)
+        if status & 0xF == degree and data != received[:len(codeword) - check_bytes]:
+            return received
+
+
+def gap_streams(rng, settings):
+    streams = []
+    for length, check_bytes in settings:
+        line = []
+        for index in range(12):
+            data = [rng.randrange(256) for _ in range(length - check_bytes)]
+            codeword = rs.encode(data, check_bytes)
+            kind = index % 3
+            if kind == 2 and check_bytes != 4:
+                kind = 1
+            if kind == 1:
+                received = only_first_syndrome(rng, codeword, check_bytes)
+            elif kind == 2:
+                received = short_lambda_all_roots(rng, codeword, check_bytes)
+            else:
+                received = list(codeword)
+                for position in rng.sample(range(length), rng.randint(0, check_bytes // 2)):
+                    received[position] ^= rng.randrange(1, 256)
+            line.extend(received)
+        streams.append(line + [rng.randrange(256)] * 3)
+    return streams
+
+
 def partition_cases(root):
     log = []
 
@@ -141,6 +191,12 @@ def partition_cases(root):
                for (length, check_bytes), count in zip(settings, counts)]
     log.append(write_partition_case(root, "p_mixed", settings, streams,
                                     dl_beats(rng, streams, "random", partial=0.4)))
+
+    rng = random.Random(7)
+    settings = [(255, 16), (40, 4), (255, 2), (36, 4)]
+    streams = gap_streams(rng, settings)
+    log.append(write_partition_case(root, "p_gap", settings, streams,
+                                    dl_beats(rng, streams, "random", partial=0.3)))
     return log
 
 

@@ -72,7 +72,8 @@ def ribm(syndrome, elements=25):
 
     The unit term starts at element 8+R, so after R iterations elements 8..24
     hold Lambda and elements 0..7 the high-order evaluator Omega_h, both scaled
-    by the same nonzero constant. Elements above 8+deg are exact zeros.
+    by the same nonzero constant. Elements above 8+deg are exact zeros. Each
+    iteration leaves k = r - 2L, so the register length L is (R - k) / 2.
     """
     delta = list(syndrome) + [0] * (elements - len(syndrome))
     delta[8 + len(syndrome)] = 1
@@ -89,7 +90,7 @@ def ribm(syndrome, elements=25):
             k = -k - 1
         else:
             k += 1
-    return delta[8:], delta[:8]
+    return delta[8:], delta[:8], (len(syndrome) - k) // 2
 
 
 def odd_part(poly, x):
@@ -106,7 +107,7 @@ def decode(codeword, check_bytes):
     if not any(syndrome):
         return list(codeword[:data_bytes]), 0
 
-    lam, _ = berlekamp_massey(syndrome)
+    lam, length = berlekamp_massey(syndrome)
     degree = len(lam) - 1
     if degree > check_bytes // 2:
         return list(codeword[:data_bytes]), STATUS_FAIL
@@ -124,7 +125,11 @@ def decode(codeword, check_bytes):
             value = mul(poly_eval(omega, y), inv(odd_part(lam, y)))
             corrected[n - 1 - position] ^= value
 
+    # The root count is held to the register length L, not to deg. A Lambda of
+    # lower degree than L (S = (a, 0, ..., 0) gives Lambda = 1 with L = 1) is no
+    # error locator, and because roots <= deg <= L this one test also fails every
+    # L > t and every deg != L. Corrections found so far are still applied.
     status = roots
-    if roots != degree:
+    if roots != length:
         status |= STATUS_FAIL
     return corrected[:data_bytes], status

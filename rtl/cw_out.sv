@@ -44,7 +44,7 @@ module cw_out (
   logic        is_last;
   logic        zero;
   logic        fail_deg;
-  logic [3:0]  degree;
+  logic [3:0]  length;
   logic [4:0]  check_roots;
 
   // partial beats per path
@@ -92,7 +92,7 @@ module cw_out (
   assign is_last     = mark_head[11];
   assign zero        = mark_head[10];
   assign fail_deg    = mark_head[9];
-  assign degree      = mark_head[8:5];
+  assign length      = mark_head[8:5];
   assign check_roots = mark_head[4:0];
 
   // Codeword status
@@ -104,7 +104,7 @@ module cw_out (
     end else if (fail_deg) begin
       status = 8'h80;
     end else begin
-      status = {roots_total != {1'b0, degree}, 3'b000, roots_total[3:0]};
+      status = {roots_total != {1'b0, length}, 3'b000, roots_total[3:0]};
     end
   end
 

@@ -87,7 +87,7 @@ module fec_part #(
   logic [63:0] res_omega;
   logic        res_zero;
   logic        res_fail_deg;
-  logic [3:0]  res_deg;
+  logic [3:0]  res_len;
   logic [4:0]  res_check_roots;
 
   logic        ready_valid;
@@ -248,7 +248,7 @@ module fec_part #(
     .res_omega       (res_omega),
     .res_zero        (res_zero),
     .res_fail_deg    (res_fail_deg),
-    .res_deg         (res_deg),
+    .res_len         (res_len),
     .res_check_roots (res_check_roots)
   );
 
@@ -283,7 +283,7 @@ module fec_part #(
     .res_omega       (res_omega),
     .res_zero        (res_zero),
     .res_fail_deg    (res_fail_deg),
-    .res_deg         (res_deg),
+    .res_len         (res_len),
     .res_check_roots (res_check_roots),
     .ready_valid     (ready_valid),
     .ready_path      (ready_path),

@@ -18,7 +18,7 @@ module readout (
   input  logic [63:0]  res_omega,
   input  logic         res_zero,
   input  logic         res_fail_deg,
-  input  logic [3:0]   res_deg,
+  input  logic [3:0]   res_len,
   input  logic [4:0]   res_check_roots,
 
   output logic         ready_valid,
@@ -131,7 +131,7 @@ module readout (
       ndata_q[write_slot]   <= end_head[7:0];
       r_q[write_slot]       <= res_r;
       fail_q[write_slot]    <= res_fail_deg;
-      summary_q[write_slot] <= {res_zero, res_fail_deg, res_deg, res_check_roots};
+      summary_q[write_slot] <= {res_zero, res_fail_deg, res_len, res_check_roots};
     end
   end
 

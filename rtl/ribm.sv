@@ -24,7 +24,8 @@ module ribm #(
   output logic [71:0]  result_lambda,
   output logic [63:0]  result_omega,
   output logic         result_zero,
-  output logic [4:0]   result_deg
+  output logic [4:0]   result_deg,
+  output logic [4:0]   result_len
 );
 
   localparam int ELEMENTS = 25;
@@ -223,6 +224,9 @@ module ribm #(
   assign result_r = r;
   assign result_zero = ~nonzero;
   assign result_omega[7:0] = discrepancy;
+
+  // Every iteration leaves k = r - 2L, so the register length needs no counter of its own.
+  assign result_len = 5'(({1'b0, r} - 6'(k)) >> 1);
 
   for (genvar j = 1; j < 8; j++) begin : g_omega
     assign result_omega[8*j +: 8] = delta[j];

@@ -24,7 +24,7 @@ module rs_engine #(
   output logic [63:0]  res_omega,
   output logic         res_zero,
   output logic         res_fail_deg,
-  output logic [3:0]   res_deg,
+  output logic [3:0]   res_len,
   output logic [4:0]   res_check_roots
 );
 
@@ -51,6 +51,7 @@ module rs_engine #(
   logic [63:0]  bm_omega;
   logic         bm_zero;
   logic [4:0]   bm_deg;
+  logic [4:0]   bm_len;
 
   syndrome u_syndrome (
     .clk(clk),
@@ -86,7 +87,8 @@ module rs_engine #(
     .result_lambda(bm_lambda),
     .result_omega(bm_omega),
     .result_zero(bm_zero),
-    .result_deg(bm_deg)
+    .result_deg(bm_deg),
+    .result_len(bm_len)
   );
 
   // check-position search
@@ -165,7 +167,10 @@ module rs_engine #(
       res_omega <= bm_omega;
       res_zero <= bm_zero;
       res_fail_deg <= bm_fail_deg;
-      res_deg <= (bm_deg > 5'd15) ? 4'd15 : bm_deg[3:0];
+      // The status holds the root count to the register length L rather than to deg, so a
+      // Lambda of lower degree than L fails. L = 16 comes only with deg 16 > t, so the clamp
+      // hides no mismatch.
+      res_len <= (bm_len > 5'd15) ? 4'd15 : bm_len[3:0];
       res_check_roots <= '0;
     end else if (busy && !finish) begin
       res_check_roots <= res_check_roots + found;

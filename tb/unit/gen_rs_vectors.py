@@ -69,7 +69,7 @@ def syndromes(codeword, r):
 
 
 def berlekamp_massey(s):
-    """Plain BM with inversion, Lambda_0 = 1."""
+    """Plain BM with inversion, Lambda_0 = 1. Returns Lambda and the register length L."""
     r = len(s)
     lam = [1] + [0] * r
     previous = [1] + [0] * r
@@ -94,11 +94,11 @@ def berlekamp_massey(s):
             shift = 1
         else:
             shift += 1
-    return lam
+    return lam, length
 
 
 def ribm(s):
-    """The RTL array: unit term at 8+R, returns delta_0..delta_24."""
+    """The RTL array: unit term at 8+R, returns delta_0..delta_24 and L from k."""
     r = len(s)
     delta = [0] * 26
     for i in range(r):
@@ -119,14 +119,14 @@ def ribm(s):
         else:
             k += 1
         delta = following
-    return delta[:25]
+    return delta[:25], (r - k) // 2
 
 
 def decode(received, n, r):
     """Decoder rules of the specification, from a plain BM."""
     t = r // 2
     s = syndromes(received, r)
-    lam = berlekamp_massey(s)
+    lam, length = berlekamp_massey(s)
     deg = max(i for i, c in enumerate(lam) if c)
     zero = all(v == 0 for v in s)
     fail_deg = deg > t
@@ -147,16 +147,52 @@ def decode(received, n, r):
                 # a repeated root has odd part 0 and gets no correction
                 roots[position] = mul(evaluate(omega, x), inv(odd))
                 repeated = repeated or odd == 0
-    return dict(s=s, lam=lam, deg=deg, zero=zero, fail_deg=fail_deg, roots=roots,
-                repeated=repeated)
+    return dict(s=s, lam=lam, deg=deg, length=length, zero=zero, fail_deg=fail_deg,
+                roots=roots, repeated=repeated)
+
+
+def short_lambda(rng, codeword, r):
+    """A received word whose Lambda has lower degree than L, for R >= 2."""
+    n = len(codeword)
+    t = r // 2
+
+    # only S_0 nonzero: Lambda = 1 with L = 1
+    if r < 4 or rng.random() < 0.5:
+        pattern = [rng.randrange(1, 256)]
+        for i in range(1, r):
+            product = [0] * (len(pattern) + 1)
+            for j, coefficient in enumerate(pattern):
+                product[j] ^= mul(coefficient, alpha(i))
+                product[j + 1] ^= coefficient
+            pattern = product
+        shift = rng.randrange(n - r + 1)
+        received = codeword[:]
+        for j, coefficient in enumerate(pattern):
+            received[n - 1 - shift - j] ^= coefficient
+        return received
+
+    # 0 < deg < L, about one heavy error pattern in 200 to 800
+    while True:
+        received = codeword[:]
+        for position in rng.sample(range(n), min(n, rng.randint(t + 1, t + 6))):
+            received[position] ^= rng.randrange(1, 256)
+        lam, length = berlekamp_massey(syndromes(received, r))
+        deg = max(i for i, c in enumerate(lam) if c)
+        if 0 < deg < length and deg <= t:
+            return received
 
 
 def make_codeword(rng, path, r, n, errors):
-    """errors < 0 adds a codeword of the code with -errors roots, so S_0..S_(-errors-1) = 0."""
+    """errors < 0 adds a codeword of the code with -errors roots, so S_0..S_(-errors-1) = 0.
+
+    errors None gives a Lambda of lower degree than L.
+    """
     data = [rng.randrange(256) for _ in range(n - r)]
     codeword = encode(data, r)
     received = codeword[:]
-    if errors < 0:
+    if errors is None:
+        received = short_lambda(rng, codeword, r)
+    elif errors < 0:
         roots = -errors
         pattern = encode([rng.randrange(256) for _ in range(n - roots)], roots)
         received = [a ^ b for a, b in zip(received, pattern)]
@@ -164,7 +200,8 @@ def make_codeword(rng, path, r, n, errors):
         for position in rng.sample(range(n), min(errors, n)):
             received[n - 1 - position] ^= rng.randrange(1, 256)
     result = decode(received, n, r)
-    delta = ribm(result['s'])
+    delta, length = ribm(result['s'])
+    assert length == result['length']
     lam_raw = delta[8:17]
     omega_raw = delta[0:8]
     deg_raw = max([j for j in range(17) if delta[8 + j]] + [0])
@@ -174,7 +211,7 @@ def make_codeword(rng, path, r, n, errors):
         assert [mul(c, scale) for c in lam_raw] == (result['lam'] + [0] * 9)[:9]
     check_roots = sum(1 for p in result['roots'] if p < r)
     roots = len(result['roots'])
-    if 0 <= errors <= r // 2:
+    if errors is not None and 0 <= errors <= r // 2:
         assert not result['fail_deg'] and roots == errors
         corrected = received[:]
         for position, value in result['roots'].items():
@@ -190,6 +227,8 @@ def pick_errors(rng, r):
     roll = rng.random()
     if r == 0 or roll < 0.1:
         return 0
+    if roll < 0.13:
+        return None
     if roll < 0.7:
         return rng.randint(1, t)
     if roll < 0.85:
@@ -227,7 +266,7 @@ def result_word(cw):
     d = cw['decode']
     return pack([(poly_word(cw['lam_raw']), 72), (poly_word(cw['omega_raw']), 64),
                  (cw['path'], 2), (cw['r'], 5), (int(d['zero']), 1), (int(d['fail_deg']), 1),
-                 (min(d['deg'], 15), 4), (0 if d['fail_deg'] else cw['check_roots'], 5)])
+                 (min(d['length'], 15), 4), (0 if d['fail_deg'] else cw['check_roots'], 5)])
 
 
 def engine_stream(rng, per_path, idle):
@@ -311,12 +350,15 @@ def cross_check(codewords, model_root):
         elif d['fail_deg']:
             status = 0x80
         else:
-            status = len(d['roots']) | (0x80 if len(d['roots']) != d['deg'] else 0)
+            failed = d['length'] > cw['r'] // 2 or d['deg'] != d['length'] \
+                or len(d['roots']) != d['length']
+            status = len(d['roots']) | (0x80 if failed else 0)
         data, model_status = rs.decode(cw['received'], cw['r'])
         assert (corrected[:cw['n'] - cw['r']], status) == (data, model_status), cw
         if cw['r']:
-            lam, omega = rs.ribm(rs.syndromes(cw['received'], cw['r']))
+            lam, omega, length = rs.ribm(rs.syndromes(cw['received'], cw['r']))
             assert lam[:9] == cw['lam_raw'] and omega == cw['omega_raw'], cw
+            assert length == d['length'], cw
 
 
 def write_hex(path, words, width):
@@ -380,9 +422,14 @@ def main():
     coverage['R = 0'] = sum(1 for c in codewords if c['r'] == 0)
     coverage['all syndromes zero'] = sum(1 for c in codewords if c['decode']['zero'])
     coverage['deg > t'] = sum(1 for c in codewords if c['decode']['fail_deg'])
-    coverage['roots differ from deg'] = sum(
+    coverage['roots differ from L'] = sum(
         1 for c in codewords if not c['decode']['fail_deg'] and not c['decode']['zero']
-        and len(c['decode']['roots']) != c['decode']['deg'])
+        and len(c['decode']['roots']) != c['decode']['length'])
+    coverage['deg below L'] = sum(
+        1 for c in codewords if not c['decode']['zero'] and c['decode']['deg'] < c['decode']['length'])
+    coverage['deg below L, all roots found'] = sum(
+        1 for c in codewords if c['decode']['roots'] and not c['decode']['fail_deg']
+        and len(c['decode']['roots']) == c['decode']['deg'] < c['decode']['length'])
     coverage['repeated root'] = sum(1 for c in codewords if c['decode']['repeated'])
     coverage['roots at check positions'] = sum(1 for c in codewords if c['check_roots'])
     coverage['engine cycles'] = len(entries)

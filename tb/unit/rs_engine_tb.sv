@@ -21,7 +21,7 @@ module rs_engine_tb;
   logic [63:0]  res_omega;
   logic         res_zero;
   logic         res_fail_deg;
-  logic [3:0]   res_deg;
+  logic [3:0]   res_len;
   logic [4:0]   res_check_roots;
 
   logic [17:0]  entries [MAX_ENTRIES];
@@ -56,7 +56,7 @@ module rs_engine_tb;
     .res_omega(res_omega),
     .res_zero(res_zero),
     .res_fail_deg(res_fail_deg),
-    .res_deg(res_deg),
+    .res_len(res_len),
     .res_check_roots(res_check_roots)
   );
 
@@ -70,7 +70,7 @@ module rs_engine_tb;
   always @(posedge clk) begin
     if (rst_n && res_valid) begin
       logic [153:0] actual;
-      actual = {res_lambda, res_omega, res_path, res_r, res_zero, res_fail_deg, res_deg,
+      actual = {res_lambda, res_omega, res_path, res_r, res_zero, res_fail_deg, res_len,
                 res_check_roots};
       if (received >= result_count) begin
         $display("FAIL extra result at cycle %0d", cycle);

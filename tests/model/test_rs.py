@@ -12,7 +12,7 @@ def decode_by_ribm(codeword, check_bytes):
     syndrome = rs.syndromes(codeword, check_bytes)
     if not any(syndrome):
         return list(codeword[:n - check_bytes]), 0
-    lam, omega_high = rs.ribm(syndrome)
+    lam, omega_high, length = rs.ribm(syndrome)
     degree = gf.poly_degree(lam)
     if degree > check_bytes // 2:
         return list(codeword[:n - check_bytes]), 0x80
@@ -26,7 +26,8 @@ def decode_by_ribm(codeword, check_bytes):
         if position >= check_bytes:
             scale = gf.mul(gf.alpha(-position * check_bytes), gf.poly_eval(omega_high, y))
             corrected[n - 1 - position] ^= gf.mul(scale, gf.inv(rs.odd_part(lam, y)))
-    return corrected[:n - check_bytes], roots | (0x80 if roots != degree else 0)
+    failed = length > check_bytes // 2 or degree != length or roots != length
+    return corrected[:n - check_bytes], roots | (0x80 if failed else 0)
 
 
 def corrupt(rng, codeword, count, positions=None):
@@ -89,9 +90,10 @@ class DecoderTest(unittest.TestCase):
             syndrome = [rng.randrange(256) if rng.random() < 0.8 else 0 for _ in range(check_bytes)]
             if not any(syndrome):
                 continue
-            lam, _ = rs.berlekamp_massey(syndrome)
-            scaled, _ = rs.ribm(syndrome)
+            lam, length = rs.berlekamp_massey(syndrome)
+            scaled, _, ribm_length = rs.ribm(syndrome)
             self.assertEqual(gf.poly_degree(scaled), len(lam) - 1)
+            self.assertEqual(ribm_length, length)
             if len(lam) <= 9:
                 padded = lam + [0] * (len(scaled) - len(lam))
                 self.assertEqual([gf.mul(c, scaled[0]) for c in padded], scaled)
@@ -127,15 +129,14 @@ class DecoderTest(unittest.TestCase):
             received = corrupt(rng, rs.encode(data, 4), 3)
             output, status = rs.decode(received, 4)
             if status & 0x80 and status & 0xF:
-                lam, _ = rs.berlekamp_massey(rs.syndromes(received, 4))
-                self.assertLess(status & 0xF, gf.poly_degree(lam))
+                lam, length = rs.berlekamp_massey(rs.syndromes(received, 4))
+                self.assertLess(status & 0xF, length)
                 self.assertNotEqual(output, received[:36])
                 return
         self.fail("no codeword with roots found and status uncorrectable")
 
     def test_constant_lambda_with_nonzero_syndrome(self):
-        # S = (a, 0, ..., 0) gives L = 1 but Lambda = 1, so no root is looked
-        # for and the codeword passes with status 0 although S is nonzero.
+        # S = (a, 0, ..., 0) gives L = 1 but Lambda = 1, which has no roots at all
         pattern = [1]
         for power in range(1, 16):
             pattern = gf.poly_mul(pattern, [gf.alpha(power), 1])
@@ -144,7 +145,27 @@ class DecoderTest(unittest.TestCase):
         self.assertNotEqual(syndrome[0], 0)
         self.assertFalse(any(syndrome[1:]))
         self.assertEqual(rs.berlekamp_massey(syndrome), ([1], 1))
-        self.assertEqual(rs.decode(received, 16), (received[:239], 0))
+        self.assertEqual(rs.decode(received, 16), (received[:239], 0x80))
+        self.assertEqual(decode_by_ribm(received, 16), (received[:239], 0x80))
+
+    def test_degree_below_length_fails_with_its_roots_applied(self):
+        """Lambda with all deg roots found but deg < L is flagged, its corrections kept."""
+        rng = random.Random(8)
+        found = 0
+        for _ in range(20000):
+            data = [rng.randrange(256) for _ in range(36)]
+            received = corrupt(rng, rs.encode(data, 4), rng.randint(3, 6))
+            syndrome = rs.syndromes(received, 4)
+            lam, length = rs.berlekamp_massey(syndrome)
+            degree = len(lam) - 1
+            if not 0 < degree < length:
+                continue
+            output, status = rs.decode(received, 4)
+            self.assertTrue(status & 0x80)
+            self.assertEqual((output, status), decode_by_ribm(received, 4))
+            if status & 0xF == degree and output != received[:36]:
+                found += 1
+        self.assertGreater(found, 0)
 
 
 if __name__ == "__main__":
