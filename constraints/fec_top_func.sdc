@@ -1,0 +1,83 @@
+# fec_top, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 8.47 [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# dmt_clk
+create_clock -name dmt_clk -period 14.153 [get_ports dmt_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks dmt_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks dmt_clk]
+
+# ring_clk
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test inputs
+# Low test_mode puts the functional clocks through the test muxes and the reset synchronizers in the path.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+set core_outside [at_mean_arrival core_clk]
+set dmt_outside [at_mean_arrival dmt_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Input stream, west edge
+set in_inputs [get_ports {in_valid in_data[*] in_tag[*]}]
+set_input_delay {*}$core_outside -max 3.8 $in_inputs
+set_input_delay {*}$core_outside -min 0.3 $in_inputs
+set_output_delay {*}$core_outside -max 3.8 [get_ports in_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports in_ready]
+
+# Output stream, east edge
+set out_outputs [get_ports {out_valid out_data[*] out_tag[*] out_last[*] out_status[*]}]
+set_output_delay {*}$core_outside -max 3.4 $out_outputs
+set_output_delay {*}$core_outside -min 0.0 $out_outputs
+set_input_delay {*}$core_outside -max 3.4 [get_ports out_ready]
+set_input_delay {*}$core_outside -min 0.3 [get_ports out_ready]
+
+# Tone bus, north to south
+set_input_delay {*}$dmt_outside -max 7.1 [get_ports {tone_in[*]}]
+set_input_delay {*}$dmt_outside -min 0.0 [get_ports {tone_in[*]}]
+set_output_delay {*}$dmt_outside -max 7.1 [get_ports {tone_out[*]}]
+set_output_delay {*}$dmt_outside -min 0.0 [get_ports {tone_out[*]}]
+
+# Register ring, south-west corner
+set_input_delay {*}$ring_outside -max 16.0 [get_ports {ring_in_*}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in_*}]
+set_output_delay {*}$ring_outside -max 16.0 [get_ports {ring_out_*}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_*}]
+
+# Scan ports, a quarter of the core period
+set_input_delay {*}$core_outside -max 2.12 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core_outside -max 2.12 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Raw resets
+# Each reset asserts asynchronously and is released through a two-flop synchronizer in its domain, so only a bound is kept.
+set_max_delay 8.47 -ignore_clock_latency -from [get_ports {core_rst_n dmt_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n dmt_rst_n ring_rst_n}]
+
+# Ring to core handshake
+# The mailbox is held for the whole transfer and its toggle passes a two-flop synchronizer, so the crossing needs a bound only.
+set_max_delay 8.47 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 8.47 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,53 @@
+# Abstract of a placed block: its LEF, and its Liberty at one corner a session
+# A view written with several corners loaded takes the slow corner's clock-to-output everywhere,
+# which would hide hold at the top, so each corner has a session of its own.
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set out_dir $::env(FLOW_OUT)
+set corner $::env(FLOW_CORNER)
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro $::env(FLOW_SRAMS) {
+    read_liberty $sram_dir/lib/${macro}_$sram_corner.lib
+}
+read_db $::env(FLOW_INPUT)
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+
+# Trial clock tree
+# The placed block has no tree yet, and its bare clock nets would give the top tens of
+# nanoseconds of pin latency, so the views come from a tree that this session builds and drops.
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency
+
+set view $out_dir/$::env(FLOW_LEVEL)_$corner.lib
+write_timing_model -library_name $::env(FLOW_LEVEL)_$corner -cell_name $::env(FLOW_LEVEL) $view
+
+# Reset pins
+# The model turns the reset synchronizers' recovery checks into rising-edge setup checks, which
+# leaves the asserting edge of each raw reset pin unconstrained at the top, so they go back to
+# being recovery checks.
+set file [open $view]
+set text [read $file]
+close $file
+foreach pin {core_rst_n ring_rst_n} {
+    set first [string first "pin(\"$pin\")" $text]
+    if {$first < 0} continue
+    set last [string first "\n    \}\n" $text $first]
+    set group [string map {setup_rising recovery_rising} [string range $text $first $last]]
+    set text [string replace $text $first $last $group]
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$::env(FLOW_LEVEL).lef
+}

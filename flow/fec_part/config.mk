@@ -1,0 +1,64 @@
+# fec_part synthesis settings for ORFS
+
+FEC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = fec_part
+export DESIGN_NICKNAME = fec_part
+export PLATFORM = ihp-sg13g2
+
+# Sources
+PART_RTL ?= $(sort $(wildcard $(FEC_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(PART_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FEC_ROOT)/constraints/fec_part_func.sdc
+
+# Codeword buffer
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CWBUF = RM_IHPSG13_2P_256x32_c2_bm_bist
+export FLOW_SRAMS = $(CWBUF)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(CWBUF).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CWBUF).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(CWBUF)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(CWBUF)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(CWBUF)_typ_1p20V_25C.lib
+
+# Mapping
+# ABC maps against the slow corner because that is where the datapath must close.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_CLOCK_PERIOD_IN_PS = 8470
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+export FLOW_NETLIST_NAME = results/ihp-sg13g2/fec_part/base/1_2_yosys.v
+export PART_UTILIZATION = 50
+export PART_SITES_X = 2327
+export PART_ROWS =
+export PART_SRAM_TOP_GAP = 0
+export PART_SRAM_HALO = 10
+export PART_PIN_LAYER_H = Metal3
+export PART_PIN_LAYER_V = Metal4
+export MAX_ROUTING_LAYER = Metal5
+
+# Power grid
+export PART_TM1_WIDTH = 4.0
+export PART_TM1_PITCH = 60.0
+export PART_TM1_OFFSET = 20.0
+export PART_SRAM_M5_WIDTH = 3.0
+export PART_SRAM_M5_PITCH = 15.0
+export PART_SRAM_M5_OFFSET = 5.0
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PLACE_PAD = 1
+export SETUP_MARGIN = 0.05
+export SCAN_STRIP_HEIGHT = 20
+export SCAN_CHAINS = 0 1 2 3
+
+# Checks on the placed partition
+export CHECK_UTIL_MIN = 48
+export CHECK_UTIL_MAX = 68
+export CHECK_HALO = 9.5
+export CHECK_MACRO_ORIENT = RM_IHPSG13_2P_256x32_c2_bm_bist R0
+export CHECK_PIN_SIDES = dl_* S cw_* S ring_in_* W ring_out_* E core_clk S ring_clk S *rst_n S scan_* S test_mode S

@@ -1,0 +1,78 @@
+# fec_top synthesis settings for ORFS
+
+FEC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = fec_top
+export DESIGN_NICKNAME = fec_top
+export PLATFORM = ihp-sg13g2
+
+# Sources
+TOP_RTL ?= $(sort $(wildcard $(FEC_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FEC_ROOT)/constraints/fec_top_func.sdc
+
+# Banks and the placed partition
+# Synthesis keeps fec_part as a black box, so the top's netlist needs no partition views.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
+PART_DIR ?= $(FEC_ROOT)/build/flow/fec_part
+export FLOW_SRAMS = $(BANK)
+export FLOW_BLOCK_LEFS = $(PART_DIR)/fec_part.lef
+export FLOW_BLOCK_LIBS = slow $(PART_DIR)/fec_part_slow.lib fast $(PART_DIR)/fec_part_fast.lib
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK).lef $(PART_DIR)/fec_part.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
+export SYNTH_BLACKBOXES = fec_part
+
+# Mapping
+# The front end reads every RTL file, the partition's too, so its SRAM must be a known cell here.
+export LIB_FILES = $(SLOW_LIB_FILES) $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export ABC_CLOCK_PERIOD_IN_PS = 8470
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+export FLOW_NETLIST_NAME = fec_top_synth.v
+export TOP_EDGE_MARGIN = 20.16
+export TOP_PLAIN_CHANNEL = 40.32
+export TOP_BUS_CHANNEL = 150.24
+export TOP_BAND = 150.0
+export TOP_BANK_BACK_GAP = 20.0
+export TOP_BANK_CHANNEL = 70.0
+export TOP_BANK_COLUMN_GAP = 40.0
+export TOP_BANK_BUS_GAP = 20.0
+export TOP_HALO = 10
+export TOP_PIN_LAYER_H = Metal3
+export TOP_PIN_LAYER_V = Metal4
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Placement
+export PLACE_DENSITY = 0.50
+export PLACE_PAD = 1
+export SETUP_MARGIN = 0.05
+export SCAN_STRIP_HEIGHT = 40
+export SCAN_CHAINS = 16 17 18 19
+
+# Power grid
+# TopMetal2 lines of 10 um at a 100 um pitch leave 40 um between VDD and VSS.
+export TOP_TM2_WIDTH = 10.0
+export TOP_TM2_PITCH = 100.0
+export TOP_TM2_OFFSET = 30.0
+export TOP_TM1_WIDTH = 4.0
+export TOP_TM1_PITCH = 60.0
+export TOP_TM1_OFFSET = 20.0
+export TOP_BANK_M5_WIDTH = 3.0
+export TOP_BANK_M5_PITCH = 15.0
+export TOP_BANK_M5_OFFSET = 5.0
+
+
+# Checks on the placed top
+export CHECK_UTIL_MIN = 40
+export CHECK_UTIL_MAX = 95
+export CHECK_HALO = 9.5
+export CHECK_MACRO_ORIENT = fec_part R0 u_bank1/* R0 u_bank4/* R0 u_bank7/* R0 u_bank10/* R0 u_bank*/* MX
+export CHECK_PIN_SIDES = in_* W:693:843 out_* E:693:843 tone_in* N:2394:2544 tone_out* S:2394:2544 core_clk S:2394:2544 ring_* W:0:420 *_clk S *_rst_n S scan_* S test_mode S

@@ -1,0 +1,33 @@
+# Repair and legalization after global placement
+
+source $::env(FEC_ROOT)/flow/load.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dllrq_1}
+unset_case_analysis [get_ports scan_en]
+
+# Repair
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+
+# Legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 \
+    -fields {fanout cap slew} > $out_dir/5_place_paths.rpt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end -digits 3 \
+    > $out_dir/5_place_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_place_electrical.rpt
+
+write_db $out_dir/5_place.odb
