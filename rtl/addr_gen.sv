@@ -158,9 +158,19 @@ module addr_gen (
 
   // m positions ahead; for I >= 2 and m <= 4 the position and departure index wrap
   // at most twice and j wraps at most once
+  function automatic logic [1:0] position_wraps(input logic [7:0] q, input int m,
+                                                input logic [7:0] i);
+    if ($signed({3'd0, q}) >= $signed({2'd0, i, 1'b0}) - 11'(m)) begin
+      return 2'd2;
+    end
+    if ($signed({3'd0, q}) >= $signed({3'd0, i}) - 11'(m)) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
   function automatic arrive_t arrive_step(input arrive_t a, input int m, input logic [7:0] i,
-                                          input logic [8:0] d, input walk_t w,
-                                          output logic [1:0] qwrap);
+                                          input logic [8:0] d, input walk_t w);
     arrive_t    n;
     logic [9:0] x;
     logic [1:0] qw;
@@ -173,8 +183,7 @@ module addr_gen (
     logic [15:0] ajd0;
     logic [15:0] ajd1;
     x     = {2'd0, a.qm} + 10'(m);
-    qw    = ($signed({3'd0, a.qm}) >= $signed({2'd0, i, 1'b0}) - 11'(m)) ? 2'd2 :
-            ($signed({3'd0, a.qm}) >= $signed({3'd0, i}) - 11'(m)) ? 2'd1 : 2'd0;
+    qw    = position_wraps(a.qm, m, i);
     n.qm  = (qw == 2'd2) ? 8'(x - {1'b0, i, 1'b0}) : (qw == 2'd1) ? 8'(x - {2'd0, i}) : x[7:0];
     n.qb  = a.qb + {14'd0, qw};
     one   = (a.qbd + 9'd1 == d) ? 9'd0 : a.qbd + 9'd1;
@@ -192,7 +201,6 @@ module addr_gen (
     n.fdj = carry ? fdj1[8:0] : fdj0[8:0];
     n.ajd = carry ? ajd1 : ajd0;
     n.steady = a.steady | (n.qb[15:9] != 7'd0);
-    qwrap = qw;
     return n;
   endfunction
 
@@ -212,8 +220,7 @@ module addr_gen (
     logic [15:0] djd2;
     n     = p;
     x     = {2'd0, p.dj} + 10'(m);
-    nw    = ($signed({3'd0, p.dj}) >= $signed({2'd0, i, 1'b0}) - 11'(m)) ? 2'd2 :
-            ($signed({3'd0, p.dj}) >= $signed({3'd0, i}) - 11'(m)) ? 2'd1 : 2'd0;
+    nw    = position_wraps(p.dj, m, i);
     n.dj  = (nw == 2'd2) ? 8'(x - {1'b0, i, 1'b0}) : (nw == 2'd1) ? 8'(x - {2'd0, i}) : x[7:0];
     one   = (p.dsa + 9'd1 == d) ? 9'd0 : p.dsa + 9'd1;
     two   = {1'b0, p.dsa} + 10'd2;
@@ -242,24 +249,24 @@ module addr_gen (
     return f;
   endfunction
 
-  // x mod m for x below 4m, with the quotient
-  function automatic logic [9:0] mod_small(input logic [11:0] x, input logic [11:0] one,
-                                           input logic [11:0] two, input logic [11:0] three,
-                                           output logic [1:0] quotient);
+  // x mod m for x below 4m, quotient in the top two bits
+  function automatic logic [11:0] mod_small(input logic [11:0] x, input logic [11:0] one,
+                                            input logic [11:0] two, input logic [11:0] three);
+    logic [11:0] rest;
+    rest = x;
     if (x >= three) begin
-      quotient = 2'd3;
-      return 10'(x - three);
+      rest = x - three;
+      return {2'd3, rest[9:0]};
     end
     if (x >= two) begin
-      quotient = 2'd2;
-      return 10'(x - two);
+      rest = x - two;
+      return {2'd2, rest[9:0]};
     end
     if (x >= one) begin
-      quotient = 2'd1;
-      return 10'(x - one);
+      rest = x - one;
+      return {2'd1, rest[9:0]};
     end
-    quotient = 2'd0;
-    return x[9:0];
+    return {2'd0, rest[9:0]};
   endfunction
 
   // byte address to bank (A mod 12), SRAM row and byte lane ((A div 12) div 8, mod 8)
@@ -310,6 +317,10 @@ module addr_gen (
   raw_t        fetched;
   residue_t    residue;
   residue_t    f1_residue;
+  logic [4:2][7:0] f1_residue_dj;
+  logic [4:2][1:0] f1_residue_wj;
+  logic [4:2][7:0] f1_residue_vm;
+  logic [4:2][1:0] f1_residue_um;
   step_t       prepared;
 
   assign cfg_tag = beat_tag;
@@ -361,18 +372,26 @@ module addr_gen (
     logic [11:0] one_i;
     logic [11:0] two_i;
     logic [11:0] three_i;
-    logic [9:0]  value;
+    logic [11:0] value;
+    logic [4:2][7:0] dj;
+    logic [4:2][1:0] wj;
+    logic [4:2][7:0] vm;
+    logic [4:2][1:0] um;
     one_i   = {4'd0, fetched.i};
     two_i   = {3'd0, fetched.i, 1'b0};
     three_i = {4'd0, fetched.i} + {3'd0, fetched.i, 1'b0};
     for (int m = 2; m <= 4; m++) begin
-      value          = mod_small(12'(m) * {4'd0, fetched.dinv}, one_i, two_i, three_i,
-                                 residue.wj[m]);
-      residue.dj[m]  = value[7:0];
-      value          = mod_small(12'(m) * {4'd0, fetched.dr}, one_i, two_i, three_i,
-                                 residue.um[m]);
-      residue.vm[m]  = value[7:0];
+      value          = mod_small(12'(m) * {4'd0, fetched.dinv}, one_i, two_i, three_i);
+      wj[m]          = value[11:10];
+      dj[m]          = value[7:0];
+      value          = mod_small(12'(m) * {4'd0, fetched.dr}, one_i, two_i, three_i);
+      um[m]          = value[11:10];
+      vm[m]          = value[7:0];
     end
+    residue.dj = dj;
+    residue.wj = wj;
+    residue.vm = vm;
+    residue.um = um;
   end
 
   always_ff @(posedge f1_clk) begin
@@ -382,6 +401,11 @@ module addr_gen (
     f1_residue <= residue;
     f1_restart <= cfg_restart;
   end
+
+  assign f1_residue_dj = f1_residue.dj;
+  assign f1_residue_wj = f1_residue.wj;
+  assign f1_residue_vm = f1_residue.vm;
+  assign f1_residue_um = f1_residue.um;
 
   // F1 to L: multiples and context prefetch
   context_t context_mem [16];
@@ -396,6 +420,7 @@ module addr_gen (
     logic [11:0] three_d;
     logic [11:0] four_d;
     logic [15:0] three_id;
+    walk_t [4:2] multiple;
     one_d    = {3'd0, f1_raw.d};
     two_d    = {2'd0, f1_raw.d, 1'b0};
     three_d  = {3'd0, f1_raw.d} + {2'd0, f1_raw.d, 1'b0};
@@ -414,6 +439,7 @@ module addr_gen (
     prepared.walk[1].md2 = {7'd0, f1_raw.d} - {f1_raw.id[14:0], 1'b0};
 
     for (int m = 2; m <= 4; m++) begin
+      walk_t       step;
       logic [11:0] times_e;
       logic [15:0] times_ddi;
       logic [11:0] wrap_d;
@@ -421,11 +447,10 @@ module addr_gen (
       logic [15:0] wrap_id;
       logic [15:0] wrap_id1;
       logic [11:0] total;
-      logic [1:0]  quotient;
-      logic [9:0]  value;
+      logic [11:0] value;
       times_e   = 12'(m) * {3'd0, f1_raw.e};
       times_ddi = 16'(m * f1_raw.ddi);
-      case (f1_residue.wj[m])
+      case (f1_residue_wj[m])
         2'd0: begin
           wrap_d   = 12'd0;
           wrap_d1  = one_d;
@@ -451,20 +476,22 @@ module addr_gen (
           wrap_id1 = {f1_raw.id[13:0], 2'd0};
         end
       endcase
-      prepared.walk[m].dj  = f1_residue.dj[m];
-      prepared.walk[m].fk0 = times_e - wrap_d;
-      prepared.walk[m].fk1 = times_e - wrap_d1;
-      prepared.walk[m].ak0 = times_ddi - wrap_id;
-      prepared.walk[m].ak1 = times_ddi - wrap_id1;
-      prepared.walk[m].vm  = f1_residue.vm[m];
-      prepared.walk[m].md0 = 16'(12'(m) * one_d);
-      prepared.walk[m].md1 = 16'(12'(m) * one_d) - f1_raw.id[15:0];
-      prepared.walk[m].md2 = 16'(12'(m) * one_d) - {f1_raw.id[14:0], 1'b0};
+      step.dj  = f1_residue_dj[m];
+      step.fk0 = times_e - wrap_d;
+      step.fk1 = times_e - wrap_d1;
+      step.ak0 = times_ddi - wrap_id;
+      step.ak1 = times_ddi - wrap_id1;
+      step.vm  = f1_residue_vm[m];
+      step.md0 = 16'(12'(m) * one_d);
+      step.md1 = 16'(12'(m) * one_d) - f1_raw.id[15:0];
+      step.md2 = 16'(12'(m) * one_d) - {f1_raw.id[14:0], 1'b0};
       // (D+1) div I is at most (D+1)/2, so m*dq + carry stays below 4D for D >= 2
-      total = 12'(m) * {3'd0, f1_raw.dq} + {10'd0, f1_residue.um[m]};
-      value = mod_small(total, one_d, two_d, three_d, quotient);
-      prepared.walk[m].cm = value[8:0];
+      total = 12'(m) * {3'd0, f1_raw.dq} + {10'd0, f1_residue_um[m]};
+      value = mod_small(total, one_d, two_d, three_d);
+      step.cm = value[8:0];
+      multiple[m] = step;
     end
+    prepared.walk[4:2] = multiple;
     prepared.rb  = f1_raw.id[15:0] - {6'd0, f1_raw.d, 1'b0};
     prepared.pre = f1_raw.id - {8'd0, f1_raw.d} - {9'd0, f1_raw.i} + 17'd1;
   end
@@ -578,7 +605,6 @@ module addr_gen (
 
   arrive_t     [4:1] arrive_variant;
   depart_t     [4:1] depart_variant;
-  logic        [4:1][1:0] arrive_wraps;
 
   lane_t       [3:0] lane_out;
   logic        [3:0] block_hit;
@@ -587,15 +613,15 @@ module addr_gen (
   assign loop_tag   = l_tag;
   assign match_path = rcfg_armed & (l_tag == rcfg_path);
 
+  walk_t [4:1] l_walk;
+
+  assign l_walk = l_step.walk;
+
   // variants for one to four positions ahead
   always_comb begin
-    arrive_variant[1] = arrive_step(base.arrive, 1, l_raw.i, l_raw.d, l_step.walk[1],
-                                    arrive_wraps[1]);
-    depart_variant[1] = depart_step(base.depart, 1, l_raw.i, l_raw.d, l_step.walk[1]);
-    for (int m = 2; m <= 4; m++) begin
-      arrive_variant[m] = arrive_step(base.arrive, m, l_raw.i, l_raw.d, l_step.walk[m],
-                                      arrive_wraps[m]);
-      depart_variant[m] = depart_step(base.depart, m, l_raw.i, l_raw.d, l_step.walk[m]);
+    for (int m = 1; m <= 4; m++) begin
+      arrive_variant[m] = arrive_step(base.arrive, m, l_raw.i, l_raw.d, l_walk[m]);
+      depart_variant[m] = depart_step(base.depart, m, l_raw.i, l_raw.d, l_walk[m]);
     end
   end
 
@@ -695,46 +721,48 @@ module addr_gen (
     end
   end
 
-  assign stat_block = context_mem[stat_tag].arrive.qb;
+  context_t stat_context;
+
+  assign stat_context = context_mem[stat_tag];
+  assign stat_block   = stat_context.arrive.qb;
 
   // lanes of this pass; a slow pass carries its one position in lane 0
   assign to_block = rcfg_block - base.arrive.qb;
 
   always_comb begin
+    logic  seen;
+    lane_t lane;
+    seen = rcfg_draining;
     for (int m = 0; m < 4; m++) begin
-      lane_out[m] = '0;
-    end
-    block_hit = 4'd0;
-    if (slow) begin
-      lane_out[0].active = 1'b1;
-      lane_out[0].data   = l_data[8*slow_position +: 8];
-      lane_out[0].arrive = base.arrive;
-      lane_out[0].dvalid = has_departure;
-      lane_out[0].depart = base.depart;
-      block_hit[0]       = match_path & (to_block == 16'd0);
-    end else begin
-      for (int m = 0; m < 4; m++) begin
-        lane_out[m].active = 1'b1;
-        lane_out[m].data   = l_data[8*m +: 8];
-        lane_out[m].dvalid = has_departure;
+      lane         = '0;
+      block_hit[m] = 1'b0;
+      if (slow) begin
         if (m == 0) begin
-          lane_out[m].arrive = base.arrive;
-          lane_out[m].depart = base.depart;
-          block_hit[m]       = match_path & (to_block == 16'd0);
+          lane.active  = 1'b1;
+          lane.data    = l_data[8*slow_position +: 8];
+          lane.arrive  = base.arrive;
+          lane.dvalid  = has_departure;
+          lane.depart  = base.depart;
+          block_hit[m] = match_path & (to_block == 16'd0);
+        end
+      end else begin
+        lane.active = 1'b1;
+        lane.data   = l_data[8*m +: 8];
+        lane.dvalid = has_departure;
+        if (m == 0) begin
+          lane.arrive  = base.arrive;
+          lane.depart  = base.depart;
+          block_hit[m] = match_path & (to_block == 16'd0);
         end else begin
-          lane_out[m].arrive = arrive_variant[m];
-          lane_out[m].depart = depart_variant[m];
-          block_hit[m]       = match_path & (to_block == {14'd0, arrive_wraps[m]});
+          lane.arrive  = arrive_variant[m];
+          lane.depart  = depart_variant[m];
+          block_hit[m] = match_path &
+                         (to_block == {14'd0, position_wraps(base.arrive.qm, m, l_raw.i)});
         end
       end
-    end
-    begin
-      logic seen;
-      seen = rcfg_draining;
-      for (int m = 0; m < 4; m++) begin
-        seen              = seen | block_hit[m];
-        lane_out[m].drain = match_path & seen;
-      end
+      seen        = seen | block_hit[m];
+      lane.drain  = match_path & seen;
+      lane_out[m] = lane;
     end
   end
 
@@ -961,10 +989,22 @@ module addr_gen (
   logic [3:0][3:0]  u_same_word;
   logic [3:0][3:0]  u_wsame_bank;
 
+  logic [3:0][3:0]  u_read_bank;
+  logic [3:0][8:0]  u_read_row;
+  logic [3:0][2:0]  u_read_lane;
+  logic [3:0][3:0]  u_write_bank;
+  logic [3:0][8:0]  u_write_row;
+  logic [3:0][2:0]  u_write_lane;
+
   always_comb begin
-    logic [2:0] count;
+    logic [2:0]  count;
+    logic [15:0] map;
     for (int m = 0; m < 4; m++) begin
-      u_write_map[m] = bank_map(b_write_address[m]);
+      map             = bank_map(b_write_address[m]);
+      u_write_map[m]  = map;
+      u_write_bank[m] = map[15:12];
+      u_write_row[m]  = map[11:3];
+      u_write_lane[m] = map[2:0];
     end
     u_rd       = 4'd0;
     u_byp      = 4'd0;
@@ -982,11 +1022,19 @@ module addr_gen (
     end
     u_keep = 4'((5'd1 << count) - 5'd1);
     for (int o = 0; o < 4; o++) begin
-      for (int prev = 0; prev < 4; prev++) begin
-        u_same_bank[o][prev]  = u_read_map[o][15:12] == u_read_map[prev][15:12];
-        u_same_word[o][prev]  = u_read_map[o][15:3] == u_read_map[prev][15:3];
-        u_wsame_bank[o][prev] = u_write_map[o][15:12] == u_write_map[prev][15:12];
-      end
+      map            = u_read_map[o];
+      u_read_bank[o] = map[15:12];
+      u_read_row[o]  = map[11:3];
+      u_read_lane[o] = map[2:0];
+    end
+  end
+
+  for (genvar o = 0; o < 4; o++) begin : gen_same
+    for (genvar prev = 0; prev < 4; prev++) begin : gen_prev
+      assign u_same_bank[o][prev]  = u_read_bank[o] == u_read_bank[prev];
+      assign u_same_word[o][prev]  = (u_read_bank[o] == u_read_bank[prev]) &&
+                                     (u_read_row[o] == u_read_row[prev]);
+      assign u_wsame_bank[o][prev] = u_write_bank[o] == u_write_bank[prev];
     end
   end
 
@@ -1014,14 +1062,12 @@ module addr_gen (
     rq_wr         <= b_write;
     rq_wdata      <= b_write_data;
     rq_wsame_bank <= u_wsame_bank;
-    for (int o = 0; o < 4; o++) begin
-      rq_bank[o]  <= u_read_map[o][15:12];
-      rq_row[o]   <= u_read_map[o][11:3];
-      rq_lane[o]  <= u_read_map[o][2:0];
-      rq_wbank[o] <= u_write_map[o][15:12];
-      rq_wrow[o]  <= u_write_map[o][11:3];
-      rq_wlane[o] <= u_write_map[o][2:0];
-    end
+    rq_bank       <= u_read_bank;
+    rq_row        <= u_read_row;
+    rq_lane       <= u_read_lane;
+    rq_wbank      <= u_write_bank;
+    rq_wrow       <= u_write_row;
+    rq_wlane      <= u_write_lane;
   end
 
 endmodule

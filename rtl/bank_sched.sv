@@ -43,11 +43,37 @@ module bank_sched (
   output logic [3:0]       beat_tag
 );
 
-  logic [11:0][3:0]      entry_valid;
-  logic [11:0][3:0][8:0] entry_row;
-  logic [11:0][3:0][2:0] entry_lane;
-  logic [11:0][3:0][7:0] entry_data;
-  logic [11:0][3:0][3:0] entry_older;
+  // request fields, one element per slot
+  logic [3:0] read_bank  [4];
+  logic [8:0] read_row   [4];
+  logic [2:0] read_lane  [4];
+  logic [3:0] same_bank  [4];
+  logic [3:0] same_word  [4];
+  logic [3:0] write_bank [4];
+  logic [8:0] write_row  [4];
+  logic [2:0] write_lane [4];
+  logic [7:0] write_data [4];
+  logic [3:0] write_same [4];
+
+  for (genvar o = 0; o < 4; o++) begin : gen_fields
+    assign read_bank[o]  = rq_bank[o];
+    assign read_row[o]   = rq_row[o];
+    assign read_lane[o]  = rq_lane[o];
+    assign same_bank[o]  = rq_same_bank[o];
+    assign same_word[o]  = rq_same_word[o];
+    assign write_bank[o] = rq_wbank[o];
+    assign write_row[o]  = rq_wrow[o];
+    assign write_lane[o] = rq_wlane[o];
+    assign write_data[o] = rq_wdata[o];
+    assign write_same[o] = rq_wsame_bank[o];
+  end
+
+  // queue state; entry_older[b][x][e] is set when entry x is older than entry e
+  logic [3:0] entry_valid [12];
+  logic [8:0] entry_row   [12][4];
+  logic [2:0] entry_lane  [12][4];
+  logic [7:0] entry_data  [12][4];
+  logic [3:0] entry_older [12][4];
 
   logic        started;
   logic        sent;
@@ -57,26 +83,14 @@ module bank_sched (
   logic        reads_done;
   logic        writes_fit;
 
-  logic [11:0]      read_en;
-  logic [11:0][8:0] read_row;
-  logic [11:0][3:0] hit;
-  logic [11:0][3:0] oldest;
-  logic [11:0]      drain;
-  logic [11:0][3:0] consume;
+  logic [11:0] read_en;
+  logic [3:0]  youngest [4];
+  logic [3:0]  forward;
+  logic [7:0]  forward_data [4];
+  logic [1:0]  write_rank [4];
+  logic [2:0]  free_count [12];
 
-  logic [3:0][1:0]  write_rank;
-  logic [11:0][2:0] free_count;
-  logic [11:0][3:0][1:0] free_rank;
-  logic [11:0][3:0][1:0] alloc_write;
-
-  logic [3:0][3:0]  match;
-  logic [3:0][3:0]  youngest;
-  logic [3:0]       forward;
-  logic [3:0][7:0]  forward_data;
-
-  logic [11:0][3:0] alloc;
-
-  // read grants
+  // read grants: a read goes ahead when it hits the word of the first pending read of its bank
   assign pending = rq_valid ? (started ? pend : rq_rd) : 4'd0;
 
   always_comb begin
@@ -86,9 +100,9 @@ module bank_sched (
       found = 1'b0;
       same  = 1'b1;
       for (int prev = 0; prev < o; prev++) begin
-        if (!found && pending[prev] && rq_same_bank[o][prev]) begin
+        if (!found && pending[prev] && same_bank[o][prev]) begin
           found = 1'b1;
-          same  = rq_same_word[o][prev];
+          same  = same_word[o][prev];
         end
       end
       grant[o] = pending[o] & same;
@@ -98,66 +112,90 @@ module bank_sched (
   assign reads_done = (pending & ~grant) == 4'd0;
 
   always_comb begin
-    for (int b = 0; b < 12; b++) begin
-      read_en[b]  = 1'b0;
-      read_row[b] = 9'd0;
-      for (int o = 0; o < 4; o++) begin
-        if (grant[o] && rq_bank[o] == 4'(b)) begin
-          read_en[b]  = 1'b1;
-          read_row[b] = read_row[b] | rq_row[o];
-        end
+    read_en = 12'd0;
+    for (int o = 0; o < 4; o++) begin
+      if (grant[o]) begin
+        read_en[read_bank[o]] = 1'b1;
       end
     end
   end
 
-  // queue lookup
-  always_comb begin
-    for (int b = 0; b < 12; b++) begin
-      for (int e = 0; e < 4; e++) begin
-        hit[b][e] = entry_valid[b][e] & (entry_row[b][e] == read_row[b]);
-      end
-    end
-  end
-
-  // Each read first picks the entries of its own bank, then the entry of its byte lane.
+  // Queue lookup per read. The entries are compared with the read's own row and lane, and
+  // the grant is applied last, which keeps it off the entry compare path. Every granted
+  // read of one bank has the same row, so this equals a lookup with the bank's row.
   always_comb begin
     for (int o = 0; o < 4; o++) begin
-      logic [3:0]      bank_hit;
-      logic [3:0][2:0] bank_lane;
-      logic [3:0][3:0] bank_older;
-      logic [1:0]      pick;
-      bank_hit   = hit[rq_bank[o]];
-      bank_lane  = entry_lane[rq_bank[o]];
-      bank_older = entry_older[rq_bank[o]];
-      pick       = 2'd0;
+      logic [3:0] match;
+      logic [1:0] pick;
+      pick = 2'd0;
       for (int e = 0; e < 4; e++) begin
-        match[o][e] = grant[o] & bank_hit[e] & (bank_lane[e] == rq_lane[o]);
+        match[e] = entry_valid[read_bank[o]][e] &&
+                   (entry_row[read_bank[o]][e] == read_row[o]) &&
+                   (entry_lane[read_bank[o]][e] == read_lane[o]);
       end
       for (int e = 0; e < 4; e++) begin
-        youngest[o][e] = match[o][e] & ((match[o] & bank_older[e]) == 4'd0);
-        if (youngest[o][e]) begin
+        youngest[o][e] = grant[o] & match[e] & ((match & entry_older[read_bank[o]][e]) == 4'd0);
+        if (match[e] && (match & entry_older[read_bank[o]][e]) == 4'd0) begin
           pick = 2'(e);
         end
       end
-      forward[o]      = match[o] != 4'd0;
-      forward_data[o] = entry_data[rq_bank[o]][pick];
+      forward[o]      = grant[o] & (match != 4'd0);
+      forward_data[o] = entry_data[read_bank[o]][pick];
     end
   end
 
+  // write ranks: the k-th write of the beat to a bank takes that bank's k-th free entry
   always_comb begin
-    for (int b = 0; b < 12; b++) begin
-      consume[b] = 4'd0;
-      for (int o = 0; o < 4; o++) begin
-        if (rq_bank[o] == 4'(b)) begin
-          consume[b] = consume[b] | youngest[o];
+    for (int w = 0; w < 4; w++) begin
+      write_rank[w] = 2'd0;
+      for (int prev = 0; prev < w; prev++) begin
+        if (rq_wr[prev] && write_same[w][prev]) begin
+          write_rank[w] = write_rank[w] + 2'd1;
         end
+      end
+    end
+    writes_fit = 1'b1;
+    for (int w = 0; w < 4; w++) begin
+      if (rq_wr[w] && {1'b0, write_rank[w]} >= free_count[write_bank[w]]) begin
+        writes_fit = 1'b0;
       end
     end
   end
 
-  // drain, oldest entry first
-  always_comb begin
-    for (int b = 0; b < 12; b++) begin
+  assign req_take = rq_valid & reads_done & writes_fit;
+
+  // per bank: drain, allocation and entry update
+  for (genvar b = 0; b < 12; b++) begin : gen_bank
+    logic [3:0] consume;
+    logic [3:0] oldest;
+    logic [1:0] first;
+    logic       drain;
+    logic [3:0] alloc;
+    logic [1:0] alloc_write [4];
+    logic [1:0] free_rank [4];
+    logic [8:0] bank_row;
+
+    // granted reads of one bank share a word
+    always_comb begin
+      bank_row = 9'd0;
+      for (int o = 0; o < 4; o++) begin
+        if (grant[o] && read_bank[o] == 4'(b)) begin
+          bank_row = bank_row | read_row[o];
+        end
+      end
+    end
+
+    always_comb begin
+      consume = 4'd0;
+      for (int o = 0; o < 4; o++) begin
+        if (read_bank[o] == 4'(b)) begin
+          consume = consume | youngest[o];
+        end
+      end
+    end
+
+    // oldest entry first
+    always_comb begin
       for (int e = 0; e < 4; e++) begin
         logic none_older;
         none_older = 1'b1;
@@ -166,86 +204,62 @@ module bank_sched (
             none_older = 1'b0;
           end
         end
-        oldest[b][e] = entry_valid[b][e] & none_older;
+        oldest[e] = entry_valid[b][e] & none_older;
       end
-      drain[b] = ~read_en[b] & (entry_valid[b] != 4'd0);
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 12; b++) begin
-      logic [1:0] first;
       first = 2'd0;
       for (int e = 3; e >= 0; e--) begin
-        if (oldest[b][e]) begin
+        if (oldest[e]) begin
           first = 2'(e);
         end
       end
-      cmd_read[b]  = read_en[b];
-      cmd_write[b] = drain[b];
-      cmd_row[b]   = read_en[b] ? read_row[b] : entry_row[b][first];
-      cmd_lane[b]  = 8'd1 << entry_lane[b][first];
-      cmd_data[b]  = entry_data[b][first];
     end
-  end
 
-  // write allocation: the k-th write to a bank takes its k-th free entry
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      write_rank[w] = 2'd0;
-      for (int prev = 0; prev < w; prev++) begin
-        if (rq_wr[prev] && rq_wsame_bank[w][prev]) begin
-          write_rank[w] = write_rank[w] + 2'd1;
-        end
-      end
-    end
-    for (int b = 0; b < 12; b++) begin
-      free_count[b] = 3'd0;
+    assign drain = ~read_en[b] & (entry_valid[b] != 4'd0);
+
+    assign cmd_read[b]  = read_en[b];
+    assign cmd_write[b] = drain;
+    assign cmd_row[b]   = read_en[b] ? bank_row : entry_row[b][first];
+    assign cmd_lane[b]  = 8'd1 << entry_lane[b][first];
+    assign cmd_data[b]  = entry_data[b][first];
+
+    always_comb begin
+      logic [2:0] count;
+      count = 3'd0;
       for (int e = 0; e < 4; e++) begin
-        free_rank[b][e] = free_count[b][1:0];
-        free_count[b]   = free_count[b] + {2'd0, ~entry_valid[b][e]};
+        free_rank[e] = count[1:0];
+        count        = count + {2'd0, ~entry_valid[b][e]};
       end
-    end
-    writes_fit = 1'b1;
-    for (int w = 0; w < 4; w++) begin
-      if (rq_wr[w] && {1'b0, write_rank[w]} >= free_count[rq_wbank[w]]) begin
-        writes_fit = 1'b0;
-      end
-    end
-    for (int b = 0; b < 12; b++) begin
+      free_count[b] = count;
       for (int e = 0; e < 4; e++) begin
-        alloc[b][e]       = 1'b0;
-        alloc_write[b][e] = 2'd0;
+        alloc[e]       = 1'b0;
+        alloc_write[e] = 2'd0;
         for (int w = 0; w < 4; w++) begin
-          if (req_take && rq_wr[w] && rq_wbank[w] == 4'(b) && !entry_valid[b][e] &&
-              write_rank[w] == free_rank[b][e]) begin
-            alloc[b][e]       = 1'b1;
-            alloc_write[b][e] = 2'(w);
+          if (req_take && rq_wr[w] && write_bank[w] == 4'(b) && !entry_valid[b][e] &&
+              write_rank[w] == free_rank[e]) begin
+            alloc[e]       = 1'b1;
+            alloc_write[e] = 2'(w);
           end
         end
       end
     end
-  end
 
-  assign req_take = rq_valid & reads_done & writes_fit;
-
-  // queue entries
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      entry_valid <= '0;
-      entry_older <= '0;
-    end else begin
-      for (int b = 0; b < 12; b++) begin
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        entry_valid[b] <= 4'd0;
         for (int e = 0; e < 4; e++) begin
-          if (alloc[b][e]) begin
+          entry_older[b][e] <= 4'd0;
+        end
+      end else begin
+        for (int e = 0; e < 4; e++) begin
+          if (alloc[e]) begin
             entry_valid[b][e] <= 1'b1;
-          end else if (consume[b][e] || (drain[b] && oldest[b][e])) begin
+          end else if (consume[e] || (drain && oldest[e])) begin
             entry_valid[b][e] <= 1'b0;
           end
           for (int x = 0; x < 4; x++) begin
-            if (alloc[b][e] && alloc[b][x]) begin
+            if (alloc[e] && alloc[x]) begin
               entry_older[b][x][e] <= 1'(x < e);
-            end else if (alloc[b][e]) begin
+            end else if (alloc[e]) begin
               entry_older[b][x][e] <= 1'b1;
               entry_older[b][e][x] <= 1'b0;
             end
@@ -253,15 +267,13 @@ module bank_sched (
         end
       end
     end
-  end
 
-  always_ff @(posedge core_clk) begin
-    for (int b = 0; b < 12; b++) begin
+    always_ff @(posedge core_clk) begin
       for (int e = 0; e < 4; e++) begin
-        if (alloc[b][e]) begin
-          entry_row[b][e]  <= rq_wrow[alloc_write[b][e]];
-          entry_lane[b][e] <= rq_wlane[alloc_write[b][e]];
-          entry_data[b][e] <= rq_wdata[alloc_write[b][e]];
+        if (alloc[e]) begin
+          entry_row[b][e]  <= write_row[alloc_write[e]];
+          entry_lane[b][e] <= write_lane[alloc_write[e]];
+          entry_data[b][e] <= write_data[alloc_write[e]];
         end
       end
     end
@@ -285,14 +297,12 @@ module bank_sched (
   end
 
   // lane hand-off to the crossbar
-  always_comb begin
-    for (int o = 0; o < 4; o++) begin
-      lane_load[o]   = rq_valid & ((~started & rq_byp[o]) | grant[o]);
-      lane_bypass[o] = rq_byp[o] | forward[o];
-      lane_data[o]   = rq_byp[o] ? rq_byp_data[o] : forward_data[o];
-      lane_bank[o]   = rq_bank[o];
-      lane_byte[o]   = rq_lane[o];
-    end
+  for (genvar o = 0; o < 4; o++) begin : gen_lane
+    assign lane_load[o]   = rq_valid & ((~started & rq_byp[o]) | grant[o]);
+    assign lane_bypass[o] = rq_byp[o] | forward[o];
+    assign lane_data[o]   = rq_byp[o] ? rq_byp_data[o] : forward_data[o];
+    assign lane_bank[o]   = rq_bank[o];
+    assign lane_byte[o]   = rq_lane[o];
   end
 
   assign beat_fire = rq_valid & reads_done & ~sent;

@@ -61,18 +61,29 @@ module xbar (
   end
 
   // byte select
-  always_comb begin
-    for (int o = 0; o < 4; o++) begin
-      select[o] = data_q[2][o];
-      if (!bypass_q[2][o]) begin
-        select[o] = 8'd0;
-        for (int b = 0; b < 12; b++) begin
-          if (bank_q[2][o] == 4'(b)) begin
-            select[o] = bank_data[b][8*byte_q[2][o] +: 8];
-          end
+  for (genvar o = 0; o < 4; o++) begin : gen_select
+    logic [3:0] bank;
+    logic [2:0] byte_index;
+    logic [7:0] bank_byte [12];
+    logic [7:0] picked;
+
+    assign bank       = bank_q[2][o];
+    assign byte_index = byte_q[2][o];
+
+    for (genvar b = 0; b < 12; b++) begin : gen_bank
+      assign bank_byte[b] = bank_data[b][8*byte_index +: 8];
+    end
+
+    always_comb begin
+      picked = 8'd0;
+      for (int b = 0; b < 12; b++) begin
+        if (bank == 4'(b)) begin
+          picked = bank_byte[b];
         end
       end
     end
+
+    assign select[o] = bypass_q[2][o] ? data_q[2][o] : picked;
   end
 
   // edge 4
