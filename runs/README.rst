@@ -1,0 +1,11 @@
+Runs
+====
+
+One row per run that reached a stage, in ``runs.csv``. Figures are at the slow corner (1.08 V,
+125 C) with 5% OCV, 0.25 ns setup uncertainty, scan flops in place and ideal clocks unless the
+record says otherwise. Logic cells exclude buffers and ties. "--" means the stage did not give
+the figure.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
