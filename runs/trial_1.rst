@@ -26,7 +26,7 @@ is in the RTL: no stage keeps more than two multiplies in series. The outline is
 than the plan's 815 x 920 um because the partition is three times its cell estimate; about
 5,200 holding flops each cost a mux because the kit has no enable flop and the first synthesis
 inserted no clock gates. A later experiment with Yosys's ``clockgate`` on the same RTL gave
-31,371 instead of 23,770 cells for a plain ``synth``/``abc`` mapping.
+23,770 instead of 31,371 cells for a plain ``synth``/``abc`` mapping.
 
 Top
 ---
