@@ -6,6 +6,9 @@ SHELL := /bin/bash
 THREADS ?= 8
 PYTHON ?= python3
 export TMPDIR ?= /tmp
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: ci test-model test-checks cases model bench bench-part bench-top mutants mutants-part \
         mutants-top flow clean
