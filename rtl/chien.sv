@@ -1,10 +1,10 @@
 // Chien search of the four paths, one position a cycle.
-// Every path keeps its own Lambda, evaluator, position x = alpha^-i and t, so steps of
-// different paths can follow each other in any order. A step reads its path's x in the
-// cycle after it arrives, forms x^1..x^8, and in the next cycle evaluates Lambda(x),
-// the odd part of Lambda(x) and the evaluator at x for forney. Loads write x at once
-// but the coefficients one cycle later, so steps of the previous codeword that are
-// still in flight read the old coefficients.
+// Each path keeps its own Lambda, evaluator, t and the odd powers x, x^3, x^5, x^7 of its
+// position x = alpha^-i, which every step advances by constant multiples. The step arrival
+// stage only squares these into the even powers, and the next stage evaluates Lambda(x), its
+// odd part and the evaluator at x for forney. Loads write the powers at once but the
+// coefficients one cycle later, so steps of the previous codeword still in flight read the
+// old coefficients.
 module chien (
   input  logic        clk,
   input  logic        rst_n,
@@ -31,8 +31,8 @@ module chien (
   output logic [7:0]  eval_scale
 );
 
-  // Position N-1 is x = alpha^(1-N). With N = 16h+l that is HIGH[h] * LOW[l], two small
-  // tables and a multiplier in place of a 256-entry table.
+  // Position N-1 is x = alpha^(1-N). With N = 16h+l, x^k is HIGH_k[h] * LOW_k[l], two small
+  // tables and a multiplier per odd k in place of 256-entry tables.
   function automatic logic [127:0] build_table(int first, int stride);
     logic [127:0] entries;
     logic [7:0] value;
@@ -58,15 +58,32 @@ module chien (
     return spread[7:0];
   endfunction
 
-  localparam logic [127:0] HIGH = build_table(1, -16);
-  localparam logic [127:0] LOW = build_table(0, -1);
+  function automatic logic [7:0] times_alpha(logic [7:0] value, int exponent);
+    logic [7:0] result;
+    result = value;
+    for (int i = 0; i < exponent; i++) begin
+      result = {result[6:0], 1'b0} ^ (result[7] ? 8'h1D : 8'h00);
+    end
+    return result;
+  endfunction
 
-  logic [7:0] start_x;
+  logic [31:0] start_powers;
+  logic [31:0] next_powers;
 
-  gf_mul u_start (.a(HIGH[8*load_n[7:4] +: 8]), .b(LOW[8*load_n[3:0] +: 8]), .y(start_x));
+  for (genvar k = 0; k < 4; k++) begin : g_start
+    localparam int EXPONENT = 2 * k + 1;
+    localparam logic [127:0] HIGH = build_table(EXPONENT, -16 * EXPONENT);
+    localparam logic [127:0] LOW = build_table(0, -EXPONENT);
+
+    gf_mul u_start (
+      .a(HIGH[8*load_n[7:4] +: 8]),
+      .b(LOW[8*load_n[3:0] +: 8]),
+      .y(start_powers[8*k +: 8])
+    );
+  end
 
   // per-path state
-  logic [7:0]  position [4];
+  logic [31:0] odd_powers [4];
   logic [3:0]  path_t [4];
   logic        path_fail [4];
   logic [71:0] lambda [4];
@@ -81,8 +98,6 @@ module chien (
   logic        first_valid;
   logic [1:0]  first_path;
   logic [7:0]  first_byte;
-  logic [7:0]  x;
-  logic [7:0]  next_x;
 
   // second stage registers
   logic        second_valid;
@@ -104,9 +119,9 @@ module chien (
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (load_valid && load_path == 2'(p)) begin
-        position[p] <= start_x;
+        odd_powers[p] <= start_powers;
       end else if (first_valid && first_path == 2'(p)) begin
-        position[p] <= next_x;
+        odd_powers[p] <= next_powers;
       end
     end
   end
@@ -152,28 +167,35 @@ module chien (
     first_byte <= step_byte;
   end
 
-  // powers of x
-  logic [7:0] x2;
-  logic [7:0] x3;
-  logic [7:0] x4;
-  logic [7:0] x5;
-  logic [7:0] x6;
-  logic [7:0] x7;
-  logic [7:0] x8;
+  // Powers of x. The odd powers are kept as state because forming them here from x chains
+  // two multiplies and two squarings, which does not fit the cycle after placement.
+  logic [31:0] step_powers;
+  logic [7:0]  x;
+  logic [7:0]  x2;
+  logic [7:0]  x3;
+  logic [7:0]  x4;
+  logic [7:0]  x5;
+  logic [7:0]  x6;
+  logic [7:0]  x7;
+  logic [7:0]  x8;
 
-  assign x = position[first_path];
-  assign next_x = {x[6:0], 1'b0} ^ (x[7] ? 8'h1D : 8'h00);
+  assign step_powers = odd_powers[first_path];
+
+  assign x = step_powers[7:0];
+  assign x3 = step_powers[15:8];
+  assign x5 = step_powers[23:16];
+  assign x7 = step_powers[31:24];
 
   assign x2 = square(x);
   assign x4 = square(x2);
   assign x8 = square(x4);
-
-  gf_mul u_x3 (.a(x2), .b(x), .y(x3));
-  gf_mul u_x5 (.a(x4), .b(x), .y(x5));
-
   assign x6 = square(x3);
 
-  gf_mul u_x7 (.a(x6), .b(x), .y(x7));
+  // next position, x^k times alpha^k
+  assign next_powers[7:0] = times_alpha(x, 1);
+  assign next_powers[15:8] = times_alpha(x3, 3);
+  assign next_powers[23:16] = times_alpha(x5, 5);
+  assign next_powers[31:24] = times_alpha(x7, 7);
 
   always_ff @(posedge clk) begin
     second_path <= first_path;
