@@ -7,6 +7,7 @@
 module bank_sched (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             test_enable,
 
   input  logic             rq_valid,
   input  logic [3:0]       rq_tag,
@@ -268,14 +269,29 @@ module bank_sched (
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      for (int e = 0; e < 4; e++) begin
-        if (alloc[e]) begin
-          entry_row[b][e]  <= write_row[alloc_write[e]];
-          entry_lane[b][e] <= write_lane[alloc_write[e]];
-          entry_data[b][e] <= write_data[alloc_write[e]];
-        end
+    // entry fields load through one clock gate per entry
+    for (genvar e = 0; e < 4; e++) begin : gen_entry
+      logic       entry_clk;
+      logic [8:0] row_q;
+      logic [2:0] lane_q;
+      logic [7:0] data_q;
+
+      clk_gate u_entry_gate (
+        .clk         (core_clk),
+        .enable      (alloc[e]),
+        .test_enable (test_enable),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        row_q  <= write_row[alloc_write[e]];
+        lane_q <= write_lane[alloc_write[e]];
+        data_q <= write_data[alloc_write[e]];
       end
+
+      assign entry_row[b][e]  = row_q;
+      assign entry_lane[b][e] = lane_q;
+      assign entry_data[b][e] = data_q;
     end
   end
 

@@ -277,6 +277,7 @@ module fec_top (
   reconfig u_reconfig (
     .core_clk            (core_clk_int),
     .core_rst_n          (core_rst_sync_n),
+    .test_enable         (test_enable),
     .cfg_write           (rcfg_cfg_write),
     .arm_write           (rcfg_arm_write),
     .wdata               (reg_wdata),
@@ -401,6 +402,7 @@ module fec_top (
   bank_sched u_bank_sched (
     .core_clk      (core_clk_int),
     .core_rst_n    (core_rst_sync_n),
+    .test_enable   (test_enable),
     .rq_valid      (rq_valid),
     .rq_tag        (rq_tag),
     .rq_keep       (rq_keep),

@@ -1,8 +1,8 @@
 // Per-path deinterleaver settings and their derived constants, on the top ring node.
-// Registers follow the top register map. After each write of PATH_CFG (or RCFG_CFG) a
-// small shift-and-add engine derives the constants that the address walk steps by:
-// e = floor(D*DINV/I), (D+1) div I, (D+1) mod I, I*D and D*DINV. It runs MSB first over
-// ten bits of D and D+1 and takes ten cycles, well under the spacing of ring transfers.
+// After each write of PATH_CFG (or RCFG_CFG) a shift-and-add engine derives the constants
+// that the address walk steps by: e = floor(D*DINV/I), (D+1) div I and (D+1) mod I. It runs
+// MSB first over ten bits of D and D+1 and takes ten cycles, well under the spacing of ring
+// transfers. I*D and D*DINV are not stored but formed after the read mux.
 module path_table (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -70,8 +70,6 @@ module path_table (
   logic [8:0]  path_e    [16];
   logic [8:0]  path_dq   [16];
   logic [7:0]  path_dr   [16];
-  logic [16:0] path_id   [16];
-  logic [15:0] path_ddi  [16];
   logic [15:0] enable;
   logic [15:0] restart;
 
@@ -84,6 +82,8 @@ module path_table (
   // engine state
   logic [16:0] need;
   logic        busy;
+  logic        start;
+  logic        hold;
   logic [4:0]  target;
   logic [3:0]  count;
   logic [7:0]  eng_i;
@@ -106,6 +106,20 @@ module path_table (
   logic [8:0]  old_dq;
   logic [7:0]  old_dr;
 
+  // shared read port of the register interface and the engine
+  logic [3:0]  slow_path;
+  logic [7:0]  slow_i;
+  logic [8:0]  slow_d;
+  logic [7:0]  slow_dinv;
+  logic [15:0] slow_base;
+  logic [8:0]  slow_dq;
+  logic [7:0]  slow_dr;
+
+  // derived constants written into the table
+  logic [8:0]  load_e;
+  logic [8:0]  load_dq;
+  logic [7:0]  load_dr;
+
   assign reg_path  = reg_addr[6:3];
   assign reg_field = reg_addr[2:0];
   assign write_cfg  = reg_valid & reg_write & ~reg_addr[7] & (reg_field == 3'd0);
@@ -114,6 +128,18 @@ module path_table (
   assign rcfg_cfg_write = reg_valid & reg_write & (reg_addr == 8'h80);
   assign rcfg_arm_write = reg_valid & reg_write & (reg_addr == 8'h81);
 
+  // The register interface owns the slow port in its strobe cycle, and the engine
+  // waits a cycle before it starts.
+  assign eng_path  = pick[4] ? rcfg_path : pick[3:0];
+  assign slow_path = reg_valid ? reg_path : eng_path;
+
+  assign slow_i    = path_i[slow_path];
+  assign slow_d    = path_d[slow_path];
+  assign slow_dinv = path_dinv[slow_path];
+  assign slow_base = path_base[slow_path];
+  assign slow_dq   = path_dq[slow_path];
+  assign slow_dr   = path_dr[slow_path];
+
   // register read
   assign stat_tag = reg_path;
 
@@ -121,8 +147,8 @@ module path_table (
     reg_rdata = 32'd0;
     if (!reg_addr[7]) begin
       case (reg_field)
-        3'd0: reg_rdata = {path_dinv[reg_path], 7'd0, path_d[reg_path], path_i[reg_path]};
-        3'd1: reg_rdata = {16'd0, path_base[reg_path]};
+        3'd0: reg_rdata = {slow_dinv, 7'd0, slow_d, slow_i};
+        3'd1: reg_rdata = {16'd0, slow_base};
         3'd2: reg_rdata = {31'd0, enable[reg_path]};
         3'd3: reg_rdata = {14'd0,
                            rcfg_draining & (rcfg_path == reg_path),
@@ -137,7 +163,7 @@ module path_table (
     end
   end
 
-  // read ports
+  // address generator port
   assign cfg_i       = path_i[cfg_tag];
   assign cfg_d       = path_d[cfg_tag];
   assign cfg_dinv    = path_dinv[cfg_tag];
@@ -145,23 +171,33 @@ module path_table (
   assign cfg_e       = path_e[cfg_tag];
   assign cfg_dq      = path_dq[cfg_tag];
   assign cfg_dr      = path_dr[cfg_tag];
-  assign cfg_id      = path_id[cfg_tag];
-  assign cfg_ddi     = path_ddi[cfg_tag];
+  assign cfg_id      = {9'd0, cfg_i} * {8'd0, cfg_d};
+  assign cfg_ddi     = 16'({8'd0, cfg_d} * {9'd0, cfg_dinv});
   assign cfg_restart = restart[cfg_tag];
   assign path_enable = enable;
 
+  // A commit and an engine result share one write bus. The engine result waits while a
+  // commit is written, so both land.
+  assign load_e  = commit ? commit_e : e_quot;
+  assign load_dq = commit ? commit_dq : q_quot[8:0];
+  assign load_dr = commit ? commit_dr : q_rem;
 
-  // settings, one clock gate per path
-  logic [15:0] path_clk;
-  logic [15:0] path_load;
+  // settings, one clock gate per path and field group
+  // The gated clocks also run while core reset is asserted, so the flops behind them take
+  // their reset at a clock edge even when the reset is already low at power-up.
+  logic resetting;
+
+  assign resetting = ~core_rst_n;
 
   for (genvar p = 0; p < 16; p++) begin : gen_path
-    clk_gate u_path_gate (
-      .clk         (core_clk),
-      .enable      (path_load[p]),
-      .test_enable (test_enable),
-      .gclk        (path_clk[p])
-    );
+    logic cfg_here;
+    logic base_here;
+    logic done_here;
+    logic commit_here;
+    logic cfg_clk;
+    logic depth_clk;
+    logic base_clk;
+    logic derived_clk;
 
     logic [7:0]  i_q;
     logic [8:0]  d_q;
@@ -170,58 +206,82 @@ module path_table (
     logic [8:0]  e_q;
     logic [8:0]  dq_q;
     logic [7:0]  dr_q;
-    logic [16:0] id_q;
-    logic [15:0] ddi_q;
-    logic        cfg_here;
-    logic        base_here;
-    logic        done_here;
-    logic        commit_here;
 
     assign cfg_here    = write_cfg && reg_path == 4'(p);
     assign base_here   = write_base && reg_path == 4'(p);
     assign done_here   = done && target == 5'(p);
     assign commit_here = commit && rcfg_path == 4'(p);
 
-    always_ff @(posedge path_clk[p] or negedge core_rst_n) begin
+    clk_gate u_cfg_gate (
+      .clk         (core_clk),
+      .enable      (cfg_here | resetting),
+      .test_enable (test_enable),
+      .gclk        (cfg_clk)
+    );
+
+    clk_gate u_depth_gate (
+      .clk         (core_clk),
+      .enable      (cfg_here | commit_here | resetting),
+      .test_enable (test_enable),
+      .gclk        (depth_clk)
+    );
+
+    clk_gate u_base_gate (
+      .clk         (core_clk),
+      .enable      (base_here | resetting),
+      .test_enable (test_enable),
+      .gclk        (base_clk)
+    );
+
+    clk_gate u_derived_gate (
+      .clk         (core_clk),
+      .enable      (done_here | commit_here | resetting),
+      .test_enable (test_enable),
+      .gclk        (derived_clk)
+    );
+
+    always_ff @(posedge cfg_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        i_q    <= 8'd1;
-        d_q    <= 9'd1;
-        dinv_q <= 8'd0;
-        base_q <= 16'd0;
-        e_q    <= 9'd0;
-        dq_q   <= 9'd2;
-        dr_q   <= 8'd0;
-        id_q   <= 17'd1;
-        ddi_q  <= 16'd0;
+        i_q <= 8'd1;
       end else begin
-        if (cfg_here) begin
-          i_q    <= reg_wdata[7:0];
-          d_q    <= reg_wdata[16:8];
-          dinv_q <= reg_wdata[31:24];
-        end else if (commit_here) begin
-          d_q    <= commit_d;
-          dinv_q <= commit_dinv;
-        end
-        if (base_here) begin
-          base_q <= reg_wdata[15:0];
-        end
-        if (done_here) begin
-          e_q   <= e_quot;
-          dq_q  <= q_quot[8:0];
-          dr_q  <= q_rem;
-          id_q  <= id_acc;
-          ddi_q <= ddi_acc[15:0];
-        end else if (commit_here) begin
-          e_q   <= commit_e;
-          dq_q  <= commit_dq;
-          dr_q  <= commit_dr;
-          id_q  <= commit_id;
-          ddi_q <= commit_ddi;
-        end
+        i_q <= reg_wdata[7:0];
       end
     end
 
-    assign path_load[p] = cfg_here | base_here | done_here | commit_here;
+    // a ring write wins over a commit of the same path
+    always_ff @(posedge depth_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        d_q    <= 9'd1;
+        dinv_q <= 8'd0;
+      end else if (cfg_here) begin
+        d_q    <= reg_wdata[16:8];
+        dinv_q <= reg_wdata[31:24];
+      end else begin
+        d_q    <= commit_d;
+        dinv_q <= commit_dinv;
+      end
+    end
+
+    always_ff @(posedge base_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        base_q <= 16'd0;
+      end else begin
+        base_q <= reg_wdata[15:0];
+      end
+    end
+
+    always_ff @(posedge derived_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        e_q  <= 9'd0;
+        dq_q <= 9'd2;
+        dr_q <= 8'd0;
+      end else begin
+        e_q  <= load_e;
+        dq_q <= load_dq;
+        dr_q <= load_dr;
+      end
+    end
+
     assign path_i[p]    = i_q;
     assign path_d[p]    = d_q;
     assign path_dinv[p] = dinv_q;
@@ -229,8 +289,6 @@ module path_table (
     assign path_e[p]    = e_q;
     assign path_dq[p]   = dq_q;
     assign path_dr[p]   = dr_q;
-    assign path_id[p]   = id_q;
-    assign path_ddi[p]  = ddi_q;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -263,7 +321,9 @@ module path_table (
     end
   end
 
-  assign done = busy & (count == 4'd10);
+  assign start = ~busy & pick_valid & ~reg_valid;
+  assign hold  = busy & (count == 4'd10) & commit;
+  assign done  = busy & (count == 4'd10) & ~commit;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -275,15 +335,15 @@ module path_table (
       for (int r = 0; r < 17; r++) begin
         if ((r < 16 && write_cfg && reg_path == 4'(r)) || (r == 16 && rcfg_cfg_write)) begin
           need[r] <= 1'b1;
-        end else if (!busy && pick_valid && pick == 5'(r)) begin
+        end else if (start && pick == 5'(r)) begin
           need[r] <= 1'b0;
         end
       end
       if (!busy) begin
-        busy   <= pick_valid;
+        busy   <= start;
         target <= pick;
         count  <= 4'd0;
-      end else begin
+      end else if (!hold) begin
         busy  <= ~done;
         count <= count + 4'd1;
       end
@@ -295,18 +355,25 @@ module path_table (
   assign e_sum = {1'b0, e_rem, 1'b0} + (eng_d[9] ? {2'b0, eng_dinv} : 10'd0);
   assign q_sum = {q_rem, eng_d1[9]};
 
-  // one read port serves the engine; a depth change reads the old settings of its path
-  assign eng_path = pick[4] ? rcfg_path : pick[3:0];
+  // engine registers stop while a finished result waits for the write bus
+  logic engine_clk;
 
-  always_ff @(posedge core_clk) begin
+  clk_gate u_engine_gate (
+    .clk         (core_clk),
+    .enable      (~hold),
+    .test_enable (test_enable),
+    .gclk        (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
     if (!busy) begin
-      eng_i    <= path_i[eng_path];
-      eng_dinv <= pick[4] ? rcfg_new_dinv : path_dinv[eng_path];
-      eng_d    <= {1'b0, pick[4] ? rcfg_new_d : path_d[eng_path]};
-      eng_d1   <= {1'b0, pick[4] ? rcfg_new_d : path_d[eng_path]} + 10'd1;
-      old_d    <= path_d[eng_path];
-      old_dq   <= path_dq[eng_path];
-      old_dr   <= path_dr[eng_path];
+      eng_i    <= slow_i;
+      eng_dinv <= pick[4] ? rcfg_new_dinv : slow_dinv;
+      eng_d    <= {1'b0, pick[4] ? rcfg_new_d : slow_d};
+      eng_d1   <= {1'b0, pick[4] ? rcfg_new_d : slow_d} + 10'd1;
+      old_d    <= slow_d;
+      old_dq   <= slow_dq;
+      old_dr   <= slow_dr;
       e_quot   <= 9'd0;
       e_rem    <= 8'd0;
       q_quot   <= 10'd0;

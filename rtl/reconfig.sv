@@ -1,9 +1,11 @@
 // Depth change of one path: holds the new depth, the arming block and the drain end.
-// The last old byte leaves at q = K*I + (D-1)*I - D, kept here as block and offset.
-// The path's current settings are captured when the new depth's constants are derived.
+// The last old byte leaves at q = K*I + (D-1)*I - D, kept here as block and offset. The
+// offset part depends only on the old I and D, so it is formed when the new depth's
+// constants are derived, and the block part when the change is armed.
 module reconfig (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_enable,
 
   input  logic        cfg_write,
   input  logic        arm_write,
@@ -49,47 +51,91 @@ module reconfig (
   output logic [15:0] new_md1
 );
 
+  logic        cfg_seen;
+  logic        arm_take;
   logic [7:0]  path_i;
-  logic [8:0]  path_d;
-  logic [8:0]  path_dq;
-  logic [7:0]  path_dr;
+  logic [9:0]  end_offset;
   logic [8:0]  d_div;
   logic [7:0]  d_mod;
   logic [8:0]  d_ceil;
-  logic [15:0] end_block;
+  logic [9:0]  offset;
   logic [7:0]  end_pos;
+  logic [15:0] end_block;
 
-  // D div I and D mod I from D+1 = dq*I + dr
+  // An arm is taken only after a RCFG_CFG write since core reset, and never while a
+  // change is armed. Without the first rule an arm written just before a core reset could
+  // land after it on the cleared settings.
+  assign arm_take = arm_write & cfg_seen & ~rcfg_armed;
+
+  // D div I and D mod I of the old depth, from D+1 = dq*I + dr
   always_comb begin
-    if (path_dr != 8'd0) begin
-      d_div = path_dq;
-      d_mod = path_dr - 8'd1;
+    if (derive_old_dr != 8'd0) begin
+      d_div = derive_old_dq;
+      d_mod = derive_old_dr - 8'd1;
     end else begin
-      d_div = path_dq - 9'd1;
-      d_mod = path_i - 8'd1;
+      d_div = derive_old_dq - 9'd1;
+      d_mod = derive_old_i - 8'd1;
     end
     d_ceil = d_div + {8'd0, d_mod != 8'd0};
-    if (path_i == 8'd1) begin
-      end_block = wdata[15:0] - 16'd1;
-      end_pos   = 8'd0;
+
+    // I = 1 is kept apart because (D+1) div I does not fit nine bits at D = 511
+    if (derive_old_i == 8'd1) begin
+      offset  = 10'h3FF;
+      end_pos = 8'd0;
     end else begin
-      end_block = wdata[15:0] + {7'd0, path_d} - 16'd1 - {7'd0, d_ceil};
-      end_pos   = (d_mod == 8'd0) ? 8'd0 : path_i - d_mod;
+      offset  = {1'b0, derive_old_d} - 10'd1 - {1'b0, d_ceil};
+      end_pos = (d_mod == 8'd0) ? 8'd0 : derive_old_i - d_mod;
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  assign end_block = wdata[15:0] + {{6{end_offset[9]}}, end_offset};
+
+  // field groups behind their own clock gates
+  // The gated clocks also run while core reset is asserted, so the flops behind them take
+  // their reset at a clock edge even when the reset is already low at power-up.
+  logic resetting;
+
+  assign resetting = ~core_rst_n;
+
+  logic cfg_clk;
+  logic derive_clk;
+  logic arm_clk;
+
+  clk_gate u_cfg_gate (
+    .clk         (core_clk),
+    .enable      (cfg_write | resetting),
+    .test_enable (test_enable),
+    .gclk        (cfg_clk)
+  );
+
+  clk_gate u_derive_gate (
+    .clk         (core_clk),
+    .enable      (derive_done | resetting),
+    .test_enable (test_enable),
+    .gclk        (derive_clk)
+  );
+
+  clk_gate u_arm_gate (
+    .clk         (core_clk),
+    .enable      (arm_take | resetting),
+    .test_enable (test_enable),
+    .gclk        (arm_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      rcfg_path           <= 4'd0;
-      rcfg_armed          <= 1'b0;
-      rcfg_draining       <= 1'b0;
-      rcfg_block          <= 16'd0;
-      rcfg_end_block      <= 16'd0;
-      rcfg_end_before     <= '0;
-      rcfg_end_pos        <= 8'd0;
-      rcfg_end_pos_plus_i <= 9'd0;
-      new_d               <= 9'd1;
-      new_dinv            <= 8'd0;
+      rcfg_path <= 4'd0;
+      new_d     <= 9'd1;
+      new_dinv  <= 8'd0;
+    end else begin
+      rcfg_path <= wdata[3:0];
+      new_d     <= wdata[16:8];
+      new_dinv  <= wdata[31:24];
+    end
+  end
+
+  always_ff @(posedge derive_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       new_e               <= 9'd0;
       new_dq              <= 9'd0;
       new_dr              <= 8'd0;
@@ -99,43 +145,54 @@ module reconfig (
       new_ak1             <= 16'd0;
       new_md1             <= 16'd0;
       path_i              <= 8'd1;
-      path_d              <= 9'd1;
-      path_dq             <= 9'd2;
-      path_dr             <= 8'd0;
+      end_offset          <= 10'h3FF;
+      rcfg_end_pos        <= 8'd0;
+      rcfg_end_pos_plus_i <= 9'd0;
+    end else begin
+      new_e               <= derive_e;
+      new_dq              <= derive_dq;
+      new_dr              <= derive_dr;
+      new_id              <= derive_id;
+      new_ddi             <= derive_ddi;
+      new_fk1             <= {3'd0, derive_e} - {3'd0, new_d};
+      new_ak1             <= derive_ddi - derive_id[15:0];
+      new_md1             <= {7'd0, new_d} - derive_id[15:0];
+      path_i              <= derive_old_i;
+      end_offset          <= offset;
+      rcfg_end_pos        <= end_pos;
+      rcfg_end_pos_plus_i <= {1'b0, end_pos} + {1'b0, derive_old_i};
+    end
+  end
+
+  always_ff @(posedge arm_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rcfg_block      <= 16'd0;
+      rcfg_end_block  <= 16'd0;
+      rcfg_end_before <= '0;
+    end else begin
+      rcfg_block     <= wdata[15:0];
+      rcfg_end_block <= end_block;
+      for (int k = 1; k <= 4; k++) begin
+        rcfg_end_before[k] <= end_block - 16'(k);
+      end
+    end
+  end
+
+  // change state
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_seen      <= 1'b0;
+      rcfg_armed    <= 1'b0;
+      rcfg_draining <= 1'b0;
     end else begin
       if (cfg_write) begin
-        rcfg_path <= wdata[3:0];
-        new_d     <= wdata[16:8];
-        new_dinv  <= wdata[31:24];
-      end
-      if (derive_done) begin
-        new_e   <= derive_e;
-        new_dq  <= derive_dq;
-        new_dr  <= derive_dr;
-        new_id  <= derive_id;
-        new_ddi <= derive_ddi;
-        new_fk1 <= {3'd0, derive_e} - {3'd0, new_d};
-        new_ak1 <= derive_ddi - derive_id[15:0];
-        new_md1 <= {7'd0, new_d} - derive_id[15:0];
-        path_i  <= derive_old_i;
-        path_d  <= derive_old_d;
-        path_dq <= derive_old_dq;
-        path_dr <= derive_old_dr;
-      end
-      if (arm_write) begin
-        rcfg_block          <= wdata[15:0];
-        rcfg_end_block      <= end_block;
-        for (int k = 1; k <= 4; k++) begin
-          rcfg_end_before[k] <= end_block - 16'(k);
-        end
-        rcfg_end_pos        <= end_pos;
-        rcfg_end_pos_plus_i <= {1'b0, end_pos} + {1'b0, path_i};
+        cfg_seen <= 1'b1;
       end
       if (commit) begin
         rcfg_armed    <= 1'b0;
         rcfg_draining <= 1'b0;
       end else begin
-        if (arm_write) begin
+        if (arm_take) begin
           rcfg_armed <= 1'b1;
         end
         if (drain_set) begin
