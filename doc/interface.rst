@@ -239,6 +239,8 @@ Depth change during traffic                      armed for input block K of the 
                                                  as the specification, section "Depth change", defines; other
                                                  paths are not touched
 Second ``RCFG_ARM`` while one change is armed    ignored; ``RCFG_ARM`` reads back the armed K
+``RCFG_ARM`` with no ``RCFG_CFG`` write since    ignored, so an arm that a core reset cut cannot act on cleared
+the last core reset                              settings
 Ring packet to a busy node                       passed on with ack 0; the host retries
 Reset during a ring transfer                     transfer dropped whole, ``DROPPED`` set
 Reset of the core domain during traffic          every path, buffer and counter of the core domain is cleared;
