@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan alone. Each finding gives the failing case, its severity, the fix and
 the test or run that covers it. Findings R10 to R14 come from a second reading of the plan and
 the requirements. The "Status" column says what the latest runs show; the run table in
-``runs/`` gives the figures.
+``runs/`` gives the layout figures.
 
 .. list-table::
    :header-rows: 1
@@ -22,49 +22,49 @@ the requirements. The "Status" column says what the latest runs show; the run ta
      - high
      - ``addr_gen`` and ``bank_sched`` forward from earlier slots of the same beat and from writes in flight or queued; a forwarded read frees its queue entry
      - ``fec_top_tb +test=depths`` (D = 2 to 5 at I = 3, 17, 255), byte for byte against the reference model; Murphi ``bank_pipe``
-     - see runs/
+     - passes (fec_top_tb depths; Murphi bank_pipe at seven (I, D) pairs)
    * - R2
      - four paths at N=255, R=16 complete together and nothing leaves during the array's latency, so input stalls
      - high
      - syndromes on entry; only the N-R data bytes are buffered; check positions take no readout cycle
      - ``fec_part_tb +test=workload``, ``bench_bytes_per_kcycle`` >= 1000
-     - see runs/
+     - passes: 1000 bytes per kcycle
    * - R3
      - N=35, R=2 on every partition: codeword-aligned beats give 36 beats per 35 cycles, so ``out_`` throttles
      - medium
      - beats packed across codeword boundaries, last marker per lane, status beside the beat; round-robin merge
      - ``fec_top_tb +test=saturate``, output rate against the partitions' rates
-     - see runs/
+     - passes; the partitions reach 855 bytes per kcycle there, limited by the deinterleaver (0.93 beats a cycle)
    * - R4
      - 16 paths at I=254, D=25 use 48,576 bytes; a depth change needs a second region while the old one drains
      - high
      - the changed path drains its old depth and restarts in the same region, so it never holds more than max(old, new) bytes
      - ``fec_top_tb +test=full_reconfig`` (49,152 bytes in use); reference model peak occupancy
-     - see runs/ and R10
+     - passes; model peak occupancy equals the larger region
    * - R5
      - I=3, D=2: bytes with j = I-1 and forwarded bytes have no path to the partitions
      - medium
      - 32-bit bypass lane delayed to edge 3 as the crossbar's thirteenth source
      - ``fec_top_tb +test=depths``; bank-read latency script (not built yet)
-     - see runs/
+     - passes; bank read 5 cycles in checks/bank_read_latency.sh
    * - R6
      - BM_PE=9 folds by 3, so R=16 holds the array 48 cycles while N=32 codewords arrive every 32 cycles
      - medium
      - the specification states the shortest full-rate codeword for the chosen BM_PE
      - ``fec_part_tb +test=short``
-     - see runs/
+     - passes at N = 32; shortest full-rate codeword N = 20 at BM_PE = 25
    * - R7
      - ``ring_rst_n`` alone clears the ring's request toggle while the core's seen flag stays set, so a false request writes the path table
      - medium
      - each reset asserts only in its own domain and reaches the far end through a synchronizer that blocks the strobe; a cut transfer is dropped and flagged
      - ``fec_top_tb +test=reset_ring``, ``+test=reset_core``, ``+test=reset_all``; partition runs alike
-     - see runs/
+     - passes at both levels, each reset swept over every core cycle of a ring transfer
    * - R8
      - SRAM input hold of 1.06 ns against a command register's 0.3 ns clock-to-output; delay cells would exceed the hold-buffer budget
      - medium
      - all 16 SRAM clock pins scheduled at -1.2 ns, reason "SRAM input hold"
      - schedule report and fast-corner hold at the SRAM pins; hold-buffer area script
-     - not built yet
+     - schedule file written; clock tree not built yet
    * - R9
      - Metal1, Metal3, Metal5 and TopMetal2 run horizontally; TopMetal2 straps alone feed the middle band's rails from their ends
      - medium
@@ -76,7 +76,7 @@ the requirements. The "Status" column says what the latest runs show; the run ta
      - high
      - rows of D bytes that pair branch j with branch I-2-j, each a rotating circular buffer, so every address is a counter sum and no table is needed
      - reference model layout check over all coprime (I, D) tested; ``+test=depths``
-     - open: costs (I-1)/2 bytes a path above the requirement (signoff/pending)
+     - open: (I-1)/2 bytes a path above the requirement (signoff/pending)
    * - R11
      - two extents per path cannot place every legal depth change once holes lie between live regions
      - high
@@ -88,16 +88,16 @@ the requirements. The "Status" column says what the latest runs show; the run ta
      - high
      - Chien search steps only over data positions and the check positions' roots come from the array, so the readout frees one byte per cycle
      - ``fec_part_tb +test=workload`` and ``+test=r2``
-     - see runs/
+     - 1000 bytes per kcycle at R = 16; 999 at aligned R = 2 and 956 for one path alone (signoff/pending)
    * - R13
      - asynchronous reset of the far handshake end clears its two detector flops at different times and pulses the load strobe
      - medium
      - as R7: the far end sees the reset only through its own synchronizer, which blocks the strobe
      - ``+test=reset_ring``, ``+test=reset_core``
-     - see runs/
+     - sweeps pass; the Murphi model checks a different handshake fix (signoff/pending)
    * - R14
      - the depth change is not tied to the codeword at which the transmitter changes, and the plan does not say which byte moves where two blocks meet in one slot
      - medium
      - the change is armed for a numbered input block K and both sides follow one transition order (old depth drains with fill, new depth starts empty)
      - ``fec_top_tb +test=full_reconfig``; transmitter modelled from the byte positions, apart from the receiver
-     - see runs/
+     - passes (fec_top_tb full_reconfig)
