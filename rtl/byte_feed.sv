@@ -161,10 +161,13 @@ module byte_feed (
   assign take_byte = !is_close && cur_valid_q && (send || !enabled);
   assign cur_done  = take_byte && lane_q == top_lane;
 
+  // Constant lane indices, as in cw_out, so that the mutant netlist simulates as the RTL does
   always_comb begin
     merged_word = {8'd0, pack_q[path]};
-    if (is_data) begin
-      merged_word[8*pack_count +: 8] = byte_value;
+    for (int b = 0; b < 4; b++) begin
+      if (is_data && pack_count == 2'(b)) begin
+        merged_word[8*b +: 8] = byte_value;
+      end
     end
   end
 

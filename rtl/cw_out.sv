@@ -145,7 +145,11 @@ module cw_out (
         last_mask_q[out_path]   <= '0;
         held_status_q[out_path] <= '0;
       end else begin
-        last_mask_q[out_path][lane] <= is_last;
+        for (int b = 0; b < 3; b++) begin
+          if (lane == 2'(b)) begin
+            last_mask_q[out_path][b] <= is_last;
+          end
+        end
         if (is_last) begin
           held_status_q[out_path] <= status;
         end
@@ -153,9 +157,15 @@ module cw_out (
     end
   end
 
+  // Lanes are selected by constant indices. Yosys turns a variable part-select on the left into
+  // a shift with a negative base, and Verilator reads that shift as zero in the mutant netlist.
   always_ff @(posedge clk) begin
-    if (out_valid && !beat_push) begin
-      lanes_q[out_path][8*lane +: 8] <= out_byte;
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 3; b++) begin
+        if (out_valid && !beat_push && out_path == 2'(p) && lane == 2'(b)) begin
+          lanes_q[p][8*b +: 8] <= out_byte;
+        end
+      end
     end
   end
 

@@ -293,6 +293,7 @@ module fec_part_tb;
   int lasts_seen [4] = '{default: 0};
   int errors_seen [4] = '{default: 0};
   int failures_seen [4] = '{default: 0};
+  bit path_dropped [4] = '{default: 1'b0};
   bit hold_pending = 1'b0;
   logic [45:0] held_beat = '0;
 
@@ -300,6 +301,9 @@ module fec_part_tb;
     logic [47:0] expected;
     int path;
     path = int'(cw_path);
+    last_progress = cycle;
+    if (path_dropped[path])
+      return;
     if (cw_index[path] >= cw_count[path]) begin
       fail($sformatf("path %0d: beat %08h beyond the %0d expected", path, cw_data, cw_count[path]));
       return;
@@ -316,7 +320,6 @@ module fec_part_tb;
       failures_seen[path] += int'(cw_status[7]);
     end
     cw_index[path]++;
-    last_progress = cycle;
   endtask
 
   always @(posedge core_clk) begin
@@ -532,7 +535,7 @@ module fec_part_tb;
     logic [31:0] failed;
     int decoded;
     for (int path = 0; path < 4; path++) begin
-      if (!enabled(path))
+      if (!enabled(path) || path_dropped[path])
         continue;
       decoded = path_bytes[path] / length_of(path);
       ring_read(8'(8 * path + 1), codewords);
@@ -568,6 +571,7 @@ module fec_part_tb;
       lasts_seen[path] = 0;
       errors_seen[path] = 0;
       failures_seen[path] = 0;
+      path_dropped[path] = 1'b0;
     end
     poll_seen = '{default: '0};
     dl_next = 0;
@@ -582,7 +586,7 @@ module fec_part_tb;
     if (dl_next < dl_total)
       return 1'b0;
     for (int path = 0; path < 4; path++)
-      if (cw_index[path] < cw_count[path])
+      if (!path_dropped[path] && cw_index[path] < cw_count[path])
         return 1'b0;
     return 1'b1;
   endfunction
@@ -603,7 +607,7 @@ module fec_part_tb;
     path = poll_turn % 4;
     register = 1 + (poll_turn / 4) % 3;
     poll_turn++;
-    if (!enabled(path))
+    if (!enabled(path) || path_dropped[path])
       return;
     ring_read(8'(8 * path + register), value);
     if (value[15:0] < poll_seen[4 * path + register])
@@ -873,9 +877,37 @@ module fec_part_tb;
     configure_paths();
     run_case();
     print_rate(test_name == "workload");
+    if (test_name == "mixed")
+      run_with_path_dropped();
     ring_dropped(dropped);
     if (dropped)
       fail("DROPPED set with no reset");
+  endtask
+
+  // EN of one path is cleared in mid-traffic, most likely inside a codeword. The other
+  // paths must come out exactly as before, and the partition still takes and drops the
+  // beats that follow on the cleared path. What leaves on the cleared path is not judged.
+  localparam int DROP_PATH = 2;
+
+  task automatic run_with_path_dropped();
+    logic [31:0] count_then;
+    logic [31:0] count_now;
+    configure_paths();
+    restart_traffic();
+    wait_traffic(dl_total / 3 + random_below(dl_total / 3));
+    path_dropped[DROP_PATH] = 1'b1;
+    ring_write(8'(8 * DROP_PATH), cfg_words[DROP_PATH] & ~32'h0001_0000);
+    ring_read(8'(8 * DROP_PATH + 1), count_then);
+    wait_traffic(dl_total);
+    repeat (300) @(posedge core_clk);
+    feeding = 1'b0;
+    if (credits != DL_DEPTH)
+      fail($sformatf("%0d of %0d credits back with path %0d off", credits, DL_DEPTH, DROP_PATH));
+    ring_read(8'(8 * DROP_PATH + 1), count_now);
+    if (count_now[15:0] > count_then[15:0] + 16'd1)
+      fail($sformatf("path %0d CW_COUNT grew from %0d to %0d with EN 0", DROP_PATH, count_then[15:0], count_now[15:0]));
+    check_counters();
+    $display("path %0d turned off in mid-traffic: %0d codewords counted", DROP_PATH, count_now[15:0]);
   endtask
 
   task automatic finish_traffic();

@@ -571,7 +571,14 @@ module fec_top_tb;
       @(posedge core_clk);
   endtask
 
+  // Power-on starts with the resets high for one reset length, so that the reset
+  // synchronizers settle high and then fall. A flop on a gated clock sees no clock edge
+  // while its enable is low, and without that falling edge it would keep its start value.
   task automatic power_on();
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    dmt_rst_n = 1'b1;
+    #(RESET_MIN_NS);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     dmt_rst_n = 1'b0;
