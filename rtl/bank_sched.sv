@@ -3,7 +3,8 @@
 // two words of one bank takes a cycle more for each. Writes wait in four entries per bank
 // and drain, oldest first, in cycles without a read on that bank. A read whose byte is
 // still queued takes it from the youngest matching entry and frees it, because every
-// stored byte is read exactly once.
+// stored byte is read exactly once. The lookup spans two cycles. The request cycle picks
+// and frees the entry, and the byte is muxed out of that entry in the next cycle.
 module bank_sched (
   input  logic             core_clk,
   input  logic             core_rst_n,
@@ -87,7 +88,12 @@ module bank_sched (
   logic [11:0] read_en;
   logic [3:0]  youngest [4];
   logic [3:0]  forward;
+  logic [1:0]  forward_pick [4];
   logic [7:0]  forward_data [4];
+  logic [3:0]  pass_q;
+  logic [7:0]  pass_data_q [4];
+  logic [3:0]  pick_bank_q [4];
+  logic [1:0]  pick_entry_q [4];
   logic [1:0]  write_rank [4];
   logic [2:0]  free_count [12];
 
@@ -141,7 +147,25 @@ module bank_sched (
         end
       end
       forward[o]      = grant[o] & (match != 4'd0);
-      forward_data[o] = entry_data[read_bank[o]][pick];
+      forward_pick[o] = pick;
+    end
+  end
+
+  // Take the forwarded byte a cycle later from the picked entry. Its fields load only when
+  // the entry is allocated, which needs it free in the request cycle, so they still hold
+  // the byte seen at the lookup even though the entry may have been freed at that edge.
+  always_ff @(posedge core_clk) begin
+    for (int o = 0; o < 4; o++) begin
+      pass_q[o]       <= rq_byp[o];
+      pass_data_q[o]  <= rq_byp_data[o];
+      pick_bank_q[o]  <= read_bank[o];
+      pick_entry_q[o] <= forward_pick[o];
+    end
+  end
+
+  always_comb begin
+    for (int o = 0; o < 4; o++) begin
+      forward_data[o] = entry_data[pick_bank_q[o]][pick_entry_q[o]];
     end
   end
 
@@ -312,11 +336,12 @@ module bank_sched (
     end
   end
 
-  // lane hand-off to the crossbar
+  // Lane hand-off to the crossbar. Note that lane_data belongs to the previous cycle's
+  // request and enters the crossbar one stage later than the other lane fields.
   for (genvar o = 0; o < 4; o++) begin : gen_lane
     assign lane_load[o]   = rq_valid & ((~started & rq_byp[o]) | grant[o]);
     assign lane_bypass[o] = rq_byp[o] | forward[o];
-    assign lane_data[o]   = rq_byp[o] ? rq_byp_data[o] : forward_data[o];
+    assign lane_data[o]   = pass_q[o] ? pass_data_q[o] : forward_data[o];
     assign lane_bank[o]   = rq_bank[o];
     assign lane_byte[o]   = rq_lane[o];
   end

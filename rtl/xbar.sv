@@ -2,6 +2,8 @@
 // partition lanes, with the credit counters of the partitions' input FIFOs. The lane
 // selects travel in step with the bank pipeline (edges 1 to 3); a beat whose reads took
 // several cycles is gathered lane by lane in the crossbar register and sent when whole.
+// The bypass bytes come from the scheduler a cycle after their request, so they join the
+// delay line at edge 2.
 module xbar (
   input  logic              core_clk,
   input  logic              core_rst_n,
@@ -31,7 +33,7 @@ module xbar (
 
   logic [2:0][3:0]      load_q;
   logic [2:0][3:0]      bypass_q;
-  logic [2:0][3:0][7:0] data_q;
+  logic [2:1][3:0][7:0] data_q;
   logic [2:0][3:0][3:0] bank_q;
   logic [2:0][3:0][2:0] byte_q;
   logic [2:0]           fire_q;
@@ -53,7 +55,7 @@ module xbar (
 
   always_ff @(posedge core_clk) begin
     bypass_q <= {bypass_q[1:0], lane_bypass};
-    data_q   <= {data_q[1:0], lane_data};
+    data_q   <= {data_q[1], lane_data};
     bank_q   <= {bank_q[1:0], lane_bank};
     byte_q   <= {byte_q[1:0], lane_byte};
     keep_q   <= {keep_q[1:0], beat_keep};
