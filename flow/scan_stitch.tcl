@@ -118,13 +118,22 @@ puts "SCAN [llength $sequence] flops on [dict size $trees] trees: [dict keys $tr
 
 # Chains
 set chains [llength $::env(SCAN_CHAINS)]
-set length [expr {int(ceil([llength $sequence] / double($chains)))}]
+set total [llength $sequence]
+set chain_index 0
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set lockups 0
 foreach chain $::env(SCAN_CHAINS) {
+    # Lengths differ by one at most; a chain that would end on a synchronizer's first stage takes its follower too.
+    set length [expr {$total / $chains + ($chain_index < $total % $chains ? 1 : 0)}]
+    if {$chain_index == $chains - 1 || $length >= [llength $sequence]} {
+        set length [llength $sequence]
+    } elseif {[string match *stage1_q* [[lindex $sequence [expr {$length - 1}] 1] getName]]} {
+        incr length
+    }
     set members [lrange $sequence 0 [expr {$length - 1}]]
     set sequence [lrange $sequence $length end]
+    incr chain_index
     set previous [port_net scan_in\[$chain\]]
     set previous_root ""
     set previous_clock ""
