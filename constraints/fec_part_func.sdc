@@ -26,7 +26,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The timing model for the top is written without a driving cell, because the top times its own
+# drivers into the partition's pins and a cell here would be counted twice.
+if {![info exists ::timing_model] || !$::timing_model} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 set core_outside [at_mean_arrival core_clk]

@@ -14,6 +14,7 @@ foreach macro $::env(FLOW_SRAMS) {
     read_liberty $sram_dir/lib/${macro}_$sram_corner.lib
 }
 read_db $::env(FLOW_INPUT)
+set ::timing_model 1
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 

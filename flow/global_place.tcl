@@ -4,8 +4,7 @@ source $::env(FEC_ROOT)/flow/load.tcl
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dllrq_1}
 
-# Scan enable is left free in the flow, so shift paths are timed and repaired along with the functional ones.
-unset_case_analysis [get_ports scan_en]
+source $::env(FEC_ROOT)/flow/scan_timing.tcl
 
 # Global placement
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \

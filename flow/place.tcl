@@ -2,7 +2,7 @@
 
 source $::env(FEC_ROOT)/flow/load.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dllrq_1}
-unset_case_analysis [get_ports scan_en]
+source $::env(FEC_ROOT)/flow/scan_timing.tcl
 
 # Repair
 estimate_parasitics -placement
@@ -24,9 +24,9 @@ report_design_area
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 \
     -fields {fanout cap slew} > $out_dir/5_place_paths.rpt
-report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end -digits 3 \
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -format end -digits 3 \
     > $out_dir/5_place_endpoints.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_place_electrical.rpt
 

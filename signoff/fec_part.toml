@@ -2,10 +2,14 @@
 include = "signoff/fec_part.limits.toml"
 design = "designs/fec_part.json"
 
+# Build folder of the flow, which CI replaces with its own by -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/fec_part/results/ihp-sg13g2/fec_part/base/1_2_yosys.v"
-odb = "build/flow/fec_part/6_final.odb"
-gds = "build/flow/fec_part/6_final.gds"
+synth = "$flow/fec_part/results/ihp-sg13g2/fec_part/base/1_2_yosys.v"
+odb = "$flow/fec_part/6_final.odb"
+gds = "$flow/fec_part/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -97,3 +101,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the ring_clk tree to the core_clk tree"
+
+[[allow]]
+what = "unread_input"
+names = ["dl_keep[0]"]
+reason = "kept bytes are always the lowest ones, so byte 0 is present in every beat and the decoder reads only bits 3 to 1"

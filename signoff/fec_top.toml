@@ -2,10 +2,14 @@
 include = "signoff/fec_top.limits.toml"
 design = "design.json"
 
+# Build folder of the flow, which CI replaces with its own by -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/fec_top/fec_top_synth.v"
-odb = "build/flow/fec_top/6_final.odb"
-gds = "build/flow/fec_top/6_final.gds"
+synth = "$flow/fec_top/fec_top_synth.v"
+odb = "$flow/fec_top/6_final.odb"
+gds = "$flow/fec_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,11 +27,24 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "fec_part"
-lef = "build/flow/fec_part/fec_part.lef"
-gds = "build/flow/fec_part/6_final.gds"
-lib = { slow = "build/flow/fec_part/fec_part_slow.lib", typical = "build/flow/fec_part/fec_part_typ.lib", fast = "build/flow/fec_part/fec_part_fast.lib" }
+lef = "$flow/fec_part/fec_part.lef"
+gds = "$flow/fec_part/6_final.gds"
+lib = { slow = "$flow/fec_part/fec_part_slow.lib", typical = "$flow/fec_part/fec_part_typ.lib", fast = "$flow/fec_part/fec_part_fast.lib" }
 
 # Crossings
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_part*.core_rst_n", "u_part*.ring_rst_n"]
+modes = ["func"]
+reason = "the partitions take the raw resets and release them through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "the partitions' chains move only in shift, when every tree runs on scan_clk"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "dmt_rst_n", "ring_rst_n"]

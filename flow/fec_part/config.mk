@@ -23,12 +23,15 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(CWBUF)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(CWBUF)_typ_1p20V_25C.lib
 
 # Mapping
+export SYNTH_SCRIPT = $(FEC_ROOT)/flow/synth.tcl
 # ABC maps against the slow corner because that is where the datapath must close.
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_CLOCK_PERIOD_IN_PS = 8470
 export ABC_AREA = 1
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The design is flattened because mapping module by module left about a quarter more cells.
+# The slash separator gives the instance names that a hierarchical netlist would.
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_HIER_SEPARATOR = /
 
 # Floorplan
 export FLOW_NETLIST_NAME = results/ihp-sg13g2/fec_part/base/1_2_yosys.v

@@ -16,7 +16,8 @@ export SDC_FILE = $(FEC_ROOT)/constraints/fec_top_func.sdc
 # Synthesis keeps fec_part as a black box, so the top's netlist needs no partition views.
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
-PART_DIR ?= $(FEC_ROOT)/build/flow/fec_part
+FLOW_BUILD ?= $(FEC_ROOT)/build/flow
+PART_DIR ?= $(FLOW_BUILD)/fec_part
 export FLOW_SRAMS = $(BANK)
 export FLOW_BLOCK_LEFS = $(PART_DIR)/fec_part.lef
 export FLOW_BLOCK_LIBS = slow $(PART_DIR)/fec_part_slow.lib fast $(PART_DIR)/fec_part_fast.lib
@@ -28,12 +29,15 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
 export SYNTH_BLACKBOXES = fec_part
 
 # Mapping
+export SYNTH_SCRIPT = $(FEC_ROOT)/flow/synth.tcl
 # The front end reads every RTL file, the partition's too, so its SRAM must be a known cell here.
 export LIB_FILES = $(SLOW_LIB_FILES) $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 export ABC_CLOCK_PERIOD_IN_PS = 8470
 export ABC_AREA = 1
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The design is flattened because mapping module by module left about a quarter more cells.
+# The slash separator gives the instance names that a hierarchical netlist would.
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_HIER_SEPARATOR = /
 
 # Floorplan
 export FLOW_NETLIST_NAME = fec_top_synth.v
@@ -71,8 +75,9 @@ export TOP_BANK_M5_OFFSET = 5.0
 
 
 # Checks on the placed top
+# The pin windows are the middle band and the bus channel that the floorplan log reports.
 export CHECK_UTIL_MIN = 40
 export CHECK_UTIL_MAX = 95
 export CHECK_HALO = 9.5
 export CHECK_MACRO_ORIENT = fec_part R0 u_bank1/* R0 u_bank4/* R0 u_bank7/* R0 u_bank10/* R0 u_bank*/* MX
-export CHECK_PIN_SIDES = in_* W:693:843 out_* E:693:843 tone_in* N:2394:2544 tone_out* S:2394:2544 core_clk S:2394:2544 ring_* W:0:420 *_clk S *_rst_n S scan_* S test_mode S
+export CHECK_PIN_SIDES = in_* W:1002:1153 out_* E:1002:1153 tone_in* N:2335:2486 tone_out* S:2335:2486 core_clk S:2335:2486 ring_* W:0:420 *_clk S *_rst_n S scan_* S test_mode S
