@@ -34,10 +34,10 @@ model:
 bench: bench-part bench-top
 
 bench-part:
-	signoff run signoff/fec_part.toml -j $(THREADS) --only lock,design,bench --out build/signoff/fec_part.bench
+	signoff run signoff/fec_part.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/fec_part.bench
 
 bench-top:
-	signoff run signoff/fec_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/fec_top.bench
+	signoff run signoff/fec_top.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/fec_top.bench
 
 # Mutants, from the first landing whose benches pass
 mutants: mutants-part mutants-top

@@ -7,24 +7,39 @@ card in IHP SG13G2. The top level `fec_top` deinterleaves 16 latency paths throu
 32-bit stream. It is built for 118 MHz (8.47 ns) with a planned clock skew schedule.
 
 The design is not signed off. The table below gives each target against what has been
-measured, with the commit and run behind each figure; `signoff/pending` and `tb/pending` list
-every open item with its reason.
+measured, with the commit and run behind each figure; `signoff/pending` lists every open item
+with its reason.
+
+![fec_top after placement: partitions north, banks south](runs/fec_top_place.png)
+
+The top after placement in trial 2 (4,820 x 2,408 um): the four partitions along the north half,
+the twelve banks in two columns of three rows each side of the bus channel, and the top's own
+cells in the middle band and around the banks.
 
 ## Status
 
+Figures at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup uncertainty, scan flops
+and clock gates in place and ideal clocks. No level has a clock tree or routing yet, so nothing
+below is a sign-off figure.
+
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| partition sustained rate (`bench_bytes_per_kcycle`, four aligned paths N=255 R=16) | >= 1000 | 1000 | 98aafc7, `signoff run signoff/fec_part.toml --only lock,design,bench` |
+| partition sustained rate (`bench_bytes_per_kcycle`, four aligned paths N=255 R=16) | >= 1000 | 1000 | 30ff792, `signoff run signoff/fec_part.toml --only lock,design,bench` |
+| partition rate, four aligned paths N=255 R=2 | 1000 | 999 (open) | 30ff792, same run, `test=r2` |
 | partition rate, one path alone at N=255 R=16 | 1000 | 956 (open) | c72814c, bring-up bench |
-| partition bench (11 runs) | pass | pass | 98aafc7, same run |
-| top bench (10 runs) | pass | pass, `top_bytes_per_kcycle` 3302 | 06fc762, `signoff run signoff/fec_top.toml --only lock,design,bench` |
-| partition logic cells | about 16,000 | 48,952 (open) | trial-1 (runs/trial_1.rst) |
-| top logic cells | about 12,000 | 79,129 (open) | trial-1 |
-| placed WNS, slow corner, fec_part | >= -0.42 ns | -0.328 ns | trial-1 |
-| placed WNS, slow corner, fec_top | >= -0.42 ns | -9.751 ns (open) | trial-1 |
-| bank read cycles, no contention | <= 5 | 5 (RTL simulation) | `checks/bank_read_latency.sh` on 112cf94 |
-| control outputs known after reset (Icarus) | none unknown | 0 unknown at both levels | `checks/four_state_reset.sh` |
-| clock tree, routing, hold, IR drop, DRC, LVS | see targets | not run yet | |
+| partition bench (11 runs) | pass | pass | 30ff792, same run |
+| top bench (10 runs) | pass | pass, `top_bytes_per_kcycle` 3302 | 0be0520, `signoff run signoff/fec_top.toml --only lock,design,bench` |
+| mutants, fec_part | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | 30ff792, `--only mutants` |
+| mutants, fec_top | 26 of 30, 14 of 20 | 25 of 30 (open), 17 of 20 | 30ff792, `--only mutants` |
+| coverage, lines and branches | 90%, 90% | fec_part 99.9%, 97.6%; fec_top 99.8%, 98.3% | 0be0520, `--only coverage` |
+| partition logic cells | about 16,000 | 28,923 (open) | trial-2 (runs/trial_2.rst) |
+| top logic cells | about 12,000 | 56,532 (open) | trial-2 |
+| placed WNS, fec_part | >= -0.42 ns (trial) | +0.109 ns | trial-2 |
+| placed WNS, fec_top | >= -0.42 ns (trial) | -0.776 ns (open) | trial-2 |
+| bank read cycles, no contention | <= 5 | 5 (RTL simulation) | 0be0520, `checks/bank_read_latency.sh` |
+| control outputs known after reset (Icarus) | none unknown | 0 unknown at both levels | 0be0520, `checks/four_state_reset.sh` |
+| scan shift through every partition chain | all chains | 4 of 4 chains, 6,518 flops | trial-2 partition, `checks/scan_shift.sh` |
+| insertion delay, skew, schedule, hold buffers, IR drop, TopMetal2 spacing, DRC, LVS | see the specification | not run yet | |
 
 ## Repository
 
