@@ -1,0 +1,74 @@
+# Stages after placement for one level: make -f flow/route.mk LEVEL=fec_part final
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(FLOW_DIR)/$(LEVEL)/config.mk
+
+export FEC_ROOT := $(abspath $(FLOW_DIR)/..)
+export FLOW_LEVEL := $(LEVEL)
+export FLOW_THREADS ?= 4
+export FLOW_BUILD ?= $(FEC_ROOT)/build/flow
+export FLOW_PLACED ?= $(FLOW_BUILD)/$(LEVEL)/5_place.odb
+export FLOW_OUT ?= $(FLOW_BUILD)/$(LEVEL)
+export FLOW_SDC ?= $(FEC_ROOT)/constraints/$(LEVEL)_func.sdc
+export FLOW_BLOCK_LEFS ?=
+export FLOW_BLOCK_LIBS ?=
+export HOLD_MARGIN ?= 0.05
+
+OPENROAD = openroad -no_splash -threads $(FLOW_THREADS) -exit
+SHARED = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(LEVEL)/config.mk $(FLOW_SDC)
+
+.PHONY: tree cts global_route detail_route final gds
+tree: $(FLOW_OUT)/4_1_tree.odb
+cts: $(FLOW_OUT)/4_cts.odb
+global_route: $(FLOW_OUT)/5_1_grt.odb
+detail_route: $(FLOW_OUT)/5_2_route.odb
+final: $(FLOW_OUT)/6_final.odb
+gds: $(FLOW_OUT)/6_final.gds
+
+$(FLOW_OUT)/4_1_tree.odb: $(FLOW_PLACED) $(FLOW_DIR)/cts.tcl $(SHARED)
+	FLOW_INPUT=$< FLOW_STEP=tree $(OPENROAD) $(FLOW_DIR)/cts.tcl > $(FLOW_OUT)/4_1_tree.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/4_1_tree.log; exit 1; }
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_1_tree.odb $(FLOW_DIR)/cts.tcl $(SHARED)
+	FLOW_INPUT=$< FLOW_STEP=repair $(OPENROAD) $(FLOW_DIR)/cts.tcl > $(FLOW_OUT)/4_cts.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/4_cts.log; exit 1; }
+
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_cts.odb $(FLOW_DIR)/route.tcl $(SHARED)
+	FLOW_INPUT=$< FLOW_STEP=global $(OPENROAD) $(FLOW_DIR)/route.tcl > $(FLOW_OUT)/5_1_grt.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/5_1_grt.log; exit 1; }
+
+$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_1_grt.odb $(FLOW_DIR)/route.tcl $(SHARED)
+	FLOW_INPUT=$< FLOW_STEP=detail $(OPENROAD) $(FLOW_DIR)/route.tcl > $(FLOW_OUT)/5_2_route.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/5_2_route.log; exit 1; }
+
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/5_2_route.odb $(FLOW_DIR)/finish.tcl $(SHARED)
+	FLOW_INPUT=$< $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/6_final.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/6_final.log; exit 1; }
+
+# Stream-out as the stock flow does it
+# The layer file names its LEFs relative to the DEF's folder, and a DEF streamed from elsewhere
+# loses its vias with only a warning, so the file is made for that folder and KLayout runs there.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+FINAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) $(FLOW_BLOCK_LEFS)
+FINAL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+
+$(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(FINAL_LEFS) \
+	    --reference-dir $(FLOW_OUT) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def $(FLOW_OUT)/klayout.lyt
+	cd $(FLOW_OUT) && GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	    klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(FINAL_GDS)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/6_gds.log; exit 1; }
+
+# Picture
+# The routes are not drawn, only cells, blocks and pins, as for the placed picture.
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) $(FLOW_BLOCK_LEFS)
+PICTURE_INPUT ?= $(FLOW_OUT)/6_final.odb
+.PHONY: picture
+picture: $(FLOW_OUT)/$(LEVEL)_route.png
+$(FLOW_OUT)/$(LEVEL)_route.png: $(PICTURE_INPUT) $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/picture.py
+	FLOW_INPUT=$< $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
+	klayout -b -r $(FLOW_DIR)/picture.py -rd def_file=$(FLOW_OUT)/$(LEVEL)_place.def -rd png_file=$@ \
+	    -rd width=900 -rd lefs="$(PICTURE_LEFS)" >> $(FLOW_OUT)/picture.log 2>&1

@@ -1,0 +1,78 @@
+# Global and detailed routing of a level with a built clock tree
+
+source $::env(FEC_ROOT)/flow/load.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dllrq_1}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# Layers
+# This floorplan runs short of vertical tracks, so Metal2 and Metal4 are not derated. With Metal2
+# derated by 0.35 there were 37,276 tracks of overflow after five rounds, and with 0.1 still 40 after thirty.
+set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.0
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.1
+
+if {$::env(FLOW_STEP) eq "global"} {
+
+    # Global route
+    pin_access
+    global_route -congestion_iterations 40 -congestion_report_iter_step 5 -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
+
+    # Repair on routed parasitics
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
+
+    # Antennas
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    check_placement -verbose
+    check_antennas -report_file $out_dir/5_1_antennas.rpt
+
+    # Report
+    estimate_parasitics -global_routing
+    report_design_area
+    report_tns -digits 3
+    report_wns -digits 3
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_1_electrical.rpt
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 \
+        -fields {fanout cap slew} > $out_dir/5_1_paths.rpt
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 \
+        -fields {fanout cap slew} > $out_dir/5_1_hold_paths.rpt
+
+    write_guides $out_dir/5_1_route.guide
+    write_db $out_dir/5_1_grt.odb
+    exit
+}
+
+if {$::env(FLOW_STEP) eq "detail"} {
+
+    # Detailed route
+    # The saved database keeps the global routes, so the router starts from them.
+    detailed_route -output_drc $out_dir/5_2_route_drc.rpt -output_maze $out_dir/5_2_maze.log \
+        -drc_report_iter_step 5 -verbose 1
+
+    # Antennas
+    # Each round of diodes costs another pass of the router, so rounds are few.
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -iterations 1
+        detailed_route -output_drc $out_dir/5_2_route_drc.rpt -verbose 1
+        incr rounds
+    }
+    check_antennas -report_file $out_dir/5_2_antennas.rpt
+
+    # Report
+    report_design_area
+    write_db $out_dir/5_2_route.odb
+}
