@@ -64,7 +64,7 @@ the requirements. The "Status" column says what the latest runs show; the run ta
      - medium
      - all 16 SRAM clock pins scheduled at -1.2 ns, reason "SRAM input hold"
      - schedule report and fast-corner hold at the SRAM pins; hold-buffer area script
-     - schedule file written; clock tree not built yet
+     - partition route 1: -1.244 ns at slow, -0.586 ns at fast (open, signoff/pending); top not built
    * - R9
      - Metal1, Metal3, Metal5 and TopMetal2 run horizontally; TopMetal2 straps alone feed the middle band's rails from their ends
      - medium
