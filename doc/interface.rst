@@ -74,7 +74,8 @@ Tone bus (dmt_clk)
 Port       Dir   Width Description
 ========== ===== ===== ==========================================================================
 tone_in    in    96    north edge, bus channel
-tone_out   out   96    south edge, bus channel; equals ``tone_in`` two ``dmt_clk`` cycles earlier
+tone_out   out   96    south edge, bus channel; equals ``tone_in`` two ``dmt_clk`` cycles earlier,
+                       and 0 from ``dmt_rst_n`` until two ``dmt_clk`` edges after its release
 ========== ===== ===== ==========================================================================
 
 Register ring (south-west corner, ring_clk)
@@ -92,7 +93,8 @@ ring_in_ack      in    1     passed on; the host sends 0
 ring_out_*       out   same  the packet after all five nodes, six ``ring_clk`` cycles later
 ================ ===== ===== =====================================================================
 
-Every node is one register stage. A node takes a valid packet whose node field is 0 and passes
+Every node is one register stage. After a ring reset every ``ring_out_*`` output is 0 until the
+first packet leaves the ring. A node takes a valid packet whose node field is 0 and passes
 every valid packet on with the node field decremented by one (modulo 8). The packet leaves
 ``ring_out`` with ``ring_out_ack`` = 1 if a node took it and its mailbox was idle; ``ring_out_ack``
 = 0 means that no node took it (wrong node field) or that the addressed node was busy, and the
