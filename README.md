@@ -19,8 +19,9 @@ cells in the middle band and around the banks.
 ## Status
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup uncertainty, scan flops
-and clock gates in place and ideal clocks. No level has a clock tree or routing yet, so nothing
-below is a sign-off figure.
+and clock gates in place. Most rest on ideal clocks and placement parasitics, so none is a
+sign-off figure; the partition has been taken through its clock tree and global route once
+(route-1).
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -30,16 +31,19 @@ below is a sign-off figure.
 | partition bench (11 runs) | pass | pass | 30ff792, same run |
 | top bench (10 runs) | pass | pass, `top_bytes_per_kcycle` 3302 | 0be0520, `signoff run signoff/fec_top.toml --only lock,design,bench` |
 | mutants, fec_part | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | 30ff792, `--only mutants` |
-| mutants, fec_top | 26 of 30, 14 of 20 | 25 of 30 (open), 17 of 20 | 30ff792, `--only mutants` |
+| mutants, fec_top | 26 of 30, 14 of 20 | 23 of 30 (open), control group passes | 7fac1c7, CI's `--only mutants` |
 | coverage, lines and branches | 90%, 90% | fec_part 99.9%, 97.6%; fec_top 99.8%, 98.3% | 0be0520, `--only coverage` |
 | partition logic cells | about 16,000 | 28,923 (open) | trial-2 (runs/trial_2.rst) |
-| top logic cells | about 12,000 | 56,532 (open) | trial-2 |
+| top logic cells | about 12,000 | 57,130 (open) | trial-3 (runs/trial_3.rst) |
 | placed WNS, fec_part | >= -0.42 ns (trial) | +0.109 ns | trial-2 |
-| placed WNS, fec_top | >= -0.42 ns (trial) | -0.776 ns (open) | trial-2 |
+| placed WNS, fec_top | >= -0.42 ns (trial) | -1.820 ns on 39fd27f (trial-3), -0.776 ns on 332a805 (trial-2) (open) | trial-3, trial-2 |
 | bank read cycles, no contention | <= 5 | 5 (RTL simulation) | 0be0520, `checks/bank_read_latency.sh` |
 | control outputs known after reset (Icarus) | none unknown | 0 unknown at both levels | 0be0520, `checks/four_state_reset.sh` |
 | scan shift through every partition chain | all chains | 4 of 4 chains, 6,518 flops | trial-2 partition, `checks/scan_shift.sh` |
-| insertion delay, skew, schedule, hold buffers, IR drop, TopMetal2 spacing, DRC, LVS | see the specification | not run yet | |
+| partition clock tree: insertion delay, skew | <= 5.1 ns, <= 0.6 ns | 2.57 ns, 0.33 ns (slow, global route) | route-1 (runs/part_route_1.rst) |
+| SRAM clock offset against the -1.2 ns plan | within 0.15 ns | -1.244 ns slow, -0.586 ns fast (open) | route-1 |
+| partition hold buffers | <= 10% of cell area | 0.19% | route-1 |
+| top clock tree, routing at both levels, IR drop, TopMetal2 spacing, DRC, LVS | see the specification | not run yet | |
 
 ## Repository
 
