@@ -93,8 +93,10 @@ ring_in_ack      in    1     passed on; the host sends 0
 ring_out_*       out   same  the packet after all five nodes, six ``ring_clk`` cycles later
 ================ ===== ===== =====================================================================
 
-Every node is one register stage. After a ring reset every ``ring_out_*`` output is 0 until the
-first packet leaves the ring. A node takes a valid packet whose node field is 0 and passes
+Every node is one register stage. Every ``ring_out_*`` output is 0 while ``ring_rst_n`` is
+asserted. Between packets ``ring_out_valid`` and ``ring_out_ack`` are 0 and the other fields
+carry the idle inputs as the nodes pass them on (the node field decremented at each node), so
+they have no meaning while ``ring_out_valid`` is 0. A node takes a valid packet whose node field is 0 and passes
 every valid packet on with the node field decremented by one (modulo 8). The packet leaves
 ``ring_out`` with ``ring_out_ack`` = 1 if a node took it and its mailbox was idle; ``ring_out_ack``
 = 0 means that no node took it (wrong node field) or that the addressed node was busy, and the

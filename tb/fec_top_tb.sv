@@ -209,6 +209,53 @@ module fec_top_tb;
   int data_bytes [16] = '{default: 0};
   int codeword_bytes [16] = '{default: 0};
 
+  // Two codewords (N = 10, R = 2) for a free path of the first partition, sent straight
+  // through (I = 1, D = 1) after the case's own beats. The first carries one value at two
+  // positions, so S0 = 0 and deg(Lambda) = 2 > t. It must leave uncorrected with status
+  // 0x80, although its Lambda has a root at data position 8. The second has one error.
+  localparam int DEGREE_IN_BEATS = 5;
+  localparam int DEGREE_OUT_BEATS = 4;
+  localparam logic [31:0] DEGREE_IN [DEGREE_IN_BEATS] = '{
+    32'h8224_0742, 32'h2bb0_53dc, 32'h7c90_bb4c, 32'h5eb1_1796, 32'h2829_8950
+  };
+  localparam logic [43:0] DEGREE_OUT [DEGREE_OUT_BEATS] = '{
+    {4'h0, 8'h00, 32'h8224_0742}, {4'h8, 8'h80, 32'h2bb0_53dc},
+    {4'h0, 8'h00, 32'h1796_7c90}, {4'h8, 8'h01, 32'h8950_5eeb}
+  };
+  int degree_path = -1;
+
+  task automatic add_degree_path();
+    for (int tag = 3; tag >= 0; tag--)
+      if (!path_on[tag] && interleaving[tag] == 0 && !codeword_on[tag] && tag_beats[tag] == 0
+          && out_count[tag] == 0)
+        degree_path = tag;
+    if (degree_path < 0 || in_total + DEGREE_IN_BEATS > MAX_IN_BEATS || packet_total + 4 > MAX_PACKETS
+        || out_total + DEGREE_OUT_BEATS > MAX_OUT_BEATS)
+      return;
+
+    ring_packets[packet_total] = {4'h1, 4'h0, 8'(8 * degree_path), 32'h0000_0101};
+    ring_packets[packet_total + 1] = {4'h1, 4'h0, 8'(8 * degree_path + 1), 32'h0};
+    ring_packets[packet_total + 2] = {4'h1, 4'h1, 8'(8 * degree_path), 32'h0001_020a};
+    ring_packets[packet_total + 3] = {4'h1, 4'h0, 8'(8 * degree_path + 2), 32'h1};
+    packet_total += 4;
+    path_on[degree_path] = 1'b1;
+    interleaving[degree_path] = 1;
+    codeword_on[degree_path] = 1'b1;
+    codeword_bytes[degree_path] = 10;
+    data_bytes[degree_path] = 8;
+
+    for (int index = 0; index < DEGREE_IN_BEATS; index++)
+      in_beats[in_total + index] = {4'(degree_path), DEGREE_IN[index]};
+    in_total += DEGREE_IN_BEATS;
+    tag_beats[degree_path] += DEGREE_IN_BEATS;
+    for (int index = 0; index < DEGREE_OUT_BEATS; index++)
+      out_beats[out_total + index] = {4'(degree_path), DEGREE_OUT[index]};
+    out_base[degree_path] = out_total;
+    out_count[degree_path] = DEGREE_OUT_BEATS;
+    out_total += DEGREE_OUT_BEATS;
+    $display("path %0d added with a deg(Lambda) > t codeword", degree_path);
+  endtask
+
   task automatic load_case();
     string folder;
     int file;
@@ -265,6 +312,7 @@ module fec_top_tb;
         data_bytes[path] = int'(packet[7:0]) - int'(packet[12:8]);
       end
     end
+    add_degree_path();
     for (int path = 15; path >= 0; path--)
       if (!path_on[path] && interleaving[path] == 0) begin
         source_addr[0] = 8'(8 * path + 1);
@@ -360,6 +408,8 @@ module fec_top_tb;
     logic [47:0] expected;
     int tag;
     tag = int'(out_tag);
+    if (closing && tag == close_tag)
+      return;
     if (out_received == out_window_first)
       out_window_start = cycle;
     if (out_received == out_window_last)
@@ -428,6 +478,20 @@ module fec_top_tb;
     end
   end
 
+  // tone_out is 0 from the tone reset until two dmt_clk edges after its release
+  bit dmt_reset_seen = 1'b0;
+
+  always @(negedge dmt_rst_n) begin
+    dmt_reset_seen = 1'b1;
+    #0.001;
+    if (tone_out !== '0)
+      fail($sformatf("tone_out %024h as the tone reset asserts", tone_out));
+  end
+
+  always @(negedge dmt_clk)
+    if (dmt_reset_seen && (!dmt_rst_n || dmt_quiet <= 2) && tone_out !== '0)
+      fail($sformatf("tone_out %024h within two dmt_clk edges of the tone reset", tone_out));
+
   always @(posedge dmt_clk) begin
     tone_taken[1] <= tone_taken[0];
     tone_taken[0] <= tone_in;
@@ -460,6 +524,66 @@ module fec_top_tb;
 
   always @(negedge ring_rst_n or negedge core_rst_n)
     ring_disturbed = 1'b1;
+
+  // Copy of the ring stages. Every field moves on in every cycle, valid or not, and between
+  // packets only the node field changes (each node decrements it). We compare all of
+  // ring_out_* with the copy between packets, and valid, write, node and addr while a packet
+  // is out. The copy sits behind its own two-flop ring reset synchronizer, so it releases at
+  // the same edge as the nodes.
+  typedef struct packed {
+    logic valid;
+    logic write;
+    logic ack;
+    logic [2:0] node;
+    logic [7:0] addr;
+    logic [31:0] data;
+  } ring_fields_t;
+
+  logic [1:0] ring_sync = 2'b00;
+  ring_fields_t ring_copy [RING_STAGES];
+  bit ring_copy_known = 1'b0;
+  wire ring_copy_rst_n = ring_sync[1];
+  wire ring_fields_t ring_seen = {ring_out_valid, ring_out_write, ring_out_ack, ring_out_node, ring_out_addr,
+                                  ring_out_data};
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n)
+      ring_sync <= 2'b00;
+    else
+      ring_sync <= {ring_sync[0], 1'b1};
+  end
+
+  always @(posedge ring_clk or negedge ring_copy_rst_n) begin
+    if (!ring_copy_rst_n) begin
+      for (int stage = 0; stage < RING_STAGES; stage++)
+        ring_copy[stage] <= '0;
+    end else begin
+      ring_copy[0] <= {ring_in_valid, ring_in_write, ring_in_ack, 3'(ring_in_node - 3'd1), ring_in_addr,
+                       ring_in_data};
+      for (int stage = 1; stage < RING_STAGES; stage++) begin
+        ring_copy[stage] <= ring_copy[stage - 1];
+        if (stage < RING_NODES)
+          ring_copy[stage].node <= ring_copy[stage - 1].node - 3'd1;
+      end
+    end
+  end
+
+  wire ring_fields_t ring_due = ring_copy[RING_STAGES - 1];
+
+  always @(negedge ring_clk)
+    if (ring_copy_known && (ring_due.valid ? {ring_seen.valid, ring_seen.write, ring_seen.node, ring_seen.addr}
+                                             !== {ring_due.valid, ring_due.write, ring_due.node, ring_due.addr}
+                                           : ring_seen !== ring_due))
+      fail($sformatf("ring_out_* %012h, the ring stages give %012h", ring_seen, ring_due));
+
+  // Flops that miss their reset show in the moment it asserts, before the next clock edge
+  // loads them with the reset values of the stage ahead.
+  always @(negedge ring_rst_n) begin
+    ring_copy_known = 1'b1;
+    #0.001;
+    if (ring_seen !== '0)
+      fail($sformatf("ring_out_* %012h as the ring reset asserts", ring_seen));
+  end
 
   // Ring host. It drives and samples on the falling edge of ring_clk, halfway between
   // the edges at which the nodes capture.
@@ -1070,6 +1194,107 @@ module fec_top_tb;
     end
   endtask
 
+  // Arm rules of a depth change. An arm with no RCFG_CFG write since the core reset is
+  // ignored, and so is a second arm while one is armed. The change goes to a path that
+  // the case leaves off, and a core reset then clears it before any traffic.
+  localparam logic [7:0] RCFG_CFG_ADDR = 8'h80;
+  localparam logic [7:0] RCFG_ARM_ADDR = 8'h81;
+
+  task automatic check_arm_rules();
+    logic [31:0] value;
+    logic [3:0] path;
+    path = source_addr[0][6:3];
+
+    // no RCFG_CFG yet
+    ring_write(3'd0, RCFG_ARM_ADDR, 32'h0000_0123);
+    ring_read(3'd0, RCFG_ARM_ADDR, value);
+    if (value[16:0] !== 17'h0)
+      fail($sformatf("RCFG_ARM reads %08h after an arm with no RCFG_CFG since power-on", value));
+
+    // first arm taken, second ignored
+    ring_write(3'd0, RCFG_CFG_ADDR, {24'h0000_01, 4'h0, path});
+    ring_write(3'd0, RCFG_ARM_ADDR, 32'h0000_0345);
+    ring_read(3'd0, RCFG_ARM_ADDR, value);
+    if (value[16:0] !== 17'h1_0345)
+      fail($sformatf("RCFG_ARM reads %08h after an arm for block 0345", value));
+    ring_write(3'd0, RCFG_ARM_ADDR, 32'h0000_0a0a);
+    ring_read(3'd0, RCFG_ARM_ADDR, value);
+    if (value[16:0] !== 17'h1_0345)
+      fail($sformatf("RCFG_ARM reads %08h after a second arm, expected the first block 0345", value));
+    ring_read(3'd0, 8'(8 * path + 3), value);
+    if (value[17:16] !== 2'b01)
+      fail($sformatf("path %0d PATH_STAT %08h while its change is armed", path, value));
+
+    // core reset clears the change and the RCFG_CFG write
+    ring_wait(10);
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    wait_core_live();
+    ring_read(3'd0, RCFG_ARM_ADDR, value);
+    if (value[16:0] !== 17'h0)
+      fail($sformatf("RCFG_ARM reads %08h after a core reset", value));
+    ring_write(3'd0, RCFG_ARM_ADDR, 32'h0000_0456);
+    ring_read(3'd0, RCFG_ARM_ADDR, value);
+    if (value[16:0] !== 17'h0)
+      fail($sformatf("RCFG_ARM reads %08h after an arm with no RCFG_CFG since the core reset", value));
+  endtask
+
+  // A path of the second partition that the case leaves off is cleared in mid-codeword.
+  // We take the highest free one, because the close request of path 3 passes every stage
+  // of the byte serializer's priority pick.
+  // Whatever leaves for the cut codeword is not checked, but after EN rises again the path
+  // must decode the two DEGREE_IN codewords from a fresh start.
+  bit closing = 1'b0;
+  int close_tag = -1;
+
+  task automatic send_beats(input int tag, input int count, input logic [31:0] words [DEGREE_IN_BEATS]);
+    for (int index = 0; index < count; index++)
+      in_beats[in_total + index] = {4'(tag), words[index]};
+    in_total += count;
+    tag_beats[tag] += count;
+    in_stop = in_total;
+    feeding = 1'b1;
+    while (in_next < in_total)
+      @(posedge core_clk);
+  endtask
+
+  task automatic check_close();
+    logic [7:0] local_addr;
+    for (int tag = 4; tag < 8; tag++)
+      if (!path_on[tag] && interleaving[tag] == 0 && !codeword_on[tag] && tag_beats[tag] == 0
+          && out_count[tag] == 0)
+        close_tag = tag;
+    if (close_tag < 0 || in_total + 1 + DEGREE_IN_BEATS > MAX_IN_BEATS
+        || out_total + DEGREE_OUT_BEATS > MAX_OUT_BEATS)
+      return;
+    local_addr = 8'(8 * (close_tag % 4));
+    ring_write(3'd0, 8'(8 * close_tag), 32'h0000_0101);
+    ring_write(3'd0, 8'(8 * close_tag + 1), 32'h0);
+    ring_write(3'd2, local_addr, 32'h0001_020a);
+    ring_write(3'd0, 8'(8 * close_tag + 2), 32'h1);
+
+    // four bytes into a codeword, then EN off and on again
+    closing = 1'b1;
+    send_beats(close_tag, 1, DEGREE_IN);
+    repeat (300) @(posedge core_clk);
+    ring_write(3'd2, local_addr, 32'h0000_020a);
+    ring_wait(10);
+    repeat (300) @(posedge core_clk);
+    closing = 1'b0;
+    ring_write(3'd2, local_addr, 32'h0001_020a);
+
+    for (int index = 0; index < DEGREE_OUT_BEATS; index++)
+      out_beats[out_total + index] = {4'(close_tag), DEGREE_OUT[index]};
+    out_base[close_tag] = out_total;
+    out_count[close_tag] = DEGREE_OUT_BEATS;
+    out_index[close_tag] = 0;
+    out_total += DEGREE_OUT_BEATS;
+    send_beats(close_tag, DEGREE_IN_BEATS, DEGREE_IN);
+    last_progress = cycle;
+    wait_traffic(in_total);
+    feeding = 1'b0;
+    $display("path %0d decoded again after EN was cleared in mid-codeword", close_tag);
+  endtask
+
   // tests
   // Every ring reset leaves DROPPED set, power-on included, and the first read clears it.
   task automatic clear_dropped();
@@ -1099,12 +1324,15 @@ module fec_top_tb;
     configure();
     run_case();
     print_rates(test_name == "workload");
+    if (test_name == "aligned")
+      check_close();
     check_no_dropped();
   endtask
 
   task automatic test_reset_core();
     power_on();
     read_reset_values(1'b0);
+    check_arm_rules();
     configure();
 
     // mid-traffic
