@@ -31,7 +31,7 @@ sign-off figure; the partition has been taken through its clock tree and global 
 | partition bench (11 runs) | pass | pass | 30ff792, same run |
 | top bench (10 runs) | pass | pass, `top_bytes_per_kcycle` 3302 | 0be0520, `signoff run signoff/fec_top.toml --only lock,design,bench` |
 | mutants, fec_part | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | 30ff792, `--only mutants` |
-| mutants, fec_top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | working tree of the next commit, `--only mutants` |
+| mutants, fec_top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 070309b, `--only mutants` |
 | coverage, lines and branches | 90%, 90% | fec_part 99.9%, 97.6%; fec_top 99.8%, 98.3% | 0be0520, `--only coverage` |
 | partition logic cells | about 16,000 | 28,923 (open) | trial-2 (runs/trial_2.rst) |
 | top logic cells | about 12,000 | 57,130 (open) | trial-3 (runs/trial_3.rst) |
