@@ -24,7 +24,8 @@ if {$::env(FLOW_STEP) eq "tree"} {
     # The kit's fanout limit of 8 binds the tree, so leaves are clustered by 8 at most.
     repair_clock_inverters
     clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-        -distance_between_buffers 100 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+        -distance_between_buffers 100 -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+        -sink_clustering_buffer $::env(CTS_LEAF_BUF) \
         -repair_clock_nets -apply_ndr none
 
     # Legalization

@@ -7,13 +7,12 @@ read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 
 # Layers
-# This floorplan runs short of vertical tracks, so Metal2 and Metal4 are not derated. With Metal2
-# derated by 0.35 there were 37,276 tracks of overflow after five rounds, and with 0.1 still 40 after thirty.
+# The derating of each routing layer comes from the level's config.mk (GRT_ADJUSTMENTS), where
+# the reasons are given.
 set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.0
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.1
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 if {$::env(FLOW_STEP) eq "global"} {
 

@@ -36,7 +36,12 @@ export SYNTH_HIER_SEPARATOR = /
 # Floorplan
 export FLOW_NETLIST_NAME = results/ihp-sg13g2/fec_part/base/1_2_yosys.v
 export PART_UTILIZATION = 50
-export PART_SITES_X = 2327
+# Route 1 on 2,327 sites (1,137 x 1,244 um) overflowed only in the vertical layers, along the
+# horizontal cut through the middle of the block where the datapath runs up to the codeword
+# buffer and back down to the south pins, while Metal5 carried 4% of its capacity. A wider and
+# lower outline at the same utilization gives that cut more vertical tracks and shortens the
+# vertical wires (part_route_2.rst).
+export PART_SITES_X = 2900
 export PART_ROWS =
 export PART_SRAM_TOP_GAP = 0
 export PART_SRAM_HALO = 10
@@ -51,6 +56,16 @@ export PART_TM1_OFFSET = 20.0
 export PART_SRAM_M5_WIDTH = 3.0
 export PART_SRAM_M5_PITCH = 15.0
 export PART_SRAM_M5_OFFSET = 5.0
+
+# Clock tree
+# Route 1 built the tree from buf_16 (107,576 um2, 13% of the cell area); buf_4 and buf_8 saved
+# 31,000 um2 at 0.13 ns more skew (part_route_1.rst).
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_LEAF_BUF = sg13g2_buf_4
+
+# Global routing derating by layer (Metal2 and Metal4 run vertically)
+export GRT_ADJUSTMENTS = Metal2 0.15 Metal3 0.25 Metal4 0.1 Metal5 0.1
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -54,6 +54,14 @@ export TOP_PIN_LAYER_H = Metal3
 export TOP_PIN_LAYER_V = Metal4
 export MAX_ROUTING_LAYER = TopMetal1
 
+# Clock tree
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_LEAF_BUF = sg13g2_buf_4
+
+# Global routing derating by layer
+export GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.25 Metal4 0.2 Metal5 0.15 TopMetal1 0.15
+
 # Placement
 export PLACE_DENSITY = 0.50
 export PLACE_PAD = 1
