@@ -1,11 +1,11 @@
 // Address generator of the deinterleaver. Each input beat carries four positions of one
 // path and becomes at most four departure reads and four arrival writes on the bank
-// pipeline. Every path keeps a context of walking counters (position in the block, block,
-// branch j stepping by DINV, floor(D*j/I), D*j and the same for the departing byte), so
-// the addressing is additions and compares with per-path constants. A beat normally
-// advances its context by four positions in one cycle, and a beat in which something
-// changes (first departure, end of a depth change, settings fetched before a change) is
-// walked one position a cycle.
+// pipeline, from a per-path context of walking counters that step by per-path constants.
+// A beat normally advances its context by four positions at once, and a beat in which
+// something changes (first departure, end of a depth change, stale settings) is walked
+// one position at a time. The new context passes a write register before it is stored or
+// used again, so a beat right behind one of its own path, and each walked position, waits
+// one cycle, and a skid entry at Q keeps the bank stall out of the earlier stages.
 module addr_gen (
   input  logic              core_clk,
   input  logic              core_rst_n,
@@ -112,6 +112,19 @@ module addr_gen (
     logic [15:0] md0;
     logic [15:0] md1;
     logic [15:0] md2;
+    logic [10:0] wrap_one;
+    logic [10:0] wrap_two;
+    logic [9:0]  aj_room;
+    logic [9:0]  dcr_room;
+    logic [8:0]  fk0_one;
+    logic [8:0]  fk0_two;
+    logic [8:0]  fk1_one;
+    logic [8:0]  fk1_two;
+    logic [8:0]  d_one;
+    logic [10:0] d_two;
+    logic [10:0] cm_over;
+    logic [9:0]  cm_one;
+    logic [10:0] cm_one_over;
   } walk_t;
 
   typedef struct packed {
@@ -153,90 +166,182 @@ module addr_gen (
     depart_t    depart;
   } lane_t;
 
+  typedef struct packed {
+    logic [3:0]      tag;
+    logic [3:0]      keep;
+    logic [3:0]      rd;
+    logic [3:0]      byp;
+    logic [3:0][7:0] byp_data;
+    logic [3:0][3:0] bank;
+    logic [3:0][8:0] row;
+    logic [3:0][2:0] lane;
+    logic [3:0][3:0] same_bank;
+    logic [3:0][3:0] same_word;
+    logic [3:0]      wr;
+    logic [3:0][3:0] wbank;
+    logic [3:0][8:0] wrow;
+    logic [3:0][2:0] wlane;
+    logic [3:0][7:0] wdata;
+    logic [3:0][3:0] wsame_bank;
+  } request_t;
+
   // ---------------------------------------------------------------------------
   // arithmetic functions
 
+  // Bounds of a step of m positions, kept with the step constants so that the loop
+  // compares against registers: I-m and 2I-m for the position wraps, I-dj and I-vm for
+  // the j and B-slot remainder wraps. All are signed because I-m is below zero for I = 1.
+  // The offsets by one and two and the B-slot step less D let the loop form every
+  // candidate with one adder.
+  function automatic walk_t with_bounds(input walk_t w, input logic [7:0] i,
+                                        input logic [8:0] d, input int m);
+    walk_t b;
+    b             = w;
+    b.wrap_one    = {3'd0, i} - 11'(m);
+    b.wrap_two    = {2'd0, i, 1'b0} - 11'(m);
+    b.aj_room     = {2'd0, i} - {2'd0, w.dj};
+    b.dcr_room    = {2'd0, i} - {2'd0, w.vm};
+    b.fk0_one     = w.fk0[8:0] + 9'd1;
+    b.fk0_two     = w.fk0[8:0] + 9'd2;
+    b.fk1_one     = w.fk1[8:0] + 9'd1;
+    b.fk1_two     = w.fk1[8:0] + 9'd2;
+    b.d_one       = d - 9'd1;
+    b.d_two       = {2'd0, d} - 11'd2;
+    b.cm_over     = {2'd0, w.cm} - {2'd0, d};
+    b.cm_one      = {1'b0, w.cm} + 10'd1;
+    b.cm_one_over = {2'd0, w.cm} + 11'd1 - {2'd0, d};
+    return b;
+  endfunction
+
+  // Selects between sums are AND-OR terms. Written as a mux they let synthesis merge the
+  // sums into one adder behind the mux, which puts the adder after the late select.
+  function automatic logic [16:0] pick(input logic select, input logic [16:0] chosen,
+                                       input logic [16:0] other);
+    return ({17{select}} & chosen) | ({17{~select}} & other);
+  endfunction
+
+  function automatic logic [16:0] pick_wraps(input logic [1:0] wraps, input logic [16:0] none,
+                                             input logic [16:0] one, input logic [16:0] two);
+    return ({17{wraps == 2'd0}} & none) | ({17{wraps == 2'd1}} & one) |
+           ({17{wraps == 2'd2}} & two);
+  endfunction
+
+  function automatic logic [12:0] pick_four(input logic [1:0] k, input logic [3:0][12:0] term);
+    return ({13{k == 2'd0}} & term[0]) | ({13{k == 2'd1}} & term[1]) |
+           ({13{k == 2'd2}} & term[2]) | ({13{k == 2'd3}} & term[3]);
+  endfunction
+
+  // x + 1 and x + 2 reduced mod D, x below D
+  function automatic logic [8:0] slot_one(input logic [8:0] x, input walk_t w);
+    return 9'(pick(x == w.d_one, 17'd0, 17'(x + 9'd1)));
+  endfunction
+
+  function automatic logic [8:0] slot_two(input logic [8:0] x, input walk_t w);
+    logic [10:0] over;
+    over = {2'd0, x} - w.d_two;
+    return 9'(pick(over[10], 17'(x + 9'd2), 17'(over[8:0])));
+  endfunction
+
   // m positions ahead; for I >= 2 and m <= 4 the position and departure index wrap
   // at most twice and j wraps at most once
-  function automatic logic [1:0] position_wraps(input logic [7:0] q, input int m,
-                                                input logic [7:0] i);
-    if ($signed({3'd0, q}) >= $signed({2'd0, i, 1'b0}) - 11'(m)) begin
+  function automatic logic [1:0] position_wraps(input logic [7:0] q, input walk_t w);
+    logic [10:0] past_one;
+    logic [10:0] past_two;
+    past_one = {3'd0, q} - w.wrap_one;
+    past_two = {3'd0, q} - w.wrap_two;
+    if (!past_two[10]) begin
       return 2'd2;
     end
-    if ($signed({3'd0, q}) >= $signed({3'd0, i}) - 11'(m)) begin
+    if (!past_one[10]) begin
       return 2'd1;
     end
     return 2'd0;
   endfunction
 
-  function automatic arrive_t arrive_step(input arrive_t a, input int m, input logic [7:0] i,
-                                          input logic [8:0] d, input walk_t w);
-    arrive_t    n;
-    logic [9:0] x;
-    logic [1:0] qw;
-    logic [8:0] one;
-    logic [9:0] two;
-    logic [8:0] sum;
-    logic       carry;
-    logic [11:0] fdj0;
-    logic [11:0] fdj1;
+  // position m ahead, reduced by the wraps found above
+  function automatic logic [7:0] position_step(input logic [7:0] q, input int m,
+                                               input walk_t w);
+    logic [10:0] past_one;
+    logic [10:0] past_two;
+    past_one = {3'd0, q} - w.wrap_one;
+    past_two = {3'd0, q} - w.wrap_two;
+    return 8'(pick(!past_two[10], 17'(past_two[7:0]),
+                   pick(!past_one[10], 17'(past_one[7:0]), 17'(q + 8'(m)))));
+  endfunction
+
+  function automatic arrive_t arrive_step(input arrive_t a, input int m, input walk_t w);
+    arrive_t     n;
+    logic [1:0]  qw;
+    logic        carry;
+    logic [15:0] block1;
+    logic [15:0] block2;
+    logic [8:0]  fdj0;
+    logic [8:0]  fdj1;
+    logic [8:0]  fdj0_one;
+    logic [8:0]  fdj1_one;
+    logic [8:0]  fdj0_two;
+    logic [8:0]  fdj1_two;
     logic [15:0] ajd0;
     logic [15:0] ajd1;
-    x     = {2'd0, a.qm} + 10'(m);
-    qw    = position_wraps(a.qm, m, i);
-    n.qm  = (qw == 2'd2) ? 8'(x - {1'b0, i, 1'b0}) : (qw == 2'd1) ? 8'(x - {2'd0, i}) : x[7:0];
-    n.qb  = a.qb + {14'd0, qw};
-    one   = (a.qbd + 9'd1 == d) ? 9'd0 : a.qbd + 9'd1;
-    two   = {1'b0, a.qbd} + 10'd2;
-    n.qbd = (qw == 2'd2) ? ((two >= {1'b0, d}) ? 9'(two - {1'b0, d}) : two[8:0])
-          : (qw == 2'd1) ? one : a.qbd;
-    sum   = {1'b0, a.aj} + {1'b0, w.dj};
-    carry = sum >= {1'b0, i};
-    n.aj  = carry ? 8'(sum - {1'b0, i}) : sum[7:0];
-    // both candidates are formed in parallel and the wrap picks one
-    fdj0  = {3'd0, a.fdj} + w.fk0 + {10'd0, qw};
-    fdj1  = {3'd0, a.fdj} + w.fk1 + {10'd0, qw};
-    ajd0  = a.ajd + w.ak0;
-    ajd1  = a.ajd + w.ak1;
-    n.fdj = carry ? fdj1[8:0] : fdj0[8:0];
-    n.ajd = carry ? ajd1 : ajd0;
-    n.steady = a.steady | (n.qb[15:9] != 7'd0);
+    qw    = position_wraps(a.qm, w);
+    n.qm  = position_step(a.qm, m, w);
+
+    // block count and steady flag for each wrap count, picked late by qw
+    block1   = a.qb + 16'd1;
+    block2   = a.qb + 16'd2;
+    n.qb     = 16'(pick_wraps(qw, 17'(a.qb), 17'(block1), 17'(block2)));
+    n.steady = a.steady | (pick_wraps(qw, 17'(a.qb[15:9] != 7'd0), 17'(block1[15:9] != 7'd0),
+                                      17'(block2[15:9] != 7'd0)) != 17'd0);
+    n.qbd    = 9'(pick_wraps(qw, 17'(a.qbd), 17'(slot_one(a.qbd, w)), 17'(slot_two(a.qbd, w))));
+
+    carry = $signed({2'd0, a.aj}) >= $signed(w.aj_room);
+    n.aj  = 8'(pick(carry, 17'(8'({2'd0, a.aj} - w.aj_room)), 17'(8'(a.aj + w.dj))));
+
+    // only the low nine bits of floor(D*j/I) are kept, so the candidates are nine bits
+    fdj0     = a.fdj + w.fk0[8:0];
+    fdj1     = a.fdj + w.fk1[8:0];
+    fdj0_one = a.fdj + w.fk0_one;
+    fdj1_one = a.fdj + w.fk1_one;
+    fdj0_two = a.fdj + w.fk0_two;
+    fdj1_two = a.fdj + w.fk1_two;
+    n.fdj    = 9'(pick_wraps(qw, pick(carry, 17'(fdj1), 17'(fdj0)),
+                             pick(carry, 17'(fdj1_one), 17'(fdj0_one)),
+                             pick(carry, 17'(fdj1_two), 17'(fdj0_two))));
+    ajd0     = a.ajd + w.ak0;
+    ajd1     = a.ajd + w.ak1;
+    n.ajd    = 16'(pick(carry, 17'(ajd1), 17'(ajd0)));
     return n;
   endfunction
 
-  function automatic depart_t depart_step(input depart_t p, input int m, input logic [7:0] i,
-                                          input logic [8:0] d, input walk_t w);
-    depart_t    n;
-    logic [9:0] x;
-    logic [1:0] nw;
-    logic [8:0] one;
-    logic [9:0] two;
-    logic [8:0] sum;
-    logic       carry;
-    logic [9:0] slot0;
-    logic [9:0] slot1;
+  function automatic depart_t depart_step(input depart_t p, input int m, input walk_t w);
+    depart_t     n;
+    logic [1:0]  nw;
+    logic        carry;
+    logic [10:0] slot0;
+    logic [10:0] slot1;
+    logic [10:0] slot0_over;
+    logic [10:0] slot1_over;
     logic [15:0] djd0;
     logic [15:0] djd1;
     logic [15:0] djd2;
     n     = p;
-    x     = {2'd0, p.dj} + 10'(m);
-    nw    = position_wraps(p.dj, m, i);
-    n.dj  = (nw == 2'd2) ? 8'(x - {1'b0, i, 1'b0}) : (nw == 2'd1) ? 8'(x - {2'd0, i}) : x[7:0];
-    one   = (p.dsa + 9'd1 == d) ? 9'd0 : p.dsa + 9'd1;
-    two   = {1'b0, p.dsa} + 10'd2;
-    n.dsa = (nw == 2'd2) ? ((two >= {1'b0, d}) ? 9'(two - {1'b0, d}) : two[8:0])
-          : (nw == 2'd1) ? one : p.dsa;
-    sum   = {1'b0, p.dcr} + {1'b0, w.vm};
-    carry = sum >= {1'b0, i};
-    n.dcr = carry ? 8'(sum - {1'b0, i}) : sum[7:0];
-    slot0 = {1'b0, p.dsb} + {1'b0, w.cm};
-    slot1 = slot0 + 10'd1;
-    n.dsb = carry ? ((slot1 >= {1'b0, d}) ? 9'(slot1 - {1'b0, d}) : slot1[8:0])
-                  : ((slot0 >= {1'b0, d}) ? 9'(slot0 - {1'b0, d}) : slot0[8:0]);
+    nw    = position_wraps(p.dj, w);
+    n.dj  = position_step(p.dj, m, w);
+    n.dsa = 9'(pick_wraps(nw, 17'(p.dsa), 17'(slot_one(p.dsa, w)), 17'(slot_two(p.dsa, w))));
+    carry = $signed({2'd0, p.dcr}) >= $signed(w.dcr_room);
+    n.dcr = 8'(pick(carry, 17'(8'({2'd0, p.dcr} - w.dcr_room)), 17'(8'(p.dcr + w.vm))));
+
+    // dsb + cm (+ 1) is below 2D, so one subtraction of D reduces it
+    slot0      = {2'd0, p.dsb} + {2'd0, w.cm};
+    slot1      = {2'd0, p.dsb} + {1'b0, w.cm_one};
+    slot0_over = {2'd0, p.dsb} + w.cm_over;
+    slot1_over = {2'd0, p.dsb} + w.cm_one_over;
+    n.dsb = 9'(pick(carry, pick(slot1_over[10], 17'(slot1[8:0]), 17'(slot1_over[8:0])),
+                    pick(slot0_over[10], 17'(slot0[8:0]), 17'(slot0_over[8:0]))));
     djd0  = p.djd + w.md0;
     djd1  = p.djd + w.md1;
     djd2  = p.djd + w.md2;
-    n.djd = (nw == 2'd2) ? djd2 : (nw == 2'd1) ? djd1 : djd0;
+    n.djd = 16'(pick_wraps(nw, 17'(djd0), 17'(djd1), 17'(djd2)));
     return n;
   endfunction
 
@@ -267,6 +372,34 @@ module addr_gen (
       return {2'd1, rest[9:0]};
     end
     return {2'd0, rest[9:0]};
+  endfunction
+
+  // B-slot step of m positions: (m*dq + carry) mod D and the same plus one, each also
+  // less D. All four come from one set of subtractions so that no constant waits for
+  // another.
+  typedef struct packed {
+    logic [8:0]  cm;
+    logic [10:0] cm_over;
+    logic [9:0]  cm_one;
+    logic [10:0] cm_one_over;
+  } slot_step_t;
+
+  function automatic slot_step_t slot_step(input logic [11:0] x, input logic [11:0] x_one,
+                                           input logic [3:0][11:0] times_d);
+    slot_step_t  s;
+    logic [4:0][12:0] rest;
+    logic [4:0][12:0] rest_one;
+    logic [1:0]  k;
+    for (int n = 0; n <= 4; n++) begin
+      rest[n]     = {1'b0, x} - {1'b0, (n == 0) ? 12'd0 : times_d[n-1]};
+      rest_one[n] = {1'b0, x_one} - {1'b0, (n == 0) ? 12'd0 : times_d[n-1]};
+    end
+    k = !rest[3][12] ? 2'd3 : !rest[2][12] ? 2'd2 : !rest[1][12] ? 2'd1 : 2'd0;
+    s.cm          = 9'(pick_four(k, rest[3:0]));
+    s.cm_over     = 11'(pick_four(k, rest[4:1]));
+    s.cm_one      = 10'(pick_four(k, rest_one[3:0]));
+    s.cm_one_over = 11'(pick_four(k, rest_one[4:1]));
+    return s;
   endfunction
 
   // byte address to bank (A mod 12), SRAM row and byte lane ((A div 12) div 8, mod 8)
@@ -311,6 +444,9 @@ module addr_gen (
   logic        loop_process;
   logic        loop_last;
   logic        l_free;
+  logic        l_load;
+  logic        l_wait;
+  logic        same_path;
   logic        f1_free;
   logic [3:0]  loop_tag;
 
@@ -337,8 +473,10 @@ module addr_gen (
     fetched.ddi  = cfg_ddi;
   end
 
+  assign same_path = l_valid & (l_tag == f1_tag);
   assign l_free    = ~l_valid | (loop_process & loop_last);
-  assign f1_free   = ~f1_valid | l_free;
+  assign l_load    = l_free & ~(f1_valid & same_path);
+  assign f1_free   = ~f1_valid | l_load;
   assign beat_take = f1_free;
   assign restart_clear     = f1_free & beat_valid & cfg_restart;
   assign restart_clear_tag = beat_tag;
@@ -409,6 +547,9 @@ module addr_gen (
 
   // F1 to L: multiples and context prefetch
   context_t context_mem [16];
+  context_t w_context;
+  logic     w_valid;
+  logic [3:0] w_tag;
   context_t prefetch;
   context_t base;
   context_t base_load;
@@ -437,6 +578,7 @@ module addr_gen (
     prepared.walk[1].md0 = {7'd0, f1_raw.d};
     prepared.walk[1].md1 = {7'd0, f1_raw.d} - f1_raw.id[15:0];
     prepared.walk[1].md2 = {7'd0, f1_raw.d} - {f1_raw.id[14:0], 1'b0};
+    prepared.walk[1]     = with_bounds(prepared.walk[1], f1_raw.i, f1_raw.d, 1);
 
     for (int m = 2; m <= 4; m++) begin
       walk_t       step;
@@ -447,7 +589,9 @@ module addr_gen (
       logic [15:0] wrap_id;
       logic [15:0] wrap_id1;
       logic [11:0] total;
-      logic [11:0] value;
+      logic [11:0] total_one;
+      logic [2:0]  carry_one;
+      slot_step_t  slot;
       times_e   = 12'(m) * {3'd0, f1_raw.e};
       times_ddi = 16'(m * f1_raw.ddi);
       case (f1_residue_wj[m])
@@ -486,10 +630,16 @@ module addr_gen (
       step.md1 = 16'(12'(m) * one_d) - f1_raw.id[15:0];
       step.md2 = 16'(12'(m) * one_d) - {f1_raw.id[14:0], 1'b0};
       // (D+1) div I is at most (D+1)/2, so m*dq + carry stays below 4D for D >= 2
-      total = 12'(m) * {3'd0, f1_raw.dq} + {10'd0, f1_residue_um[m]};
-      value = mod_small(total, one_d, two_d, three_d);
-      step.cm = value[8:0];
-      multiple[m] = step;
+      carry_one = {1'b0, f1_residue_um[m]} + 3'd1;
+      total     = 12'(m) * {3'd0, f1_raw.dq} + {10'd0, f1_residue_um[m]};
+      total_one = 12'(m) * {3'd0, f1_raw.dq} + {9'd0, carry_one};
+      slot      = slot_step(total, total_one, {four_d, three_d, two_d, one_d});
+      step.cm   = slot.cm;
+      step             = with_bounds(step, f1_raw.i, f1_raw.d, m);
+      step.cm_over     = slot.cm_over;
+      step.cm_one      = slot.cm_one;
+      step.cm_one_over = slot.cm_one_over;
+      multiple[m]      = step;
     end
     prepared.walk[4:2] = multiple;
     prepared.rb  = f1_raw.id[15:0] - {6'd0, f1_raw.d, 1'b0};
@@ -503,7 +653,7 @@ module addr_gen (
       l_valid <= 1'b0;
       l_stale <= 1'b0;
     end else if (l_free) begin
-      l_valid <= f1_valid;
+      l_valid <= f1_valid & ~same_path;
       l_stale <= stale_load;
     end
   end
@@ -543,37 +693,37 @@ module addr_gen (
 
   clk_gate u_l_gate (
     .clk         (core_clk),
-    .enable      (l_free | commit),
+    .enable      (l_load | commit),
     .test_enable (test_enable),
     .gclk        (l_clk)
   );
 
   always_ff @(posedge l_clk) begin
-    if (l_free) begin
+    if (l_load) begin
       l_tag  <= f1_tag;
       l_data <= f1_data;
       l_raw  <= stale_load ? f1_replaced : f1_raw;
       l_step <= prepared;
       if (stale_load) begin
-        l_step.walk[1] <= replaced_walk;
+        l_step.walk[1] <= with_bounds(replaced_walk, f1_raw.i, new_d, 1);
         l_step.rb      <= new_rb;
       end
     end else begin
       l_raw          <= l_replaced;
-      l_step.walk[1] <= replaced_walk;
+      l_step.walk[1] <= with_bounds(replaced_walk, l_raw.i, new_d, 1);
       l_step.rb      <= new_rb;
     end
   end
 
-  // The loop register holds the context that the beat in L starts from. A new beat
-  // takes the context just written when it belongs to the same path.
+  // The loop register holds the context that the beat in L starts from. A beat of the
+  // path whose context is still in the write register takes it from there.
   always_comb begin
-    if (!l_free) begin
-      base_load = next;
+    if (l_wait) begin
+      base_load = w_context;
     end else if (f1_restart) begin
       base_load = fresh(f1_raw, prepared.pre);
-    end else if (loop_process && loop_tag == f1_tag) begin
-      base_load = next;
+    end else if (w_valid && w_tag == f1_tag) begin
+      base_load = w_context;
     end else begin
       base_load = prefetch;
     end
@@ -581,7 +731,7 @@ module addr_gen (
 
   clk_gate u_base_gate (
     .clk         (core_clk),
-    .enable      (loop_process | l_free),
+    .enable      (l_wait | l_load),
     .test_enable (test_enable),
     .gclk        (base_clk)
   );
@@ -620,8 +770,8 @@ module addr_gen (
   // variants for one to four positions ahead
   always_comb begin
     for (int m = 1; m <= 4; m++) begin
-      arrive_variant[m] = arrive_step(base.arrive, m, l_raw.i, l_raw.d, l_walk[m]);
-      depart_variant[m] = depart_step(base.depart, m, l_raw.i, l_raw.d, l_walk[m]);
+      arrive_variant[m] = arrive_step(base.arrive, m, l_walk[m]);
+      depart_variant[m] = depart_step(base.depart, m, l_walk[m]);
     end
   end
 
@@ -654,7 +804,7 @@ module addr_gen (
   assign loop_last = ~slow | (slow_position == 2'd3);
 
   assign has_departure = base.depart.pre == 17'd0;
-  assign loop_process  = l_valid & advance & (~has_departure | credit_ok[l_tag[3:2]]);
+  assign loop_process  = l_valid & ~l_wait & advance & (~has_departure | credit_ok[l_tag[3:2]]);
   assign commit        = loop_process & slow & at_end;
 
   always_comb begin
@@ -663,6 +813,10 @@ module addr_gen (
   end
 
   // next context
+  logic [16:0] pre_count;
+
+  assign pre_count = pick(slow, base.depart.pre - 17'd1, base.depart.pre - 17'd4);
+
   always_comb begin
     next = base;
     if (slow && at_end) begin
@@ -672,7 +826,7 @@ module addr_gen (
       if (has_departure) begin
         next.depart = depart_variant[1];
       end else begin
-        next.depart.pre = base.depart.pre - 17'd1;
+        next.depart.pre = pre_count;
       end
     end else begin
       next.arrive = arrive_variant[4];
@@ -683,8 +837,33 @@ module addr_gen (
       if (has_departure) begin
         next.depart = depart_variant[4];
       end else begin
-        next.depart.pre = base.depart.pre - 17'd4;
+        next.depart.pre = pre_count;
       end
+    end
+  end
+
+  // write register
+  logic write_clk;
+
+  clk_gate u_write_gate (
+    .clk         (core_clk),
+    .enable      (loop_process),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    w_tag     <= l_tag;
+    w_context <= next;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      w_valid <= 1'b0;
+      l_wait  <= 1'b0;
+    end else begin
+      w_valid <= loop_process;
+      l_wait  <= loop_process & ~loop_last;
     end
   end
 
@@ -694,13 +873,13 @@ module addr_gen (
 
     clk_gate u_context_gate (
       .clk         (core_clk),
-      .enable      (loop_process && l_tag == 4'(p)),
+      .enable      (w_valid && w_tag == 4'(p)),
       .test_enable (test_enable),
       .gclk        (context_clk)
     );
 
     always_ff @(posedge context_clk) begin
-      context_q <= next;
+      context_q <= w_context;
     end
 
     assign context_mem[p] = context_q;
@@ -757,7 +936,7 @@ module addr_gen (
           lane.arrive  = arrive_variant[m];
           lane.depart  = depart_variant[m];
           block_hit[m] = match_path &
-                         (to_block == {14'd0, position_wraps(base.arrive.qm, m, l_raw.i)});
+                         (to_block == {14'd0, position_wraps(base.arrive.qm, l_walk[m])});
         end
       end
       seen        = seen | block_hit[m];
@@ -1039,35 +1218,89 @@ module addr_gen (
   end
 
   // ---------------------------------------------------------------------------
-  // Q: request register (edge 0)
+  // Q: request register (edge 0) and skid entry
 
-  assign advance = ~rq_valid | req_take;
+  // The stages ahead of Q advance whenever the skid entry is empty, so the bank stall
+  // (req_take) never fans out beyond the request register.
+  logic     rq_free;
+  logic     skid_valid;
+  logic     request_clk;
+  logic     skid_clk;
+  request_t u_request;
+  request_t skid_request;
+  request_t rq_request;
+
+  assign rq_free = ~rq_valid | req_take;
+  assign advance = ~skid_valid;
+
+  always_comb begin
+    u_request.tag        = b_tag;
+    u_request.keep       = u_keep;
+    u_request.rd         = u_rd;
+    u_request.byp        = u_byp;
+    u_request.byp_data   = u_byp_data;
+    u_request.bank       = u_read_bank;
+    u_request.row        = u_read_row;
+    u_request.lane       = u_read_lane;
+    u_request.same_bank  = u_same_bank;
+    u_request.same_word  = u_same_word;
+    u_request.wr         = b_write;
+    u_request.wbank      = u_write_bank;
+    u_request.wrow       = u_write_row;
+    u_request.wlane      = u_write_lane;
+    u_request.wdata      = b_write_data;
+    u_request.wsame_bank = u_wsame_bank;
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      rq_valid <= 1'b0;
-    end else if (advance) begin
-      rq_valid <= b_valid;
+      rq_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (rq_free) begin
+      rq_valid   <= skid_valid | b_valid;
+      skid_valid <= 1'b0;
+    end else if (!skid_valid) begin
+      skid_valid <= b_valid;
     end
   end
 
-  always_ff @(posedge stage_clk) begin
-    rq_tag        <= b_tag;
-    rq_keep       <= u_keep;
-    rq_rd         <= u_rd;
-    rq_byp        <= u_byp;
-    rq_byp_data   <= u_byp_data;
-    rq_same_bank  <= u_same_bank;
-    rq_same_word  <= u_same_word;
-    rq_wr         <= b_write;
-    rq_wdata      <= b_write_data;
-    rq_wsame_bank <= u_wsame_bank;
-    rq_bank       <= u_read_bank;
-    rq_row        <= u_read_row;
-    rq_lane       <= u_read_lane;
-    rq_wbank      <= u_write_bank;
-    rq_wrow       <= u_write_row;
-    rq_wlane      <= u_write_lane;
+  clk_gate u_request_gate (
+    .clk         (core_clk),
+    .enable      (rq_free),
+    .test_enable (test_enable),
+    .gclk        (request_clk)
+  );
+
+  clk_gate u_skid_gate (
+    .clk         (core_clk),
+    .enable      (~rq_free & ~skid_valid),
+    .test_enable (test_enable),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    rq_request <= skid_valid ? skid_request : u_request;
   end
+
+  always_ff @(posedge skid_clk) begin
+    skid_request <= u_request;
+  end
+
+  assign rq_tag        = rq_request.tag;
+  assign rq_keep       = rq_request.keep;
+  assign rq_rd         = rq_request.rd;
+  assign rq_byp        = rq_request.byp;
+  assign rq_byp_data   = rq_request.byp_data;
+  assign rq_bank       = rq_request.bank;
+  assign rq_row        = rq_request.row;
+  assign rq_lane       = rq_request.lane;
+  assign rq_same_bank  = rq_request.same_bank;
+  assign rq_same_word  = rq_request.same_word;
+  assign rq_wr         = rq_request.wr;
+  assign rq_wbank      = rq_request.wbank;
+  assign rq_wrow       = rq_request.wrow;
+  assign rq_wlane      = rq_request.wlane;
+  assign rq_wdata      = rq_request.wdata;
+  assign rq_wsame_bank = rq_request.wsame_bank;
 
 endmodule
