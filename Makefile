@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: ci test-model test-checks cases model bench bench-part bench-top mutants mutants-part \
-        mutants-top flow clean
+        mutants-top flow signoff clean
 
 ci: test-model test-checks bench mutants flow
 
@@ -52,6 +52,58 @@ mutants-top:
 include flow/Makefile.inc
 
 flow: ci-flow ci-early
+
+# Full sign-off
+# Both levels are built to GDS, then every sign-off run and every script of our own runs to its
+# end whatever the others gave, each with its output and exit code under build/signoff, and the
+# target fails at the end if any of them failed.
+SIGNOFF_OUT = build/signoff
+CHECKS_OUT = $(SIGNOFF_OUT)/checks
+SIGNOFF_FLOW = $(patsubst $(CURDIR)/%,%,$(FLOW_BUILD))
+PART_OUT = $(FLOW_BUILD)/fec_part
+TOP_OUT = $(FLOW_BUILD)/fec_top
+SIGNOFF_STEPS = signoff_fec_part signoff_fec_top clock_tree_fec_part clock_tree_fec_top \
+    hold_buffer_area_fec_part hold_buffer_area_fec_top tm2_spacing_fec_top ir_sum flat_timing \
+    bank_read_latency four_state_reset scan_shift_fec_part scan_shift_fec_top
+
+define step
+( $(2) ) > $(CHECKS_OUT)/$(1).log 2>&1; echo $$? > $(CHECKS_OUT)/$(1).status
+endef
+
+signoff: top-route
+	rm -rf $(CHECKS_OUT)
+	mkdir -p $(CHECKS_OUT)
+	$(call step,signoff_fec_part,signoff run signoff/fec_part.toml -j $(THREADS) -D flow=$(SIGNOFF_FLOW) \
+	    --out $(SIGNOFF_OUT)/fec_part)
+	$(call step,signoff_fec_top,signoff run signoff/fec_top.toml -j $(THREADS) -D flow=$(SIGNOFF_FLOW) \
+	    --out $(SIGNOFF_OUT)/fec_top)
+	$(call step,clock_tree_fec_part,CHECK_LEVEL=fec_part CHECK_ODB=$(PART_OUT)/6_final.odb \
+	    CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/fec_part/parasitics/slow.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/fec_part/parasitics/fast.spef \
+	    openroad -no_splash -threads $(THREADS) -exit checks/clock_tree.tcl)
+	$(call step,clock_tree_fec_top,CHECK_LEVEL=fec_top CHECK_ODB=$(TOP_OUT)/6_final.odb \
+	    CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/fec_top/parasitics/slow.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/fec_top/parasitics/fast.spef \
+	    CHECK_BLOCK_LIB_SLOW=$(PART_OUT)/fec_part_slow.lib CHECK_BLOCK_LIB_FAST=$(PART_OUT)/fec_part_fast.lib \
+	    openroad -no_splash -threads $(THREADS) -exit checks/clock_tree.tcl)
+	$(call step,hold_buffer_area_fec_part,CHECK_ODB=$(PART_OUT)/6_final.odb openroad -no_splash -threads $(THREADS) -exit checks/hold_buffer_area.tcl)
+	$(call step,hold_buffer_area_fec_top,CHECK_ODB=$(TOP_OUT)/6_final.odb openroad -no_splash -threads $(THREADS) -exit checks/hold_buffer_area.tcl)
+	$(call step,tm2_spacing_fec_top,$(PYTHON) checks/tm2_spacing.py $(TOP_OUT)/6_final.gds --top fec_top)
+	$(call step,ir_sum,$(PYTHON) checks/ir_sum.py $(SIGNOFF_OUT)/fec_top/report.json $(SIGNOFF_OUT)/fec_part/report.json)
+	$(call step,flat_timing,CHECK_TOP_NETLIST=$(SIGNOFF_OUT)/fec_top/layout/final.v \
+	    CHECK_PART_NETLIST=$(SIGNOFF_OUT)/fec_part/layout/final.v CHECK_TOP_SPEF_DIR=$(SIGNOFF_OUT)/fec_top/parasitics \
+	    CHECK_PART_SPEF_DIR=$(SIGNOFF_OUT)/fec_part/parasitics CHECK_THREADS=$(THREADS) sta -no_splash -exit checks/flat_timing.tcl)
+	$(call step,bank_read_latency,CHECK_OUT=$(CHECKS_OUT)/bank_read_latency checks/bank_read_latency.sh)
+	$(call step,four_state_reset,CHECK_OUT=$(CHECKS_OUT)/four_state checks/four_state_reset.sh fec_part fec_top)
+	$(call step,scan_shift_fec_part,CHECK_OUT=$(CHECKS_OUT)/scan_shift checks/scan_shift.sh fec_part $(PART_OUT)/6_final.v)
+	$(call step,scan_shift_fec_top,CHECK_OUT=$(CHECKS_OUT)/scan_shift checks/scan_shift.sh fec_top $(TOP_OUT)/6_final.v \
+	    $(PART_OUT)/6_final.v)
+	@failed=0; \
+	for name in $(SIGNOFF_STEPS); do \
+	    code=$$(cat $(CHECKS_OUT)/$$name.status 2>/dev/null || echo missing); \
+	    verdict=$$(grep -E '^(CHECK |SIGNOFF )' $(CHECKS_OUT)/$$name.log 2>/dev/null | tail -1); \
+	    printf '%-26s %-8s %s\n' $$name "$$code" "$$verdict"; \
+	    [ "$$code" = 0 ] || failed=1; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf build/*

@@ -1,4 +1,4 @@
-# Flat timing of fec_top with every partition's own netlist, across the partition boundaries
+# Flat timing of fec_top with every partition's own netlist and parasitics
 #
 # Run from the project root: sta -no_splash -exit checks/flat_timing.tcl
 # Settings by environment, with their defaults:
@@ -7,8 +7,9 @@
 #   CHECK_TOP_SPEF_DIR  build/signoff/fec_top/parasitics (holds slow.spef and fast.spef)
 #   CHECK_PART_SPEF_DIR build/signoff/fec_part/parasitics
 #   CHECK_SDC_FUNC, CHECK_SDC_SHIFT  constraints/fec_top_func.sdc and constraints/fec_top_shift.sdc
-#   CHECK_NO_SPEF=1     times the netlists without parasitics and says so; not a sign-off figure
 #   CHECK_PARTITIONS    u_part0 u_part1 u_part2 u_part3
+#   CHECK_THREADS       threads of each timing session (default 2)
+#   CHECK_NO_SPEF=1     times the netlists without parasitics and says so; not a sign-off figure
 
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
@@ -26,38 +27,77 @@ proc setting {name default} {
 }
 
 set no_spef [expr {[setting CHECK_NO_SPEF 0] eq "1"}]
+set partitions [setting CHECK_PARTITIONS "u_part0 u_part1 u_part2 u_part3"]
 
-# One session for each mode
+# One session for each mode and corner
+# With two corners loaded the timer mixes them on clock paths (slow launch against a fast capture
+# latency), so every corner is timed alone, as the sign-off does.
 if {[setting CHECK_MODE ""] eq ""} {
-    set negative 0
-    set worst_setup ""
-    set worst_hold ""
+    set threads [setting CHECK_THREADS 2]
+    set results {}
     foreach mode {func shift} {
-        set ::env(CHECK_MODE) $mode
-        set code [catch {exec sta -no_splash -exit $script 2>@1} output]
-        puts [regsub -all -line {^(CHECK .*|child process exited abnormally)\n?} $output ""]
-        if {![regexp -line {^DONE } $output]} {
-            if {[regexp -line {^CHECK flat_timing FAIL (.*)$} $output _ reason]} {
-                fail_run "$mode: $reason"
+        foreach corner {slow fast} {
+            set ::env(CHECK_MODE) $mode
+            set ::env(CHECK_CORNER) $corner
+            set code [catch {exec sta -no_splash -threads $threads -exit $script 2>@1} output]
+            puts [regsub -all -line {^(CHECK .*|child process exited abnormally)\n?} $output ""]
+            if {![regexp -line "^DONE $mode $corner\$" $output]} {
+                if {[regexp -line {^CHECK flat_timing FAIL (.*)$} $output _ reason]} {
+                    fail_run "$mode $corner: $reason"
+                }
+                fail_run "the $mode $corner session ended early"
             }
-            fail_run "the $mode session ended early"
-        }
-        foreach line [split $output "\n"] {
-            if {[lindex $line 0] ne "BOUNDARY"} continue
-            lassign $line _ _ _ _ _ check slack
-            if {$slack eq "none"} continue
-            if {$slack < 0} { incr negative }
-            if {$check eq "setup" && ($worst_setup eq "" || $slack < $worst_setup)} { set worst_setup $slack }
-            if {$check eq "hold" && ($worst_hold eq "" || $slack < $worst_hold)} { set worst_hold $slack }
+            foreach line [split $output "\n"] {
+                if {![regexp {^(BOUNDARY|OVERALL) } $line]} continue
+                set fields [regexp -all -inline {\S+} $line]
+                if {[lindex $fields 0] eq "OVERALL"} {
+                    lassign $fields _ _ _ check slack
+                    dict set results $mode $corner overall $check $slack
+                } else {
+                    lassign $fields _ _ _ part direction check slack
+                    dict set results $mode $corner $part $direction $check $slack
+                }
+            }
         }
     }
-    if {$worst_setup eq "" || $worst_hold eq ""} { fail_run "no path crosses a partition boundary" }
-    set figure "worst_setup_ns=$worst_setup worst_hold_ns=$worst_hold"
+
+    # Every section present, and the worst of each
+    set negative {}
+    set worst {}
+    foreach mode {func shift} {
+        foreach corner {slow fast} {
+            foreach check {setup hold} {
+                set sections [list [list overall $check]]
+                foreach part $partitions {
+                    foreach direction {input output} {
+                        lappend sections [list $part $direction $check]
+                    }
+                }
+                foreach section $sections {
+                    if {![dict exists $results $mode $corner {*}$section]} {
+                        fail_run "no report of [join $section { }] in $mode $corner"
+                    }
+                    set slack [dict get $results $mode $corner {*}$section]
+                    if {$slack eq "none"} {
+                        fail_run "no timed path for [join $section { }] in $mode $corner"
+                    }
+                    if {$slack < 0} { lappend negative "$mode/$corner/[join $section /]=$slack" }
+                    set key [expr {[lindex $section 0] eq "overall" ? "overall_$check" : "boundary_$check"}]
+                    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+                        dict set worst $key $slack
+                    }
+                }
+            }
+        }
+    }
+    set figure [join [lmap key {boundary_setup boundary_hold overall_setup overall_hold} {
+        format "%s_ns=%s" $key [dict get $worst $key]
+    }] " "]
     if {$no_spef} {
         append figure " (no parasitics, not a sign-off figure)"
     }
-    if {$negative > 0} {
-        puts "CHECK flat_timing FAIL $negative boundary groups negative; $figure"
+    if {[llength $negative] > 0} {
+        puts "CHECK flat_timing FAIL [llength $negative] negative: [lrange $negative 0 7]; $figure"
         exit 1
     }
     puts "CHECK flat_timing PASS $figure"
@@ -65,26 +105,32 @@ if {[setting CHECK_MODE ""] eq ""} {
 }
 
 set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
 set top_netlist [setting CHECK_TOP_NETLIST $root/build/signoff/fec_top/layout/final.v]
 set part_netlist [setting CHECK_PART_NETLIST $root/build/signoff/fec_part/layout/final.v]
 set top_spef_dir [setting CHECK_TOP_SPEF_DIR $root/build/signoff/fec_top/parasitics]
 set part_spef_dir [setting CHECK_PART_SPEF_DIR $root/build/signoff/fec_part/parasitics]
 set sdc_file [setting CHECK_SDC_[string toupper $mode] $root/constraints/fec_top_${mode}.sdc]
-set partitions [setting CHECK_PARTITIONS "u_part0 u_part1 u_part2 u_part3"]
-foreach file [list $top_netlist $part_netlist $sdc_file] {
+set files [list $top_netlist $part_netlist $sdc_file]
+if {!$no_spef} {
+    lappend files $top_spef_dir/$corner.spef $part_spef_dir/$corner.spef
+}
+foreach file $files {
     if {![file exists $file]} { fail_run "missing $file" }
 }
 
-# Libraries
+# Libraries of this corner only
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-define_corners slow fast
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach macro $macros {
-    read_liberty -corner slow $sram_dir/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_dir/${macro}_fast_1p32V_m55C.lib
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set libraries [list $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib]
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+    lappend libraries $sram_dir/${macro}_$sram_corner.lib
+}
+foreach library $libraries {
+    if {![file exists $library]} { fail_run "missing $library" }
+    read_liberty $library
 }
 
 # Netlists
@@ -92,31 +138,62 @@ read_verilog $part_netlist
 read_verilog $top_netlist
 link_design fec_top
 foreach part $partitions {
-    if {[get_cells -quiet $part] eq ""} { fail_run "no instance $part in $top_netlist" }
+    set cell [get_cells -quiet $part]
+    if {$cell eq ""} { fail_run "no instance $part in $top_netlist" }
+    if {[get_property $cell ref_name] ne "fec_part"} { fail_run "$part is not a fec_part" }
 }
 
-# Parasitics
+# Parasitics, the partition's once for each instance
 if {$no_spef} {
-    puts "$mode: timed without parasitics"
+    puts "$mode $corner: timed without parasitics"
 } else {
-    foreach corner {slow fast} {
-        set spef $top_spef_dir/$corner.spef
-        if {![file exists $spef]} { fail_run "missing $spef" }
-        read_spef -corner $corner $spef
-        set spef $part_spef_dir/$corner.spef
-        if {![file exists $spef]} { fail_run "missing $spef" }
-        foreach part $partitions {
-            read_spef -corner $corner -path $part $spef
-        }
+    read_spef $top_spef_dir/$corner.spef
+    foreach part $partitions {
+        read_spef -path $part $part_spef_dir/$corner.spef
     }
-    puts "$mode: parasitics from $top_spef_dir and $part_spef_dir"
+    puts "$mode $corner: parasitics from $top_spef_dir and $part_spef_dir"
+
+    # A driver without parasitics is allowed only where nothing loads its net (clock tree dummy
+    # loads, unused SRAM outputs), so a SPEF read on the wrong instance path shows here.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set bare {}
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set net [$pin net]
+        if {$net ne "NULL" && [llength [sta::net_load_pins $net]] > 0} { lappend bare $name }
+    }
+    puts "$mode $corner: [llength $bare] loaded nets without parasitics"
+    if {[llength $bare] > 0} {
+        fail_run "[llength $bare] loaded nets without parasitics in $mode $corner, such as [lrange $bare 0 2]"
+    }
 }
 
 set ::clock_tree_built [expr {!$no_spef}]
 read_sdc $sdc_file
 
-# Boundary paths
-# Clock pins are left out, since a path that passes one is a clock path, not a data path.
+# Worst path across each boundary
+# Clock pins are left out, since a path through one of them is a clock path, not a data path.
+proc report_worst {label delay args} {
+    set ends [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        puts "$label none"
+        return
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    if {$slack eq "INF" || $slack eq "-INF"} {
+        puts "$label none"
+        return
+    }
+    puts "$label [format %.3f $slack] [get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+    sta::report_path_ends [list $end]
+}
+
 foreach part $partitions {
     foreach direction {input output} {
         set pins {}
@@ -126,21 +203,15 @@ foreach part $partitions {
             lappend pins $pin
         }
         if {[llength $pins] == 0} { fail_run "no $direction pins on $part" }
-        foreach corner {slow fast} {
-            foreach {check delay} {setup max hold min} {
-                set ends [find_timing_paths -through $pins -path_delay $delay -corner $corner -group_path_count 1]
-                if {[llength $ends] == 0} {
-                    puts "BOUNDARY $mode $corner $part $direction $check none"
-                    continue
-                }
-                set end [lindex $ends 0]
-                set slack [format "%.3f" [get_property $end slack]]
-                set from [get_full_name [get_property $end startpoint]]
-                set to [get_full_name [get_property $end endpoint]]
-                puts "BOUNDARY $mode $corner $part $direction $check $slack $from -> $to"
-            }
+        foreach {check delay} {setup max hold min} {
+            report_worst "BOUNDARY $mode $corner $part $direction $check" $delay -through $pins
         }
     }
 }
 
-puts "DONE $mode"
+# Worst path of the whole design
+foreach {check delay} {setup max hold min} {
+    report_worst "OVERALL $mode $corner $check" $delay
+}
+
+puts "DONE $mode $corner"

@@ -1,4 +1,4 @@
-# Abstract of a placed block: its LEF, and its Liberty at one corner a session
+# Hand-off views of a block: its LEF, and its Liberty at one corner a session
 # A view written with several corners loaded takes the slow corner's clock-to-output everywhere,
 # which would hide hold at the top, so each corner has a session of its own.
 
@@ -6,6 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set out_dir $::env(FLOW_OUT)
 set corner $::env(FLOW_CORNER)
+set spef $::env(FLOW_ABSTRACT_SPEF)
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
@@ -14,19 +15,45 @@ foreach macro $::env(FLOW_SRAMS) {
     read_liberty $sram_dir/lib/${macro}_$sram_corner.lib
 }
 read_db $::env(FLOW_INPUT)
+source $platform_dir/setRC.tcl
+
+# Routed block
+# Parasitics go in before the constraints, because the SDC measures the mean clock arrival for
+# its port budgets while it is read.
+if {$spef ne ""} {
+    if {$spef eq "global_route"} {
+        puts "Views from global-route parasitics, not extracted ones"
+        estimate_parasitics -global_routing
+    } else {
+        read_spef $spef
+    }
+    set ::clock_tree_built 1
+}
+
+# The partition's SDC leaves out its driving cell for the model, since write_timing_model would
+# add that cell's delay to every arc and the top times its own drivers.
 set ::timing_model 1
 read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
+write_sdc $out_dir/abstract_$corner.sdc
+set file [open $out_dir/abstract_$corner.sdc]
+set constraints [read $file]
+close $file
+if {[string first set_driving_cell $constraints] >= 0} {
+    puts "ABSTRACT-ERROR the constraints for the views set a driving cell"
+    exit 1
+}
 
 # Trial clock tree
 # The placed block has no tree yet, and its bare clock nets would give the top tens of
 # nanoseconds of pin latency, so the views come from a tree that this session builds and drops.
-set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$spef eq ""} {
+    set_wire_rc -clock -layer Metal4
+    clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+        -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+        -distance_between_buffers 100
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 report_clock_latency
 
 set view $out_dir/$::env(FLOW_LEVEL)_$corner.lib

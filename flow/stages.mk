@@ -1,6 +1,7 @@
 # Stages after synthesis for one level: make -f flow/stages.mk LEVEL=fec_part place
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(FLOW_DIR)/restamp.mk
 include $(FLOW_DIR)/$(LEVEL)/config.mk
 
 export FEC_ROOT := $(abspath $(FLOW_DIR)/..)
@@ -14,7 +15,9 @@ export FLOW_BLOCK_LEFS ?=
 export FLOW_BLOCK_LIBS ?=
 
 OPENROAD = openroad -no_splash -threads $(FLOW_THREADS) -exit
-SHARED = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(LEVEL)/config.mk $(FLOW_SDC)
+# A level above a hardened block is redone from its floorplan when the block's views change.
+BLOCK_VIEWS = $(FLOW_BLOCK_LEFS) $(filter-out slow typ fast,$(FLOW_BLOCK_LIBS))
+SHARED = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(LEVEL)/config.mk $(FLOW_SDC) $(BLOCK_VIEWS)
 
 .PHONY: floorplan scan grid global_place place abstract picture check
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -43,14 +46,39 @@ $(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/5_1_global.odb $(FLOW_DIR)/place.tcl $(FLOW
 	FLOW_INPUT=$< $(OPENROAD) $(FLOW_DIR)/place.tcl > $(FLOW_OUT)/5_place.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/5_place.log; exit 1; }
 
-abstract: $(FLOW_OUT)/$(LEVEL)_fast.lib $(FLOW_OUT)/$(LEVEL).lef $(FLOW_OUT)/$(LEVEL)_typ.lib
+# Hand-off views
+# Before routing they come from the placed block with a trial tree (ABSTRACT_SOURCE = place), and
+# for the hand-off from the routed block with its extracted parasitics (ABSTRACT_SOURCE = final).
+# ABSTRACT_SPEF = global_route takes the router's estimate instead, for a block not yet detail-routed.
+ABSTRACT_SOURCE ?= place
+ifeq ($(ABSTRACT_SOURCE),final)
+ABSTRACT_INPUT ?= $(FLOW_OUT)/6_final.odb
+ABSTRACT_SPEF ?= $(FLOW_OUT)/6_final.spef
+else ifeq ($(ABSTRACT_SOURCE),place)
+ABSTRACT_INPUT ?= $(FLOW_OUT)/5_place.odb
+ABSTRACT_SPEF =
+else
+$(error ABSTRACT_SOURCE is place or final, not $(ABSTRACT_SOURCE))
+endif
+ABSTRACT_PARASITICS = $(filter-out global_route,$(ABSTRACT_SPEF))
+ABSTRACT_INPUTS = $(ABSTRACT_INPUT) $(ABSTRACT_PARASITICS) $(FLOW_OUT)/abstract_source.txt $(FLOW_DIR)/abstract.tcl $(FLOW_SDC)
+export FLOW_ABSTRACT_SPEF = $(ABSTRACT_SPEF)
 
-$(FLOW_OUT)/$(LEVEL).lef $(FLOW_OUT)/$(LEVEL)_slow.lib: $(FLOW_OUT)/5_place.odb $(FLOW_DIR)/abstract.tcl
-	FLOW_INPUT=$< FLOW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/abstract.tcl > $(FLOW_OUT)/abstract_slow.log 2>&1 \
+# The source of the views is kept in a file that changes only with it, so that switching from
+# the placed to the routed block writes them again even where the placed database is newer.
+.PHONY: abstract abstract-source
+abstract: $(FLOW_OUT)/$(LEVEL).lef $(FLOW_OUT)/$(LEVEL)_slow.lib $(FLOW_OUT)/$(LEVEL)_typ.lib $(FLOW_OUT)/$(LEVEL)_fast.lib
+$(FLOW_OUT)/abstract_source.txt: abstract-source
+	@echo "$(ABSTRACT_SOURCE) $(ABSTRACT_INPUT) $(ABSTRACT_SPEF)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# One corner a session, since a view written with several corners loaded gets the slow clock-to-output.
+$(FLOW_OUT)/$(LEVEL).lef $(FLOW_OUT)/$(LEVEL)_slow.lib &: $(ABSTRACT_INPUTS)
+	FLOW_INPUT=$(ABSTRACT_INPUT) FLOW_CORNER=slow $(OPENROAD) $(FLOW_DIR)/abstract.tcl > $(FLOW_OUT)/abstract_slow.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/abstract_slow.log; exit 1; }
 
-$(FLOW_OUT)/$(LEVEL)_%.lib: $(FLOW_OUT)/5_place.odb $(FLOW_DIR)/abstract.tcl
-	FLOW_INPUT=$< FLOW_CORNER=$* $(OPENROAD) $(FLOW_DIR)/abstract.tcl > $(FLOW_OUT)/abstract_$*.log 2>&1 \
+$(FLOW_OUT)/$(LEVEL)_%.lib: $(ABSTRACT_INPUTS)
+	FLOW_INPUT=$(ABSTRACT_INPUT) FLOW_CORNER=$* $(OPENROAD) $(FLOW_DIR)/abstract.tcl > $(FLOW_OUT)/abstract_$*.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/abstract_$*.log; exit 1; }
 
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
