@@ -1,8 +1,8 @@
 // Per-path deinterleaver settings and their derived constants, on the top ring node.
 // After each write of PATH_CFG (or RCFG_CFG) a shift-and-add engine derives the constants
-// that the address walk steps by: e = floor(D*DINV/I), (D+1) div I and (D+1) mod I. It runs
-// MSB first over ten bits of D and D+1 and takes ten cycles, well under the spacing of ring
-// transfers. I*D and D*DINV are not stored but formed after the read mux.
+// that the address walk steps by: I*D, D*DINV, e = floor(D*DINV/I), (D+1) div I and
+// (D+1) mod I. It runs MSB first over ten bits of D and D+1 and takes ten cycles, well under
+// the spacing of ring transfers, so the address generator's read port is a plain mux.
 module path_table (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -70,6 +70,8 @@ module path_table (
   logic [8:0]  path_e    [16];
   logic [8:0]  path_dq   [16];
   logic [7:0]  path_dr   [16];
+  logic [16:0] path_id   [16];
+  logic [15:0] path_ddi  [16];
   logic [15:0] enable;
   logic [15:0] restart;
 
@@ -119,6 +121,8 @@ module path_table (
   logic [8:0]  load_e;
   logic [8:0]  load_dq;
   logic [7:0]  load_dr;
+  logic [16:0] load_id;
+  logic [15:0] load_ddi;
 
   assign reg_path  = reg_addr[6:3];
   assign reg_field = reg_addr[2:0];
@@ -171,16 +175,18 @@ module path_table (
   assign cfg_e       = path_e[cfg_tag];
   assign cfg_dq      = path_dq[cfg_tag];
   assign cfg_dr      = path_dr[cfg_tag];
-  assign cfg_id      = {9'd0, cfg_i} * {8'd0, cfg_d};
-  assign cfg_ddi     = 16'({8'd0, cfg_d} * {9'd0, cfg_dinv});
+  assign cfg_id      = path_id[cfg_tag];
+  assign cfg_ddi     = path_ddi[cfg_tag];
   assign cfg_restart = restart[cfg_tag];
   assign path_enable = enable;
 
   // A commit and an engine result share one write bus. The engine result waits while a
   // commit is written, so both land.
-  assign load_e  = commit ? commit_e : e_quot;
-  assign load_dq = commit ? commit_dq : q_quot[8:0];
-  assign load_dr = commit ? commit_dr : q_rem;
+  assign load_e   = commit ? commit_e : e_quot;
+  assign load_dq  = commit ? commit_dq : q_quot[8:0];
+  assign load_dr  = commit ? commit_dr : q_rem;
+  assign load_id  = commit ? commit_id : id_acc;
+  assign load_ddi = commit ? commit_ddi : ddi_acc[15:0];
 
   // settings, one clock gate per path and field group
   // The gated clocks also run while core reset is asserted, so the flops behind them take
@@ -206,6 +212,8 @@ module path_table (
     logic [8:0]  e_q;
     logic [8:0]  dq_q;
     logic [7:0]  dr_q;
+    logic [16:0] id_q;
+    logic [15:0] ddi_q;
 
     assign cfg_here    = write_cfg && reg_path == 4'(p);
     assign base_here   = write_base && reg_path == 4'(p);
@@ -272,13 +280,17 @@ module path_table (
 
     always_ff @(posedge derived_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        e_q  <= 9'd0;
-        dq_q <= 9'd2;
-        dr_q <= 8'd0;
+        e_q   <= 9'd0;
+        dq_q  <= 9'd2;
+        dr_q  <= 8'd0;
+        id_q  <= 17'd1;
+        ddi_q <= 16'd0;
       end else begin
-        e_q  <= load_e;
-        dq_q <= load_dq;
-        dr_q <= load_dr;
+        e_q   <= load_e;
+        dq_q  <= load_dq;
+        dr_q  <= load_dr;
+        id_q  <= load_id;
+        ddi_q <= load_ddi;
       end
     end
 
@@ -289,6 +301,8 @@ module path_table (
     assign path_e[p]    = e_q;
     assign path_dq[p]   = dq_q;
     assign path_dr[p]   = dr_q;
+    assign path_id[p]   = id_q;
+    assign path_ddi[p]  = ddi_q;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
