@@ -5,7 +5,8 @@
 # Optional: CHECK_SDC (default constraints/LEVEL_func.sdc), CHECK_SCHEDULE (default
 # constraints/skew_schedule.csv), CHECK_SPEF_SLOW and CHECK_SPEF_FAST (else parasitics are
 # estimated from placement), CHECK_BLOCK_LIB_SLOW and CHECK_BLOCK_LIB_FAST (the partition
-# abstract's Liberty at the top), CHECK_CLOCK (default core_clk).
+# abstract's Liberty at the top), CHECK_PART_TREE_SLOW and CHECK_PART_TREE_FAST (the partition's
+# own flop arrivals at the top, else its abstract's clock tree paths), CHECK_CLOCK (default core_clk).
 #
 # The schedule file has a header line "pin,planned_offset_ns,reason" and one row for each
 # scheduled clock pin, named from fec_top. A pin's offset is its clock arrival minus the mean
@@ -39,6 +40,7 @@ set limit_part_skew 0.6
 set limit_level_skew 0.8
 set limit_offset_error 0.15
 set limit_offset 1.5
+set limit_tone_skew 0.3
 
 # One session for each corner
 # The timer reports a pin's arrival as the worst over every loaded corner, so each corner gets a
@@ -60,7 +62,7 @@ if {[setting CHECK_CORNER ""] eq ""} {
             if {[lindex $line 0] ne "ITEM"} continue
             lassign $line _ item_corner item value limit verdict
             if {$verdict ne "PASS"} { incr failed }
-            if {$item in {insertion_ns partition_insertion_ns partition_skew_ns level_skew_ns offset_error_ns}} {
+            if {$item in {insertion_ns partition_insertion_ns partition_skew_ns top_skew_ns level_skew_ns tone_skew_ns offset_error_ns}} {
                 if {![dict exists $worst $item] || $value > [dict get $worst $item]} {
                     dict set worst $item $value
                 }
@@ -233,18 +235,34 @@ if {$level eq "fec_part"} {
         set top_max [expr {max($top_max, [arrival $pin])}]
     }
     item insertion_ns $top_max $limit_top_insertion [expr {$top_max <= $limit_top_insertion}]
+    set skew [expr {$flop_max - $flop_min}]
+    item top_skew_ns $skew $limit_level_skew [expr {$skew <= $limit_level_skew}]
 
-    # Partition flops seen through the abstract's clock tree paths
+    # Partition flops
+    # A partition flop's arrival is the top's arrival at the partition's clock pin plus the
+    # partition's own tree. That tree is CHECK_PART_TREE_SLOW or CHECK_PART_TREE_FAST ("earliest
+    # latest" in ns, the flop arrivals that the partition's own run of this check prints) when set,
+    # else the clock tree paths that write_timing_model put into the abstract's Liberty.
     set level_min $flop_min
     set level_max $flop_max
     set partitions 0
+    set part_tree [setting CHECK_PART_TREE_[string toupper $corner] ""]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "fec_part"} continue
         set pin [get_pins [$inst getName]/$clock_name]
-        set lib_cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
-        set lib_file [get_property [get_property $lib_cell library] filename]
-        lassign [tree_latency $lib_file $clock_name] internal_min internal_max
+        if {$part_tree ne ""} {
+            if {[llength $part_tree] != 2} { fail_run "CHECK_PART_TREE_[string toupper $corner] is '$part_tree'" }
+            lassign $part_tree internal_min internal_max
+            set source CHECK_PART_TREE_[string toupper $corner]
+        } else {
+            set lib_cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+            set lib_file [get_property [get_property $lib_cell library] filename]
+            lassign [tree_latency $lib_file $clock_name] internal_min internal_max
+            set source [file tail $lib_file]
+        }
         set at_pin [arrival $pin]
+        puts [format "%s: %s/%s at %.3f ns, own tree %.3f to %.3f ns from %s" $corner [$inst getName] \
+                  $clock_name $at_pin $internal_min $internal_max $source]
         set level_min [expr {min($level_min, $at_pin + $internal_min)}]
         set level_max [expr {max($level_max, $at_pin + $internal_max)}]
         item partition_insertion_ns [expr {$at_pin + $internal_max}] $limit_part_insertion \
@@ -254,6 +272,20 @@ if {$level eq "fec_part"} {
     if {$partitions == 0} { fail_run "no fec_part instance in the database" }
     set skew [expr {$level_max - $level_min}]
     item level_skew_ns $skew $limit_level_skew [expr {$skew <= $limit_level_skew}]
+
+    # Tone stages
+    # Both stages of the tone bus hang on dmt_clk at opposite ends of the bus channel.
+    set tone_clock [get_clocks -quiet dmt_clk]
+    if {$tone_clock ne ""} {
+        set tone_arrivals [lmap pin [get_pins -quiet [all_registers -clock $tone_clock -edge_triggered -clock_pins]] {
+            arrival $pin
+        }]
+        if {[llength $tone_arrivals] == 0} { fail_run "no flops on dmt_clk" }
+        set skew [expr {[tcl::mathfunc::max {*}$tone_arrivals] - [tcl::mathfunc::min {*}$tone_arrivals]}]
+        puts [format "%s: %d dmt_clk flops, arrival %.3f to %.3f ns" $corner [llength $tone_arrivals] \
+                  [tcl::mathfunc::min {*}$tone_arrivals] [tcl::mathfunc::max {*}$tone_arrivals]]
+        item tone_skew_ns $skew $limit_tone_skew [expr {$skew <= $limit_tone_skew}]
+    }
 }
 
 # Scheduled pins

@@ -1,6 +1,8 @@
 # Clock tree, SRAM clock offset and timing repair of a placed level
 
 source $::env(FEC_ROOT)/flow/load.tcl
+# A level can leave out the long path reports (SKIP_REPORT_METRICS = 1) to save time.
+set skip_reports [expr {[info exists ::env(SKIP_REPORT_METRICS)] && $::env(SKIP_REPORT_METRICS)}]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dllrq_1}
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
@@ -15,18 +17,41 @@ if {$::env(FLOW_STEP) eq "tree"} {
         if {![[$inst getMaster] isBlock]} continue
         foreach term $sram_pins {
             set iterm [$inst findITerm $term]
+            if {$iterm eq "NULL"} continue
             puts "SRAM [$inst getName]/$term taken off [[$iterm getNet] getName]"
+            $iterm disconnect
+        }
+    }
+
+    # Block clock pins off the tree
+    # A level may name the clock pin of its hardened blocks (CTS_BLOCK_CLOCK_PIN). The tree builder
+    # balances such a pin against the flops through the clock gates, which left the top's flops
+    # 0.75 ns later than without the blocks, so the pin is taken off now and tapped early below.
+    if {[info exists ::env(CTS_BLOCK_CLOCK_PIN)]} {
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set iterm [$inst findITerm $::env(CTS_BLOCK_CLOCK_PIN)]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            puts "Block [$inst getName]/$::env(CTS_BLOCK_CLOCK_PIN) taken off [[$iterm getNet] getName]"
             $iterm disconnect
         }
     }
 
     # Tree
     # The kit's fanout limit of 8 binds the tree, so leaves are clustered by 8 at most.
+    # A level may add its own options (CTS_EXTRA_ARGS) and wire model (CTS_WIRE_LAYER) in its config.mk.
     repair_clock_inverters
+    if {[info exists ::env(CTS_WIRE_LAYER)] && $::env(CTS_WIRE_LAYER) ne ""} {
+        set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+    }
+    set extra_args {}
+    if {[info exists ::env(CTS_EXTRA_ARGS)]} { set extra_args $::env(CTS_EXTRA_ARGS) }
+    set buffer_distance 100
+    if {[info exists ::env(CTS_BUF_DISTANCE)] && $::env(CTS_BUF_DISTANCE) ne ""} { set buffer_distance $::env(CTS_BUF_DISTANCE) }
     clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-        -distance_between_buffers 100 -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+        -distance_between_buffers $buffer_distance -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
         -sink_clustering_buffer $::env(CTS_LEAF_BUF) \
-        -repair_clock_nets -apply_ndr none
+        -repair_clock_nets -apply_ndr none {*}$extra_args
 
     # Legalization
     detailed_placement
@@ -65,7 +90,7 @@ proc sta_pin {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-proc sram_chain {tap_net iterms stages} {
+proc sram_chain {tap_net iterms stages {prefix sram}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_8]
     set x_sum 0
@@ -81,8 +106,8 @@ proc sram_chain {tap_net iterms stages} {
     set names {}
     set driven $tap_net
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        set inst [odb::dbInst_create $block $master sram_clkbuf_$stage]
-        set net [odb::dbNet_create $block sram_clk_$stage]
+        set inst [odb::dbInst_create $block $master ${prefix}_clkbuf_$stage]
+        set net [odb::dbNet_create $block ${prefix}_clk_$stage]
         $net setSigType CLOCK
         [$inst findITerm A] connect $driven
         [$inst findITerm X] connect $net
@@ -90,7 +115,7 @@ proc sram_chain {tap_net iterms stages} {
             [expr {round($start_y + ($end_y - $start_y) * $stage / double($stages))}]
         $inst setPlacementStatus PLACED
         set driven $net
-        lappend names sram_clkbuf_$stage
+        lappend names ${prefix}_clkbuf_$stage
     }
     foreach iterm $iterms { $iterm connect $driven }
     return $names
@@ -108,37 +133,150 @@ proc sram_unchain {tap_net iterms names} {
     foreach net $nets { odb::dbNet_destroy $net }
 }
 
-if {$::env(FLOW_STEP) eq "repair"} {
-    set ::clock_tree_built 1
-    read_sdc $::env(FLOW_SDC)
-    unset_case_analysis [get_ports scan_en]
-    estimate_parasitics -placement
-
-    # SRAM clock chain
-    set target_offset -1.2
-    # The tree builder names its root buffer after the clock.
-    set tap_net [[[$block findInst clkbuf_0_core_clk] findITerm X] getNet]
-    set iterms {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach term $sram_pins { lappend iterms [$inst findITerm $term] }
+# Early tap
+# Where the pins sit far from the root and the flops are late, a chain from the root would need
+# dozens of stages. The tap is then the tree buffer nearest to the pins among those that arrive
+# 0.15 to 0.8 ns ahead of their target, or earlier where that window is too late.
+proc early_tap {root_net iterms target {earliest 0.8} {latest 0.15}} {
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] ok x y
+        incr x_sum $x
+        incr y_sum $y
     }
+    set center_x [expr {$x_sum / [llength $iterms]}]
+    set center_y [expr {$y_sum / [llength $iterms]}]
+    set best_net $root_net
+    set best_distance ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        # Buffers behind a clock gate carry the gated net's name, not the clock's.
+        if {![string match clkbuf_*core_clk* [$inst getName]] && ![string match delaybuf_*core_clk* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set arrival [get_property [sta_pin $output] arrival_max_rise]
+        if {$arrival eq "" || $arrival < $target - $earliest || $arrival > $target - $latest} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best_distance $distance
+            set best_net [$output getNet]
+        }
+    }
+    puts [format "Clock tap %s for a target of %.3f ns" [$best_net getName] $target]
+    return $best_net
+}
+
+# Chain of the length whose offset against the flops comes nearest to the target
+proc fit_chain {tap iterms prefix target_offset max_stages} {
     set best_error 99.0
-    for {set stages 1} {$stages <= 8} {incr stages} {
-        set names [sram_chain $tap_net $iterms $stages]
+    for {set stages 1} {$stages <= $max_stages} {incr stages} {
+        set names [sram_chain $tap $iterms $stages $prefix]
         estimate_parasitics -placement
         set offset [expr {[get_property [sta_pin [lindex $iterms 0]] arrival_max_rise] - [flop_mean_arrival core_clk]}]
-        puts [format "SRAM clock chain of %d stages: offset %.3f ns" $stages $offset]
-        sram_unchain $tap_net $iterms $names
+        puts [format "Clock chain %s of %d stages: offset %.3f ns" $prefix $stages $offset]
+        sram_unchain $tap $iterms $names
         if {abs($offset - $target_offset) < $best_error} {
             set best_error [expr {abs($offset - $target_offset)}]
             set best_stages $stages
         }
         if {$offset > $target_offset} break
     }
-    sram_chain $tap_net $iterms $best_stages
+    set names [sram_chain $tap $iterms $best_stages $prefix]
+    puts [format "Clock chain %s: %d stages, %.3f ns from the target" $prefix $best_stages $best_error]
+    return [list $best_error $names]
+}
+
+# Chain from the nearest early tap, from earlier taps while the chain misses by over 0.15 ns
+proc tapped_chain {root_net iterms prefix target_offset max_stages} {
+    set target [expr {[flop_mean_arrival core_clk] + $target_offset}]
+    set best_error 99.0
+    foreach {earliest latest} {0.8 0.15 1.6 0.8 2.6 1.6} {
+        set tap [early_tap $root_net $iterms $target $earliest $latest]
+        lassign [fit_chain $tap $iterms $prefix $target_offset $max_stages] error names
+        if {$error <= 0.15 || $tap eq $root_net} return
+        sram_unchain $tap $iterms $names
+        if {$error < $best_error} {
+            set best_error $error
+            set best_tap $tap
+        }
+    }
+    fit_chain $best_tap $iterms $prefix $target_offset $max_stages
+}
+
+# Clock tree paths of a block's clock pin, earliest and latest, from its Liberty view
+proc block_tree {inst_name pin_name} {
+    set lib_cell [get_lib_cells -of_objects [get_cells $inst_name]]
+    set stream [open [get_property [get_property $lib_cell library] filename]]
+    set text [read $stream]
+    close $stream
+    set text [string range $text [string first "pin(\"$pin_name\")" $text] end]
+    set text [string range $text 0 [string first "\n    pin(" $text 1]]
+    set result {}
+    foreach kind {min max} {
+        set start [string first ${kind}_clock_tree_path $text]
+        regexp {values\(\"([^"]*)\"\)} [string range $text $start end] _ value
+        lappend result $value
+    }
+    return $result
+}
+
+if {$::env(FLOW_STEP) eq "repair"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    unset_case_analysis [get_ports scan_en]
+    estimate_parasitics -placement
+
+    # Tap and chain length
+    # The tree builder names its root buffer after the clock net.
+    set tap_name clkbuf_0_core_clk
+    if {[info exists ::env(CTS_TAP_INST)]} { set tap_name $::env(CTS_TAP_INST) }
+    set tap_net [[[$block findInst $tap_name] findITerm X] getNet]
+    set max_stages 8
+    if {[info exists ::env(CTS_SRAM_MAX_STAGES)]} { set max_stages $::env(CTS_SRAM_MAX_STAGES) }
+
+    # Block clock pins
+    # Each block's pin is tapped so that the middle of the block's own tree meets the mean of
+    # this level's flops. The taps load the tree, so they go in ahead of the SRAM chains, whose
+    # offsets shifted by up to 0.3 ns the other way round.
+    if {[info exists ::env(CTS_BLOCK_CLOCK_PIN)]} {
+        set pin_name $::env(CTS_BLOCK_CLOCK_PIN)
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL"} continue
+            lassign [block_tree [$inst getName] $pin_name] tree_min tree_max
+            set block_offset [expr {-($tree_min + $tree_max) / 2.0}]
+            puts [format "Block %s: own tree %.3f to %.3f ns" [$inst getName] $tree_min $tree_max]
+            tapped_chain $tap_net [list $iterm] [$inst getName]_core $block_offset $max_stages
+        }
+    }
+
+    # SRAM clock chains
+    # SRAMs in one column share a chain, which gives the partition one chain and the top one for
+    # each column of three banks.
+    set target_offset -1.2
+    set columns {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach term $sram_pins {
+            set iterm [$inst findITerm $term]
+            if {$iterm ne "NULL"} { dict lappend columns [lindex [$inst getLocation] 0] $iterm }
+        }
+    }
+    set column_index 0
+    foreach column_x [lsort -integer [dict keys $columns]] {
+        set iterms [dict get $columns $column_x]
+        set prefix sram
+        if {[dict size $columns] > 1} { set prefix sram$column_index }
+        if {[info exists ::env(CTS_SRAM_TAP_SEARCH)] && $::env(CTS_SRAM_TAP_SEARCH)} {
+            tapped_chain $tap_net $iterms $prefix $target_offset $max_stages
+        } else {
+            fit_chain $tap_net $iterms $prefix $target_offset $max_stages
+        }
+        incr column_index
+    }
     detailed_placement
-    puts "SRAM clock chain: $best_stages stages"
 
     # Constraints again
     # The port budgets follow the mean register arrival, which the chain leaves as it was.
@@ -165,10 +303,12 @@ if {$::env(FLOW_STEP) eq "repair"} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/4_cts_electrical.rpt
-    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 \
-        -fields {fanout cap slew} > $out_dir/4_cts_paths.rpt
-    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 \
-        -fields {fanout cap slew} > $out_dir/4_cts_hold_paths.rpt
+    if {!$skip_reports} {
+        report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 \
+            -fields {fanout cap slew} > $out_dir/4_cts_paths.rpt
+        report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 \
+            -fields {fanout cap slew} > $out_dir/4_cts_hold_paths.rpt
+    }
 
     write_db $out_dir/4_cts.odb
 }

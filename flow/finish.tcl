@@ -1,6 +1,8 @@
 # Fill, final database and sign-off views of a routed level
 
 source $::env(FEC_ROOT)/flow/load.tcl
+# A level can leave out the long path reports (SKIP_REPORT_METRICS = 1) to save time.
+set skip_reports [expr {[info exists ::env(SKIP_REPORT_METRICS)] && $::env(SKIP_REPORT_METRICS)}]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
@@ -33,10 +35,12 @@ foreach corner {slow fast} {
 report_design_area
 report_tns -digits 3
 report_wns -digits 3
-report_worst_slack -max -corner slow -digits 3
-report_worst_slack -min -corner fast -digits 3
-report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-    -digits 3 -fields {fanout cap slew} > $out_dir/6_final_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-    -digits 3 -fields {fanout cap slew} > $out_dir/6_final_hold_paths.rpt
+report_checks -path_delay max -corner slow -group_path_count 1 -format end -digits 3
+report_checks -path_delay min -corner fast -group_path_count 1 -format end -digits 3
+if {!$skip_reports} {
+    report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        -digits 3 -fields {fanout cap slew} > $out_dir/6_final_paths.rpt
+    report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+        -digits 3 -fields {fanout cap slew} > $out_dir/6_final_hold_paths.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/6_final_electrical.rpt

@@ -17,11 +17,12 @@ export HOLD_MARGIN ?= 0.05
 OPENROAD = openroad -no_splash -threads $(FLOW_THREADS) -exit
 SHARED = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(LEVEL)/config.mk $(FLOW_SDC)
 
-.PHONY: tree cts global_route detail_route final gds
+.PHONY: tree cts global_route detail_route eco final gds
 tree: $(FLOW_OUT)/4_1_tree.odb
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_1_grt.odb
 detail_route: $(FLOW_OUT)/5_2_route.odb
+eco: $(FLOW_OUT)/5_3_eco.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 
@@ -33,7 +34,16 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_1_tree.odb $(FLOW_DIR)/cts.tcl $(SHARED)
 	FLOW_INPUT=$< FLOW_STEP=repair $(OPENROAD) $(FLOW_DIR)/cts.tcl > $(FLOW_OUT)/4_cts.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/4_cts.log; exit 1; }
 
-$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_cts.odb $(FLOW_DIR)/route.tcl $(SHARED)
+# A level whose block abstracts hide their pins routes from a rebuilt copy (GRT_INPUT, made by
+# its own pin_access.tcl).
+GRT_INPUT ?= $(FLOW_OUT)/4_cts.odb
+$(FLOW_OUT)/4_2_access.odb: $(FLOW_OUT)/4_cts.odb $(FLOW_DIR)/$(LEVEL)/pin_access.tcl $(SHARED)
+	FLOW_INPUT=$< FLOW_STEP=def $(OPENROAD) $(FLOW_DIR)/$(LEVEL)/pin_access.tcl > $(FLOW_OUT)/4_2_access.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/4_2_access.log; exit 1; }
+	FLOW_INPUT= FLOW_STEP=db $(OPENROAD) $(FLOW_DIR)/$(LEVEL)/pin_access.tcl >> $(FLOW_OUT)/4_2_access.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/4_2_access.log; exit 1; }
+
+$(FLOW_OUT)/5_1_grt.odb: $(GRT_INPUT) $(FLOW_DIR)/route.tcl $(SHARED)
 	FLOW_INPUT=$< FLOW_STEP=global $(OPENROAD) $(FLOW_DIR)/route.tcl > $(FLOW_OUT)/5_1_grt.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/5_1_grt.log; exit 1; }
 
@@ -41,7 +51,12 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_1_grt.odb $(FLOW_DIR)/route.tcl $(SHARE
 	FLOW_INPUT=$< FLOW_STEP=detail $(OPENROAD) $(FLOW_DIR)/route.tcl > $(FLOW_OUT)/5_2_route.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/5_2_route.log; exit 1; }
 
-$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/5_2_route.odb $(FLOW_DIR)/finish.tcl $(SHARED)
+# Timing ECO on the routed database, with extracted parasitics at sign-off's RC corners
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/balance.tcl $(FLOW_DIR)/spef_scale.py $(SHARED)
+	FLOW_INPUT=$< $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_OUT)/5_3_eco.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/5_3_eco.log; exit 1; }
+
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/5_3_eco.odb $(FLOW_DIR)/finish.tcl $(SHARED)
 	FLOW_INPUT=$< $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/6_final.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/6_final.log; exit 1; }
 
@@ -57,7 +72,7 @@ $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	    --reference-dir $(FLOW_OUT) --map-files $(PLATFORM_DIR)/sg13g2.map
 
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def $(FLOW_OUT)/klayout.lyt
-	cd $(FLOW_OUT) && GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	cd $(FLOW_OUT) && GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$(if $(FLOW_GDS_EMPTY),|$(FLOW_GDS_EMPTY))' \
 	    klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(FINAL_GDS)" \
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_OUT)/6_gds.log 2>&1 || { tail -20 $(FLOW_OUT)/6_gds.log; exit 1; }

@@ -1,6 +1,8 @@
 # Global and detailed routing of a level with a built clock tree
 
 source $::env(FEC_ROOT)/flow/load.tcl
+# A level can leave out the long path reports (SKIP_REPORT_METRICS = 1) to save time.
+set skip_reports [expr {[info exists ::env(SKIP_REPORT_METRICS)] && $::env(SKIP_REPORT_METRICS)}]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dllrq_1}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -16,16 +18,30 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 
 if {$::env(FLOW_STEP) eq "global"} {
 
+    # Level hook
+    set hook $::env(FEC_ROOT)/flow/$::env(FLOW_LEVEL)/pre_global_route.tcl
+    if {[file exists $hook]} {
+        source $hook
+    }
+
     # Global route
     pin_access
-    global_route -congestion_iterations 40 -congestion_report_iter_step 5 -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
+    # A level may finish with overflow left (GRT_ALLOW_CONGESTION = 1), for a first pass whose
+    # detailed route is expected to be dirty.
+    set congestion_args {}
+    if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} { set congestion_args -allow_congestion }
+    global_route -congestion_iterations 40 -congestion_report_iter_step 5 -congestion_report_file $out_dir/5_1_congestion.rpt -verbose {*}$congestion_args
 
     # Repair on routed parasitics
     estimate_parasitics -global_routing
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
+    # A level can leave setup alone here (GRT_REPAIR_SETUP = 0), where the estimate reads worse
+    # than the extracted layout and what remains is not for buffering.
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+    if {![info exists ::env(GRT_REPAIR_SETUP)] || $::env(GRT_REPAIR_SETUP)} {
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+    }
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
     global_route -start_incremental
     detailed_placement
@@ -44,10 +60,12 @@ if {$::env(FLOW_STEP) eq "global"} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_1_electrical.rpt
-    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 \
-        -fields {fanout cap slew} > $out_dir/5_1_paths.rpt
-    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 \
-        -fields {fanout cap slew} > $out_dir/5_1_hold_paths.rpt
+    if {!$skip_reports} {
+        report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 \
+            -fields {fanout cap slew} > $out_dir/5_1_paths.rpt
+        report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 3 \
+            -fields {fanout cap slew} > $out_dir/5_1_hold_paths.rpt
+    }
 
     write_guides $out_dir/5_1_route.guide
     write_db $out_dir/5_1_grt.odb
@@ -58,8 +76,11 @@ if {$::env(FLOW_STEP) eq "detail"} {
 
     # Detailed route
     # The saved database keeps the global routes, so the router starts from them.
+    # A level may bound the router's passes (DRT_END_ITER) where a dirty first pass is accepted.
+    set iteration_args {}
+    if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} { set iteration_args [list -droute_end_iter $::env(DRT_END_ITER)] }
     detailed_route -output_drc $out_dir/5_2_route_drc.rpt -output_maze $out_dir/5_2_maze.log \
-        -drc_report_iter_step 5 -verbose 1
+        -drc_report_iter_step 5 -verbose 1 {*}$iteration_args
 
     # Antennas
     # Each round of diodes costs another pass of the router, so rounds are few.

@@ -64,6 +64,11 @@ export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_LEAF_BUF = sg13g2_buf_4
 
+# Ring tree, brought level with the core tree in the routed ECO, since one scan_clk drives both
+# in shift and capture (route 2 missed hold from ring to core registers by 1.56 ns without it)
+export CTS_BALANCE = ring_clk:core_clk
+export ECO_SETUP_MARGIN = 0.1
+
 # Global routing derating by layer (Metal2 and Metal4 run vertically)
 export GRT_ADJUSTMENTS = Metal2 0.15 Metal3 0.25 Metal4 0.1 Metal5 0.1
 

@@ -22,7 +22,9 @@ export FLOW_SRAMS = $(BANK)
 export FLOW_BLOCK_LEFS = $(PART_DIR)/fec_part.lef
 export FLOW_BLOCK_LIBS = slow $(PART_DIR)/fec_part_slow.lib fast $(PART_DIR)/fec_part_fast.lib
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK).lef $(PART_DIR)/fec_part.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds $(wildcard $(PART_DIR)/6_final.gds)
+# Until the partition has its own GDS, the top's stream keeps fec_part as an empty cell.
+FLOW_GDS_EMPTY = $(if $(wildcard $(PART_DIR)/6_final.gds),,fec_part)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
@@ -55,12 +57,40 @@ export TOP_PIN_LAYER_V = Metal4
 export MAX_ROUTING_LAYER = TopMetal1
 
 # Clock tree
+# The sinks spread over 4,400 um, and at the partition's 100 um between buffers the trunk took 16
+# to 20 levels and 5.5 to 7.5 ns at the slow corner. At 300 um, with the wire model of Metal5 and
+# the clock gates clustered by 150 um, it takes 8 to 11 levels.
 export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_LEAF_BUF = sg13g2_buf_4
+export CTS_BUF_DISTANCE = 300
+export CTS_WIRE_LAYER = Metal5
+export CTS_EXTRA_ARGS = -macro_clustering_size 8 -macro_clustering_max_diameter 150 -balance_levels
+
+# Early taps
+# The tree's root buffer sits after the test mux of core_clk. A bank chain from it gained only
+# 0.06 to 0.08 ns a stage against the 2.3 ns that the banks need, so each column taps the nearest
+# tree buffer that arrives just ahead of it. With the partitions' clock pins on the tree, the
+# top's flops came out at 4.6 to 5.7 ns against 3.9 to 4.9 ns without them, so these pins are
+# tapped after the tree in the same way.
+export CTS_TAP_INST = clkbuf_0_core_clk_int
+export CTS_SRAM_TAP_SEARCH = 1
+export CTS_SRAM_MAX_STAGES = 12
+export CTS_BLOCK_CLOCK_PIN = core_clk
+
+# Pin access on the partitions
+export TOP_ACCESS_LAYERS = Metal3 Metal4
+export TOP_ACCESS_INSET = 1.5
+GRT_INPUT = $(FLOW_OUT)/4_2_access.odb
 
 # Global routing derating by layer
+# Derating Metal2 by 0.65 and Metal3 by 0.5, which shortens detailed routing on smaller blocks,
+# left about 39,000 of overflow after five rounds of global routing here, against 21,700 after
+# ten rounds with these values, so the top keeps them.
 export GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.25 Metal4 0.2 Metal5 0.15 TopMetal1 0.15
+# Setup reads about 0.6 ns worse at global route than after the tree, and the top's misses there
+# are the address loop and the clock gates' enables, so only hold is repaired at that step.
+export GRT_REPAIR_SETUP = 0
 
 # Placement
 export PLACE_DENSITY = 0.50
@@ -89,3 +119,9 @@ export CHECK_UTIL_MAX = 95
 export CHECK_HALO = 9.5
 export CHECK_MACRO_ORIENT = fec_part R0 u_bank1/* R0 u_bank4/* R0 u_bank7/* R0 u_bank10/* R0 u_bank*/* MX
 export CHECK_PIN_SIDES = in_* W:1002:1153 out_* E:1002:1153 tone_in* N:2335:2486 tone_out* S:2335:2486 core_clk S:2335:2486 ring_* W:0:420 *_clk S *_rst_n S scan_* S test_mode S
+
+# First pass
+# Global routing still overflows in the bank region (part_route and top records), so the first
+# pass finishes with the overflow left and a bounded detailed route, and its DRC count is listed.
+export GRT_ALLOW_CONGESTION = 1
+export DRT_END_ITER = 8
