@@ -84,8 +84,10 @@ if {$::env(FLOW_STEP) eq "detail"} {
 
     # Antennas
     # Each round of diodes costs another pass of the router, so rounds are few.
+    set max_rounds 3
+    if {[info exists ::env(DRT_ANTENNA_ROUNDS)]} { set max_rounds $::env(DRT_ANTENNA_ROUNDS) }
     set rounds 0
-    while {[check_antennas] && $rounds < 3} {
+    while {$rounds < $max_rounds && [check_antennas]} {
         repair_antennas sg13g2_antennanp -iterations 1
         detailed_route -output_drc $out_dir/5_2_route_drc.rpt -verbose 1
         incr rounds

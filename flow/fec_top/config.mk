@@ -124,4 +124,6 @@ export CHECK_PIN_SIDES = in_* W:1002:1153 out_* E:1002:1153 tone_in* N:2335:2486
 # Global routing still overflows in the bank region (part_route and top records), so the first
 # pass finishes with the overflow left and a bounded detailed route, and its DRC count is listed.
 export GRT_ALLOW_CONGESTION = 1
-export DRT_END_ITER = 8
+export DRT_END_ITER = 3
+# Each antenna round reruns the router over the whole top, so the dirty pass takes none.
+export DRT_ANTENNA_ROUNDS = 0
