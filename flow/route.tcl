@@ -30,7 +30,9 @@ if {$::env(FLOW_STEP) eq "global"} {
     # detailed route is expected to be dirty.
     set congestion_args {}
     if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} { set congestion_args -allow_congestion }
-    global_route -congestion_iterations 40 -congestion_report_iter_step 5 -congestion_report_file $out_dir/5_1_congestion.rpt -verbose {*}$congestion_args
+    set congestion_iterations 40
+    if {[info exists ::env(GRT_CONGESTION_ITERATIONS)]} { set congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) }
+    global_route -congestion_iterations $congestion_iterations -congestion_report_iter_step 5 -congestion_report_file $out_dir/5_1_congestion.rpt -verbose {*}$congestion_args
 
     # Repair on routed parasitics
     estimate_parasitics -global_routing

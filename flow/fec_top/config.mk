@@ -124,6 +124,9 @@ export CHECK_PIN_SIDES = in_* W:1002:1153 out_* E:1002:1153 tone_in* N:2335:2486
 # Global routing still overflows in the bank region (part_route and top records), so the first
 # pass finishes with the overflow left and a bounded detailed route, and its DRC count is listed.
 export GRT_ALLOW_CONGESTION = 1
+# Overflow stayed near 10,000 congested cells from the fifth to the twentieth round, at three
+# minutes a round, so the first pass stops after five.
+export GRT_CONGESTION_ITERATIONS = 5
 export DRT_END_ITER = 3
 # Each antenna round reruns the router over the whole top, so the dirty pass takes none.
 export DRT_ANTENNA_ROUNDS = 0
