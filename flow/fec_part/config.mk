@@ -63,6 +63,9 @@ export PART_SRAM_M5_OFFSET = 5.0
 export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export CTS_LEAF_BUF = sg13g2_buf_4
+# With the smaller tree the flops sit later, and eight stages from the root reached only -1.38 ns
+# against the planned -1.2 (route 2).
+export CTS_SRAM_MAX_STAGES = 16
 
 # Ring tree, brought level with the core tree in the routed ECO, since one scan_clk drives both
 # in shift and capture (route 2 missed hold from ring to core registers by 1.56 ns without it)
