@@ -1,4 +1,6 @@
 # Delay at the root of a small clock tree, so that its registers meet the core tree's
+# A net never takes its cell's name: the netlist then holds a cell and a wire of one name, which
+# the sign-off netlist reader refuses.
 # In scan shift and capture one scan_clk drives every tree. The ring tree alone reaches its
 # registers about 1.9 ns before the core tree, which broke hold from ring to core registers and
 # the port skew of the shift mode, so a chain of buffers at its root brings it level.
@@ -37,7 +39,7 @@ proc balance_root {port clock reference {max_stages 40}} {
     set target [clock_mean_arrival $reference]
     for {set stage 1} {$stage <= $max_stages} {incr stage} {
         set inst [odb::dbInst_create $block $master ${port}_balance_$stage]
-        set net [odb::dbNet_create $block ${port}_balance_$stage]
+        set net [odb::dbNet_create $block ${port}_balance_net_$stage]
         $net setSigType CLOCK
         [$inst findITerm A] connect $driven
         [$inst findITerm X] connect $net

@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
     for {set first 8; set part 1} {$first < [llength $loads]} {incr first 8; incr part} {
         set name [$inst getName]_split_$part
         set clone [odb::dbInst_create $block [$inst getMaster] $name]
-        set clone_net [odb::dbNet_create $block $name]
+        set clone_net [odb::dbNet_create $block ${name}_net]
         $clone_net setSigType CLOCK
         [$clone findITerm A] connect $input_net
         [$clone findITerm X] connect $clone_net
