@@ -6,3 +6,6 @@ trial-2,fec_top,RTL 332a805 with the flow of 7fac1c7,placement,-0.776,-764.9,--,
 route-1,fec_part,RTL 0be0520 with the flow of 7fac1c7 and flow/route.mk,global route (detailed route stopped),-0.175,-0.687,-0.036 (fast),0,--,"28,923","0.82 mm2 cells after the tree",part_route_1.rst
 trial-3,fec_top,39fd27f,placement,-1.820,"-2,026.9",--,--,--,"57,130","8.74 mm2 with macros, 77% util",trial_3.rst
 trial-4,fec_top,21c29af,placement,-0.363,-7.4,--,--,--,"62,460","5920 x 2960 um, 51% util",trial_4.rst
+trial-5,fec_top,706516d,placement,-0.132,-1.1,--,--,--,"62,622","5920 x 2960 um, 51% util",top_route_1.rst
+route-2,fec_part,"051fb6a (to detailed route), 92dd2cb to 17ccdcd (ECO, finish)",GDS and full sign-off run,-0.559 (sign-off),-10.61,-0.101 (shift fast),0,0,"28,918","898,003 um2 cells, 66% util, 1412 x 1002 um",part_route_2.rst
+top-route-1,fec_top,"706516d RTL, flow 92dd2cb and 7442b52",global route (stopped),-7.123 (tree),"-2,422.7",-1.420 (tree),"20,509",--,"62,622","8.99 mm2 with blocks, 52% util",top_route_1.rst

@@ -6,44 +6,51 @@ card in IHP SG13G2. The top level `fec_top` deinterleaves 16 latency paths throu
 (RS over GF(256), up to 255 bytes with up to 16 check bytes) and return corrected bytes on one
 32-bit stream. It is built for 118 MHz (8.47 ns) with a planned clock skew schedule.
 
-The design is not signed off. The table below gives each target against what has been
+The design is not signed off. The RTL is frozen (commit 706516d, see the specification's "RTL
+freeze"), the partition has been routed to GDS and through a full sign-off run once (route-2),
+and the top has been through its clock tree and a first global route (top-route-1), which
+overflowed in the bank region. The table below gives each target against what has been
 measured, with the commit and run behind each figure; `signoff/pending` lists every open item
 with its reason.
 
-![fec_top after placement: partitions north, banks south](runs/fec_top_place.png)
+![fec_part after routing (route-2): the buffer SRAM at the north edge](runs/fec_part_route.png)
 
-The top after placement in trial 2 (4,820 x 2,408 um): the four partitions along the north half,
-the twelve banks in two columns of three rows each side of the bus channel, and the top's own
-cells in the middle band and around the banks.
+The partition after routing in route-2 (1,412 x 1,002 um): the buffer SRAM along the north
+edge, logic over the rest. The top's placement (trial-4) is in `runs/fec_top_place_trial4.png`.
 
 ## Status
 
-Figures at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup uncertainty, scan flops
-and clock gates in place. Most rest on ideal clocks and placement parasitics, so none is a
-sign-off figure; the partition has been taken through its clock tree and global route once
-(route-1).
+Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty, scan flops
+and clock gates in place. Sign-off figures come from `signoff run signoff/fec_part.toml` on the
+route-2 databases (runs/part_route_2.rst); the others from the flow's own reports.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| partition sustained rate (`bench_bytes_per_kcycle`, four aligned paths N=255 R=16) | >= 1000 | 1000 | 30ff792, `signoff run signoff/fec_part.toml --only lock,design,bench` |
-| partition rate, four aligned paths N=255 R=2 | 1000 | 999 (open) | 30ff792, same run, `test=r2` |
+| partition sustained rate (`bench_bytes_per_kcycle`, four aligned paths N=255 R=16) | >= 1000 | 1000 | 3ed3649, `make ci` (bench group) |
+| partition rate, four aligned paths N=255 R=2 | 1000 | 999 (open) | 30ff792, `signoff run signoff/fec_part.toml --only lock,design,bench`, `test=r2` |
 | partition rate, one path alone at N=255 R=16 | 1000 | 956 (open) | c72814c, bring-up bench |
-| partition bench (11 runs) | pass | pass | 30ff792, same run |
-| top bench (10 runs) | pass | pass, `top_bytes_per_kcycle` 3302 | 0be0520, `signoff run signoff/fec_top.toml --only lock,design,bench` |
-| mutants, fec_part | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | 30ff792, `--only mutants` |
-| mutants, fec_top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 070309b, `--only mutants` |
-| coverage, lines and branches | 90%, 90% | fec_part 99.9%, 97.6%; fec_top 99.8%, 98.3% | 0be0520, `--only coverage` |
-| partition logic cells | about 16,000 | 28,923 (open) | trial-2 (runs/trial_2.rst) |
-| top logic cells | about 12,000 | 57,130 (open) | trial-3 (runs/trial_3.rst) |
-| placed WNS, fec_part | >= -0.42 ns (trial) | +0.109 ns | trial-2 |
-| placed WNS, fec_top | >= -0.42 ns (trial) | -1.820 ns on 39fd27f (trial-3), -0.776 ns on 332a805 (trial-2) (open) | trial-3, trial-2 |
+| partition bench (11 runs) | pass | pass | 3ed3649, `make ci` |
+| top bench (10 runs) | pass | pass, `top_bytes_per_kcycle` 3301 | 706516d, `signoff run signoff/fec_top.toml --only lock,design,bench,coverage` |
+| mutants, fec_part | 26 of 30, 14 of 20 | pass (six survivors listed) | 3ed3649, `make ci`; route-2 sign-off run |
+| mutants, fec_top | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 706516d, `--only mutants` |
+| coverage, lines and branches | 90%, 90% | fec_part 99.9%, 97.6%; fec_top 99.8%, 98.3% | 706516d, `--only coverage` (in CI) |
+| partition logic cells | about 16,000 | 28,918 (open) | route-2 |
+| top logic cells | about 12,000 | 62,622 (open) | trial-5 (runs/top_route_1.rst) |
+| placed WNS, fec_part | >= -0.42 ns (trial) | +0.445 ns | route-2 placement |
+| placed WNS, fec_top | >= -0.42 ns (trial) | -0.132 ns | trial-5 on 706516d (-0.363 ns in trial-4) |
+| fec_part routed: DRC, LVS, antenna, IR, grid | clean | pass | route-2 sign-off run |
+| fec_part setup, sign-off | >= 0 | -0.559 ns, 62 endpoints (open) | route-2 sign-off run |
+| fec_part hold, sign-off | >= 0 | func pass; shift -0.101 ns at the fast corner (open) | route-2 sign-off run |
+| fec_part slew, capacitance | Liberty limits | 30 and 27 pins over (open) | route-2 sign-off run |
+| partition clock tree: insertion, skew | <= 5.1 ns, <= 0.6 ns | 3.527 ns, 0.474 ns (slow) | route-2, `checks/clock_tree.tcl` |
+| SRAM clock offset against the -1.2 ns plan | within 0.15 ns | -1.512 ns slow, -0.624 ns fast (open) | route-2 |
+| partition hold buffers | <= 10% of cell area | 0.36% | route-2, `checks/hold_buffer_area.tcl` |
+| top clock tree: insertion, level skew | <= 3.0 ns, <= 0.8 ns | 5.364 ns, 0.988 ns (open) | top-route-1 |
+| top global route overflow | 0 | 20,509 in the bank region (open) | top-route-1 |
 | bank read cycles, no contention | <= 5 | 5 (RTL simulation) | 0be0520, `checks/bank_read_latency.sh` |
-| control outputs known after reset (Icarus) | none unknown | 0 unknown at both levels | 0be0520, `checks/four_state_reset.sh` |
-| scan shift through every partition chain | all chains | 4 of 4 chains, 6,518 flops | trial-2 partition, `checks/scan_shift.sh` |
-| partition clock tree: insertion delay, skew | <= 5.1 ns, <= 0.6 ns | 2.57 ns, 0.33 ns (slow, global route) | route-1 (runs/part_route_1.rst) |
-| SRAM clock offset against the -1.2 ns plan | within 0.15 ns | -1.244 ns slow, -0.586 ns fast (open) | route-1 |
-| partition hold buffers | <= 10% of cell area | 0.19% | route-1 |
-| top clock tree, routing at both levels, IR drop, TopMetal2 spacing, DRC, LVS | see the specification | not run yet | |
+| control outputs known after reset (Icarus) | none unknown | 0 unknown at both levels | 706516d, `checks/four_state_reset.sh` |
+| scan shift through every chain | all chains | partition: 4 of 4 chains, 6,518 flops on the trial-2 netlist; on the routed netlist 6,157 of 6,518 (open) | trial-2 and route-2, `checks/scan_shift.sh` |
+| top routing, GDS and sign-off, flat timing, TopMetal2 spacing, IR sum over both levels, `make signoff` end to end | see the specification | not run yet | |
 
 ## Repository
 
@@ -61,10 +68,12 @@ sign-off figure; the partition has been taken through its clock tree and global 
 
 ## Testing
 
-The test command is `make ci`. It runs the model's unit tests, the sign-off command's `lock`,
-`design` and `bench` groups at both levels, the flow of `fec_part` through global placement, the
-early sign-off at both levels and the floorplan check. `.ci/run` installs what these use and
-calls it.
+The test command is `make ci`. It runs the model's unit tests, the check scripts' bad-input
+tests, the sign-off command's `lock`, `design`, `bench` and `coverage` groups and the mutants at
+both levels, the flow of `fec_part` through global placement with the floorplan check, and the
+early sign-off at both levels. `.ci/run` installs what these use and calls it. `make signoff`
+rebuilds every level to GDS and runs the full sign-off and the project's own target scripts; it
+takes several hours and has not yet been run end to end.
 
 Tools used: the `signoff` command of this machine (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, Yosys with its built-in slang frontend, Verilator 5, Icarus Verilog,
