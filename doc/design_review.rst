@@ -64,13 +64,13 @@ the requirements. The "Status" column says what the latest runs show; the run ta
      - medium
      - all 16 SRAM clock pins scheduled at -1.2 ns, reason "SRAM input hold"
      - schedule report and fast-corner hold at the SRAM pins; hold-buffer area script
-     - partition route 1: -1.244 ns at slow, -0.586 ns at fast (open, signoff/pending); top not built
+     - partition route 2: -1.512 ns at slow (chain capped at eight stages), -0.624 ns at fast; partition hold passes in func at every corner and hold buffers are 0.36%; top route 1: the 12 banks within 0.05 ns at slow, about -0.6 ns at fast (open, signoff/pending)
    * - R9
      - Metal1, Metal3, Metal5 and TopMetal2 run horizontally; TopMetal2 straps alone feed the middle band's rails from their ends
      - medium
      - vertical TopMetal1 straps over the top's cell areas, never over a partition
      - ``signoff run`` ir at the top; summed drop script
-     - not built yet
+     - partition route 2: the ir and grid groups pass; the top is not routed, so neither its ir group nor the summed drop has run (open)
    * - R10
      - in-place triangular addressing changes a location's byte index in an order set by powers of D modulo I, so each path needs a stored start address per byte index (about 49 kbit), which the top does not have
      - high

@@ -9,3 +9,7 @@ the figure.
 .. csv-table::
    :file: runs.csv
    :header-rows: 1
+
+``signoff.csv`` holds the main figures of the last full sign-off run of each level. It is written
+by the sign-off command (``signoff run signoff/NAME.toml --record``), not by hand; the fec_part
+rows come from the route-2 run (``part_route_2.rst``).

@@ -57,7 +57,9 @@ Fill, extraction and stream-out ran with ``flow/finish.tcl`` and ``flow/route.mk
 run on the ECO database stopped in four groups because the ECO had given a new net its cell's
 name, which the sign-off netlist reader refuses; the nets were renamed on that database
 (commit 17ccdcd changes the ECO to avoid it) and the final views, GDS and sign-off were made
-again. ``signoff run signoff/fec_part.toml`` (full, both modes) then gave:
+again. ``signoff run signoff/fec_part.toml --record`` (full, both modes; the figures went into
+``runs/signoff.csv``) ended ``SIGNOFF OPEN fec_part (not signed off): 25 passed; open: rtl,
+slack, clocks, electrical``, every failure being on the pending list:
 
 ============== =========================================================================
 Group          Result

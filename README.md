@@ -38,6 +38,7 @@ route-2 databases (runs/part_route_2.rst); the others from the flow's own report
 | top logic cells | about 12,000 | 62,622 (open) | trial-5 (runs/top_route_1.rst) |
 | placed WNS, fec_part | >= -0.42 ns (trial) | +0.445 ns | route-2 placement |
 | placed WNS, fec_top | >= -0.42 ns (trial) | -0.132 ns | trial-5 on 706516d (-0.363 ns in trial-4) |
+| fec_part full sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN: 25 groups pass; rtl, slack, clocks, electrical open | route-2, `signoff run signoff/fec_part.toml --record` on 17ccdcd's flow |
 | fec_part routed: DRC, LVS, antenna, IR, grid | clean | pass | route-2 sign-off run |
 | fec_part setup, sign-off | >= 0 | -0.559 ns, 62 endpoints (open) | route-2 sign-off run |
 | fec_part hold, sign-off | >= 0 | func pass; shift -0.101 ns at the fast corner (open) | route-2 sign-off run |
