@@ -84,7 +84,9 @@ verdict macro_legal [expr {[llength $illegal] == 0}] "[llength $macros] macros, 
 set wrong {}
 foreach inst $macros {
     foreach {pattern orients} $::env(CHECK_MACRO_ORIENT) {
-        if {[string match $pattern [$inst getName]] || [string match $pattern [[$inst getMaster] getName]]} {
+        # Flat netlists keep the hierarchy in escaped names (u_bank1\/u_sram), and patterns use plain slashes.
+        set plain [string map {\\ {}} [$inst getName]]
+        if {[string match $pattern $plain] || [string match $pattern [[$inst getMaster] getName]]} {
             if {[$inst getOrient] ni [split $orients /]} { lappend wrong "[$inst getName]:[$inst getOrient]" }
             break
         }

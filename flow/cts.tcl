@@ -4,7 +4,7 @@ source $::env(FEC_ROOT)/flow/load.tcl
 # A level can leave out the long path reports (SKIP_REPORT_METRICS = 1) to save time.
 set skip_reports [expr {[info exists ::env(SKIP_REPORT_METRICS)] && $::env(SKIP_REPORT_METRICS)}]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dllrq_1}
-unset_case_analysis [get_ports scan_en]
+source $::env(FEC_ROOT)/flow/scan_timing.tcl
 set block [ord::get_db_block]
 set sram_pins {A_CLK B_CLK}
 
@@ -60,7 +60,7 @@ if {$::env(FLOW_STEP) eq "tree"} {
     # Report
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
-    unset_case_analysis [get_ports scan_en]
+    source $::env(FEC_ROOT)/flow/scan_timing.tcl
     estimate_parasitics -placement
     report_clock_latency
     report_design_area
@@ -224,7 +224,7 @@ proc block_tree {inst_name pin_name} {
 if {$::env(FLOW_STEP) eq "repair"} {
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
-    unset_case_analysis [get_ports scan_en]
+    source $::env(FEC_ROOT)/flow/scan_timing.tcl
     estimate_parasitics -placement
 
     # Tap and chain length
@@ -281,7 +281,7 @@ if {$::env(FLOW_STEP) eq "repair"} {
     # Constraints again
     # The port budgets follow the mean register arrival, which the chain leaves as it was.
     read_sdc $::env(FLOW_SDC)
-    unset_case_analysis [get_ports scan_en]
+    source $::env(FEC_ROOT)/flow/scan_timing.tcl
     estimate_parasitics -placement
 
     # Repair

@@ -6,7 +6,7 @@ set skip_reports [expr {[info exists ::env(SKIP_REPORT_METRICS)] && $::env(SKIP_
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dllrq_1}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
+source $::env(FEC_ROOT)/flow/scan_timing.tcl
 
 # Layers
 # The derating of each routing layer comes from the level's config.mk (GRT_ADJUSTMENTS), where

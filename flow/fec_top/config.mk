@@ -47,10 +47,8 @@ export TOP_EDGE_MARGIN = 20.16
 export TOP_PLAIN_CHANNEL = 40.32
 export TOP_BUS_CHANNEL = 150.24
 export TOP_BAND = 150.0
-export TOP_BANK_BACK_GAP = 20.0
-export TOP_BANK_CHANNEL = 70.0
-export TOP_BANK_COLUMN_GAP = 40.0
-export TOP_BANK_BUS_GAP = 20.0
+export TOP_BANK_STACK_GAP = 20.0
+export TOP_BANK_PAIR_GAP = 20.0
 export TOP_HALO = 10
 export TOP_PIN_LAYER_H = Metal3
 export TOP_PIN_LAYER_V = Metal4
@@ -84,9 +82,9 @@ export TOP_ACCESS_INSET = 1.5
 GRT_INPUT = $(FLOW_OUT)/4_2_access.odb
 
 # Global routing derating by layer
-# Derating Metal2 by 0.65 and Metal3 by 0.5, which shortens detailed routing on smaller blocks,
-# left about 39,000 of overflow after five rounds of global routing here, against 21,700 after
-# ten rounds with these values, so the top keeps them.
+# On the floorplan with the banks on end, derating Metal2 by 0.65 and Metal3 by 0.5 (which
+# shortens detailed routing on smaller blocks) left 771 of overflow after fifteen rounds, and
+# these values 169 after twenty, over the back-to-back bank pair west of the bus channel.
 export GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.25 Metal4 0.2 Metal5 0.15 TopMetal1 0.15
 # Setup reads about 0.6 ns worse at global route than after the tree, and the top's misses there
 # are the address loop and the clock gates' enables, so only hold is repaired at that step.
@@ -107,26 +105,21 @@ export TOP_TM2_OFFSET = 30.0
 export TOP_TM1_WIDTH = 4.0
 export TOP_TM1_PITCH = 60.0
 export TOP_TM1_OFFSET = 20.0
-export TOP_BANK_M5_WIDTH = 3.0
-export TOP_BANK_M5_PITCH = 15.0
-export TOP_BANK_M5_OFFSET = 5.0
+export TOP_BANK_TM1_WIDTH = 3.0
+export TOP_BANK_TM1_PITCH = 15.0
+export TOP_BANK_TM1_OFFSET = 4.0
 
 
 # Checks on the placed top
-# The pin windows are the middle band and the bus channel that the floorplan log reports.
+# The pin windows are the middle band, the bus channel and the west field that the floorplan log reports.
 export CHECK_UTIL_MIN = 40
 export CHECK_UTIL_MAX = 95
 export CHECK_HALO = 9.5
-export CHECK_MACRO_ORIENT = fec_part R0 u_bank1/* R0 u_bank4/* R0 u_bank7/* R0 u_bank10/* R0 u_bank*/* MX
-export CHECK_PIN_SIDES = in_* W:1002:1153 out_* E:1002:1153 tone_in* N:2335:2486 tone_out* S:2335:2486 core_clk S:2335:2486 ring_* W:0:420 *_clk S *_rst_n S scan_* S test_mode S
+export CHECK_MACRO_ORIENT = fec_part R0 u_bank0/* R90 u_bank1/* R90 u_bank4/* R90 u_bank5/* R90 u_bank8/* R90 u_bank9/* R90 u_bank*/* R270
+export CHECK_PIN_SIDES = in_* W:1600:1947 out_* E:1600:1947 tone_in* N:2885:3035 tone_out* S:2885:3035 core_clk S:2885:3035 ring_* S:250:660 *_clk S *_rst_n S scan_* S test_mode S
 
-# First pass
-# Global routing still overflows in the bank region (part_route and top records), so the first
-# pass finishes with the overflow left and a bounded detailed route, and its DRC count is listed.
+# Global and detailed routing
+# A few hundred tracks of overflow are left to the detailed router.
 export GRT_ALLOW_CONGESTION = 1
-# Overflow stayed near 10,000 congested cells from the fifth to the twentieth round, at three
-# minutes a round, so the first pass stops after five.
-export GRT_CONGESTION_ITERATIONS = 5
-export DRT_END_ITER = 3
-# Each antenna round reruns the router over the whole top, so the dirty pass takes none.
-export DRT_ANTENNA_ROUNDS = 0
+export GRT_CONGESTION_ITERATIONS = 20
+export DRT_ANTENNA_ROUNDS = 2

@@ -42,12 +42,13 @@ set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / 1000.0}]
 
 # Outline
 # The partition row sets the width. The die is 2:1, so its height is half of that unless the
-# partitions, the middle band and three bank rows need more, in which case the width follows.
+# partitions, the middle band and two banks stacked on end need more, in which case the width
+# follows.
 set margin $::env(TOP_EDGE_MARGIN)
 set plain $::env(TOP_PLAIN_CHANNEL)
 set bus $::env(TOP_BUS_CHANNEL)
 set band $::env(TOP_BAND)
-set stack [expr {$part_height + $band + 3 * $bank_height + $::env(TOP_BANK_BACK_GAP) + $::env(TOP_BANK_CHANNEL)}]
+set stack [expr {$part_height + $band + 2 * $bank_width + $::env(TOP_BANK_STACK_GAP)}]
 set row_width [expr {4 * $part_width + 2 * $plain + $bus}]
 set die_width [expr {max($row_width + 2 * $margin, 2 * ($stack + 2 * $margin))}]
 set die_width [expr {ceil($die_width / 0.96) * 0.96}]
@@ -81,33 +82,51 @@ foreach inst $partitions x $part_x {
 set bus_west [expr {$row_x + 2 * $part_width + $plain}]
 set bus_east [expr {$bus_west + $bus}]
 set bus_middle [expr {($bus_west + $bus_east) / 2}]
-set band_top $part_y
-set band_bottom [expr {$part_y - $band}]
 
 # Banks
-# Six each side of the bus channel in two columns of three rows. The top row faces north into
-# the middle band (MX). The two lower rows face each other across the channel that holds their
-# command and read registers (R0 above, MX below).
-set row1_y [expr {$band_bottom - $bank_height}]
-set row2_y [expr {$row1_y - $::env(TOP_BANK_BACK_GAP) - $bank_height}]
-set row3_y [expr {$row2_y - $::env(TOP_BANK_CHANNEL) - $bank_height}]
-set column_x [list \
-    [expr {$bus_west - $::env(TOP_BANK_BUS_GAP) - 2 * $bank_width - $::env(TOP_BANK_COLUMN_GAP)}] \
-    [expr {$bus_west - $::env(TOP_BANK_BUS_GAP) - $bank_width}] \
-    [expr {$bus_east + $::env(TOP_BANK_BUS_GAP)}] \
-    [expr {$bus_east + $::env(TOP_BANK_BUS_GAP) + $bank_width + $::env(TOP_BANK_COLUMN_GAP)}]]
+# Turned on end (R90 and R270) in six columns of two, from the south edge of the core up to the
+# middle band: one column at each side edge and two back-to-back pairs, so that three logic fields
+# of equal width lie between them and each field has four banks' pin edges facing into it. The
+# middle field holds the bus channel's line down to the south edge. Nothing blocks the way from a
+# field to the middle band, where the crossbar and the partitions' pins are. (In the first plan,
+# two bank rows faced each other across a 70 um channel and the logic south of the banks reached
+# the band through 40 um gaps between bank columns, which global routing could not pass.)
+# A bank's pins are on its long bottom edge, which R90 turns to the east and R270 to the west.
+set core_west $margin
+set core_east [expr {$die_width - $margin}]
+set core_south [expr {3 * 3.78}]
+set pair_gap $::env(TOP_BANK_PAIR_GAP)
+set field [expr {($core_east - $core_west - 6 * $bank_height - 2 * $pair_gap) / 3}]
+set column_x [list $core_west \
+    [expr {$core_west + $bank_height + $field}] \
+    [expr {$core_west + 2 * $bank_height + $field + $pair_gap}] \
+    [expr {$core_west + 3 * $bank_height + 2 * $field + $pair_gap}] \
+    [expr {$core_west + 4 * $bank_height + 2 * $field + 2 * $pair_gap}] \
+    [expr {$core_east - $bank_height}]]
+set column_orient {R90 R270 R90 R270 R90 R270}
+set row_y [list $core_south \
+    [expr {ceil(($core_south + $bank_width + $::env(TOP_BANK_STACK_GAP)) / 3.78) * 3.78}]]
+set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach inst $banks {
-    set column [expr {($index / 3) % 4}]
-    set row [expr {$index % 3}]
+    set column [expr {$index / 2}]
     set x [expr {round([lindex $column_x $column] / 0.48) * 0.48}]
-    set y [lindex [list $row1_y $row2_y $row3_y] $row]
-    set orient [lindex {MX R0 MX} $row]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    if {$column == 5} { set x [expr {floor([lindex $column_x $column] / 0.48) * 0.48}] }
+    set y [lindex $row_y [expr {$index % 2}]]
+    # place_macro checks the east edge with the unturned width, so the banks go in through the database.
+    $inst setOrient [lindex $column_orient $column]
+    $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
     $inst setPlacementStatus LOCKED
+    set box [$inst getBBox]
+    puts "FLOORPLAN [$inst getName] [lindex $column_orient $column] [format %.2f [expr {[$box xMin] / double($dbu)}]] [format %.2f [expr {[$box yMin] / double($dbu)}]] [format %.2f [expr {[$box xMax] / double($dbu)}]] [format %.2f [expr {[$box yMax] / double($dbu)}]]"
     incr index
 }
-puts "FLOORPLAN bus channel [format %.2f $bus_west] to [format %.2f $bus_east], band [format %.2f $band_bottom] to [format %.2f $band_top], lowest bank row at [format %.2f $row3_y]"
+set band_top $part_y
+set band_bottom [expr {[lindex $row_y 1] + $bank_width}]
+puts "FLOORPLAN bus channel [format %.2f $bus_west] to [format %.2f $bus_east], band [format %.2f $band_bottom] to [format %.2f $band_top], fields [format %.2f $field] um wide"
+foreach column {0 1 2 3 4 5} {
+    puts "FLOORPLAN bank column $column at x [format %.2f [lindex $column_x $column]], [lindex $column_orient $column]"
+}
 
 # Keep-outs
 set halo $::env(TOP_HALO)
@@ -153,7 +172,7 @@ foreach {stage members first_row step} [list north $north_stage [expr {int(($die
 
 # Pins
 # Streams run west to east along the middle band, the tone bus crosses north to south in the
-# bus channel, and the ring and its clock and reset sit at the south-west corner.
+# bus channel, and the ring and its clock and reset sit on the south edge of the west field.
 set_io_pin_constraint -region left:[expr {$band_bottom + 10}]-[expr {$band_top - 10}] \
     -pin_names [get_ports {in_*}] -group
 set_io_pin_constraint -region right:[expr {$band_bottom + 10}]-[expr {$band_top - 10}] \
@@ -164,7 +183,8 @@ set_io_pin_constraint -region bottom:[expr {$bus_west + 10}]-[expr {$bus_east - 
     -pin_names [get_ports {tone_out[*]}] -group -order
 set_io_pin_constraint -region bottom:[expr {$bus_east - 25}]-[expr {$bus_east - 5}] \
     -pin_names [get_ports core_clk]
-set_io_pin_constraint -region left:20-420 \
+set ring_west [expr {$core_west + $bank_height + 40}]
+set_io_pin_constraint -region bottom:$ring_west-[expr {$ring_west + 400}] \
     -pin_names [get_ports {ring_in_* ring_out_* ring_clk ring_rst_n}]
 set_io_pin_constraint -region bottom:[expr {$bus_west - 260}]-[expr {$bus_west - 10}] \
     -pin_names [get_ports {dmt_clk scan_clk core_rst_n dmt_rst_n scan_en test_mode scan_in[*] scan_out[*]}]

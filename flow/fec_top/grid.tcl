@@ -31,13 +31,16 @@ define_pdn_grid -name partition -macro -cells fec_part -grid_over_boundary -volt
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # Banks
-# A bank's supply pins are Metal4 columns, so Metal5 straps cross them and climb to TopMetal1.
+# A bank's supply pins are Metal4 columns across its short side, which the banks' turn on end
+# lays east to west, so TopMetal1 straps cross them and join them by stacked vias through Metal5.
+# The straps are closer than the core's so that each of the three supply bands of a bank (VDD!
+# by the pins, VDDARRAY! over the array, VSS! throughout) meets several of them.
 define_pdn_grid -name bank -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary \
     -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid bank -layer Metal5 -width $::env(TOP_BANK_M5_WIDTH) -pitch $::env(TOP_BANK_M5_PITCH) \
-    -offset $::env(TOP_BANK_M5_OFFSET)
-add_pdn_connect -grid bank -layers {Metal4 Metal5}
-add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid bank -layer TopMetal1 -width $::env(TOP_BANK_TM1_WIDTH) -pitch $::env(TOP_BANK_TM1_PITCH) \
+    -offset $::env(TOP_BANK_TM1_OFFSET)
+add_pdn_connect -grid bank -layers {Metal4 TopMetal1}
+add_pdn_connect -grid bank -layers {TopMetal1 TopMetal2}
 
 pdngen
 
