@@ -18,6 +18,8 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 
 if {$::env(FLOW_STEP) eq "global"} {
 
+    source $::env(FEC_ROOT)/flow/pre_route_repair.tcl
+
     # Level hook
     set hook $::env(FEC_ROOT)/flow/$::env(FLOW_LEVEL)/pre_global_route.tcl
     if {[file exists $hook]} {
@@ -35,19 +37,22 @@ if {$::env(FLOW_STEP) eq "global"} {
     global_route -congestion_iterations $congestion_iterations -congestion_report_iter_step 5 -congestion_report_file $out_dir/5_1_congestion.rpt -verbose {*}$congestion_args
 
     # Repair on routed parasitics
+    # A level can leave setup alone here (GRT_REPAIR_SETUP = 0), where the estimate reads worse
+    # than the extracted layout and what remains is not for buffering, or every repair
+    # (GRT_REPAIR = 0), and leave it to the routed ECO.
     estimate_parasitics -global_routing
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
-    # A level can leave setup alone here (GRT_REPAIR_SETUP = 0), where the estimate reads worse
-    # than the extracted layout and what remains is not for buffering.
-    repair_design -slew_margin 20 -cap_margin 20
-    if {![info exists ::env(GRT_REPAIR_SETUP)] || $::env(GRT_REPAIR_SETUP)} {
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+    if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+        repair_design -slew_margin 20 -cap_margin 20
+        if {![info exists ::env(GRT_REPAIR_SETUP)] || $::env(GRT_REPAIR_SETUP)} {
+            repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+        }
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
     }
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
 
     # Antennas
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

@@ -1,6 +1,8 @@
 # Busselton-FEC top level as implemented
 include = "signoff/fec_top.limits.toml"
 design = "design.json"
+# Four partitions, twelve banks and a 17.5 mm2 die: each tool gets four times its usual time.
+patience = 4
 
 # Build folder of the flow, which CI replaces with its own by -D flow=...
 [vars]

@@ -86,9 +86,10 @@ GRT_INPUT = $(FLOW_OUT)/4_2_access.odb
 # shortens detailed routing on smaller blocks) left 771 of overflow after fifteen rounds, and
 # these values 169 after twenty, over the back-to-back bank pair west of the bus channel.
 export GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.25 Metal4 0.2 Metal5 0.15 TopMetal1 0.15
-# Setup reads about 0.6 ns worse at global route than after the tree, and the top's misses there
-# are the address loop and the clock gates' enables, so only hold is repaired at that step.
-export GRT_REPAIR_SETUP = 0
+# The repair on global-route parasitics ran for over 20 minutes on the top without ending, in
+# top route 1 and again in route 2, so the top goes to detailed routing as the tree step left it
+# and the routed ECO repairs on extracted wires.
+export GRT_REPAIR = 0
 
 # Placement
 export PLACE_DENSITY = 0.50
