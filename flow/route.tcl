@@ -55,7 +55,12 @@ if {$::env(FLOW_STEP) eq "global"} {
     }
 
     # Antennas
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    # A level can leave them to the detailed router's rounds (GRT_ANTENNA_ITERATIONS = 0).
+    set antenna_iterations 5
+    if {[info exists ::env(GRT_ANTENNA_ITERATIONS)]} { set antenna_iterations $::env(GRT_ANTENNA_ITERATIONS) }
+    if {$antenna_iterations > 0} {
+        repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin 10
+    }
     check_placement -verbose
     check_antennas -report_file $out_dir/5_1_antennas.rpt
 

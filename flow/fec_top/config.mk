@@ -123,4 +123,8 @@ export CHECK_PIN_SIDES = in_* W:1600:1947 out_* E:1600:1947 tone_in* N:2885:3035
 # A few hundred tracks of overflow are left to the detailed router.
 export GRT_ALLOW_CONGESTION = 1
 export GRT_CONGESTION_ITERATIONS = 20
+# After the first round of diodes at global route (2,327 nets, then 540), the incremental
+# global route that follows ran for over 20 minutes, so the top leaves antennas to the detailed
+# router's rounds.
+export GRT_ANTENNA_ITERATIONS = 0
 export DRT_ANTENNA_ROUNDS = 2
