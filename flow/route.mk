@@ -17,12 +17,13 @@ export HOLD_MARGIN ?= 0.05
 OPENROAD = openroad -no_splash -threads $(FLOW_THREADS) -exit
 SHARED = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/scan_timing.tcl $(FLOW_DIR)/pre_route_repair.tcl $(FLOW_DIR)/$(LEVEL)/config.mk $(FLOW_SDC)
 
-.PHONY: tree cts global_route detail_route eco final gds
+.PHONY: tree cts global_route detail_route eco eco_round final gds
 tree: $(FLOW_OUT)/4_1_tree.odb
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_1_grt.odb
 detail_route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
+eco_round: $(FLOW_OUT)/5_4_eco.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 
@@ -52,11 +53,39 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_1_grt.odb $(FLOW_DIR)/route.tcl $(SHARE
 	    || { tail -20 $(FLOW_OUT)/5_2_route.log; exit 1; }
 
 # Timing ECO on the routed database, with extracted parasitics at sign-off's RC corners
+# It routes the whole level again, so a level can leave it out (ECO_FULL = 0) and go on with the
+# routed database as it is.
+ECO_FULL ?= 1
+ifeq ($(ECO_FULL),0)
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_route.odb
+	cp $< $@
+else
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/balance.tcl $(FLOW_DIR)/spef_scale.py $(SHARED)
 	FLOW_INPUT=$< $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(FLOW_OUT)/5_3_eco.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/5_3_eco.log; exit 1; }
+endif
 
-$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/5_3_eco.odb $(FLOW_DIR)/finish.tcl $(SHARED)
+# Second round on the routed database, which moves only new and resized cells and routes only the
+# nets that changed. Extraction has a session of its own, because extract_parasitics drops the
+# router's min-area patches from the database and the router then finds a million violations.
+# The repair session works in the main mode, and the route session first repairs hold in the
+# shift mode, where one scan_clk drives every tree. ECO_ROUND_SETUP_MARGIN and
+# ECO_ROUND_MAX_PASSES bound its setup repair and ECO_ROUND_DRT_END_ITER its detailed routing.
+# The round is off (ECO_ROUND = 0) until its route is clean: on route 2 it left opens and shorts.
+ECO_ROUND ?= 0
+ECO_SHIFT_SDC ?= $(wildcard $(FEC_ROOT)/constraints/$(LEVEL)_shift.sdc)
+export ECO_CLOCK_SLEW ?= 0.18
+export ECO_ROUND_SETUP_MARGIN ?= 0.15
+$(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/5_3_eco.odb $(FLOW_DIR)/eco_round.tcl $(SHARED)
+	FLOW_INPUT=$< FLOW_STEP=extract $(OPENROAD) $(FLOW_DIR)/eco_round.tcl > $(FLOW_OUT)/5_4_eco_extract.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/5_4_eco_extract.log; exit 1; }
+	FLOW_INPUT=$< FLOW_STEP=repair $(OPENROAD) $(FLOW_DIR)/eco_round.tcl > $(FLOW_OUT)/5_4_eco_repair.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/5_4_eco_repair.log; exit 1; }
+	FLOW_INPUT=$(FLOW_OUT)/5_4_eco_repair.odb FLOW_STEP=route $(if $(ECO_SHIFT_SDC),FLOW_SDC=$(ECO_SHIFT_SDC)) \
+	    $(OPENROAD) $(FLOW_DIR)/eco_round.tcl > $(FLOW_OUT)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_OUT)/5_4_eco.log; exit 1; }
+
+FINAL_INPUT = $(FLOW_OUT)/$(if $(filter 0,$(ECO_ROUND)),5_3_eco.odb,5_4_eco.odb)
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FINAL_INPUT) $(FLOW_DIR)/finish.tcl $(SHARED)
 	FLOW_INPUT=$< $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/6_final.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/6_final.log; exit 1; }
 

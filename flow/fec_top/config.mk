@@ -128,3 +128,6 @@ export GRT_CONGESTION_ITERATIONS = 20
 # router's rounds.
 export GRT_ANTENNA_ITERATIONS = 0
 export DRT_ANTENNA_ROUNDS = 2
+# The first ECO routes the whole level again, which at the top costs as much as its detailed
+# route, so the top goes from detailed routing straight to fill and stream-out.
+export ECO_FULL = 0

@@ -1,0 +1,216 @@
+# Incremental ECO round on a routed level: repair in place, then route only the nets that changed
+
+source $::env(FEC_ROOT)/flow/load.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dllrq_1}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/$x/$y/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+proc cell_signature {inst} {
+    return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+
+# Only new and resized cells may move. The others are locked around the legalizer and then set
+# back, because a later stage would take LOCKED as fixed.
+proc legalize {block before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_signature $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}
+
+# Nets that the round changes lose their extracted values and take placement estimates, where
+# they would otherwise be timed without any wire.
+proc read_corners {out_dir} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out_dir/5_4_eco_$corner.spef
+    }
+}
+
+# Extraction as sign-off does it
+# The extractor rewrites the wires it reads and drops their min-area patches, after which the
+# detailed router found 1.1 million violations in wires it had left clean, so it runs in a
+# session of its own that writes no database.
+if {$::env(FLOW_STEP) eq "extract"} {
+    # setRC.tcl gives the cut layers a tenth of the technology LEF's resistance, and sign-off
+    # extracts with the LEF's values.
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/5_4_eco_typ.spef
+
+    # RC corners
+    # Sign-off reads max and min RC as the nominal capacitance times 1.12 and 0.88, by the SPEF's
+    # capacitance unit.
+    set source [open $out_dir/5_4_eco_typ.spef]
+    set text [read $source]
+    close $source
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        set target [open $out_dir/5_4_eco_$corner.spef w]
+        puts -nonewline $target [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF"]
+        close $target
+    }
+    exit
+}
+
+if {$::env(FLOW_STEP) eq "repair"} {
+    unset_case_analysis [get_ports scan_en]
+    remove_fillers
+    read_corners $out_dir
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout
+
+    # Netlist before the round
+    set signatures [open $out_dir/5_4_eco_nets.txt w]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        puts $signatures [list [$net getName] [net_signature $net]]
+    }
+    close $signatures
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] [cell_signature $inst] }
+
+    # Slew, capacitance and fanout
+    repair_design -slew_margin 20 -cap_margin 20
+
+    # Clock pin slew
+    # Sign-off holds clock pins to 150 ps at the typical corner, about 210 ps at the slow one. A
+    # leaf driver over ECO_CLOCK_SLEW at the slow corner goes one size up.
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+    set resized {}
+    foreach pin [get_pins [all_registers -clock_pins]] {
+        if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} continue
+        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+        set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {[dict exists $resized [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        set at [lsearch -exact $sizes $master]
+        if {$at < 0 || $at == 3 || $at == 7} {
+            puts "Clock pin [get_full_name $pin] slew [get_property $pin slew_max] left, driver $master"
+            continue
+        }
+        set larger [lindex $sizes [expr {$at + 1}]]
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        dict set resized [$inst getName] $larger
+        puts "Clock driver [$inst getName] $master to $larger for [get_full_name $pin]"
+    }
+
+    # Setup and hold
+    set setup_margin $::env(SETUP_MARGIN)
+    if {[info exists ::env(ECO_ROUND_SETUP_MARGIN)]} { set setup_margin $::env(ECO_ROUND_SETUP_MARGIN) }
+    set passes {}
+    if {[info exists ::env(ECO_ROUND_MAX_PASSES)]} { set passes [list -max_passes $::env(ECO_ROUND_MAX_PASSES)] }
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$passes
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+
+    # Loads that the timing repair made larger
+    repair_design -slew_margin 20 -cap_margin 20
+
+    legalize $block $before
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout
+    report_design_area
+    write_db $out_dir/5_4_eco_repair.odb
+    exit
+}
+
+# Hold in the second mode
+# The ring and core trees share one scan_clk in shift, so paths between them and from scan_in have
+# a hold check only in that mode. They are repaired here with its constraints.
+read_corners $out_dir
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] [cell_signature $inst] }
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+legalize $block $before
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Changed nets
+# The incremental router reroutes only the nets that it sees change while it runs, so every net
+# whose pins changed or moved since the round began loses its wire and is touched once.
+set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set source [open $out_dir/5_4_eco_nets.txt]
+set original [dict create]
+while {[gets $source line] >= 0} { dict set original {*}$line }
+close $source
+set changed 0
+set rerouted [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $original $name] && [dict get $original $name] eq [net_signature $net]} continue
+    incr changed
+    set wire [$net getWire]
+    dict set rerouted $name 1
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+puts "ECO round nets changed: $changed"
+global_route -end_incremental -congestion_report_file $out_dir/5_4_eco_congestion.rpt
+
+# Guides
+# The detailed router routes every net that has a guide, so only the rerouted nets keep theirs.
+foreach net [$block getNets] {
+    if {![dict exists $rerouted [$net getName]]} { $net clearGuides }
+}
+
+# Detailed route
+# A level can bound the router's passes (ECO_ROUND_DRT_END_ITER).
+set iteration_args {}
+if {[info exists ::env(ECO_ROUND_DRT_END_ITER)] && $::env(ECO_ROUND_DRT_END_ITER) ne ""} {
+    set iteration_args [list -droute_end_iter $::env(ECO_ROUND_DRT_END_ITER)]
+}
+detailed_route -output_drc $out_dir/5_4_eco_drc.rpt -verbose 1 {*}$iteration_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $out_dir/5_4_eco_drc.rpt -verbose 1 {*}$iteration_args
+    incr rounds
+}
+check_antennas -report_file $out_dir/5_4_eco_antennas.rpt
+
+# Fill
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+
+report_design_area
+write_db $out_dir/5_4_eco.odb
