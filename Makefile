@@ -78,10 +78,10 @@ signoff: top-route
 	$(call step,signoff_fec_top,signoff run signoff/fec_top.toml -j $(THREADS) -D flow=$(SIGNOFF_FLOW) \
 	    --out $(SIGNOFF_OUT)/fec_top)
 	$(call step,clock_tree_fec_part,CHECK_LEVEL=fec_part CHECK_ODB=$(PART_OUT)/6_final.odb \
-	    CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/fec_part/parasitics/slow.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/fec_part/parasitics/fast.spef \
+	    CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/fec_part/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/fec_part/parasitics/fast_1p32V_m40C.spef \
 	    openroad -no_splash -threads $(THREADS) -exit checks/clock_tree.tcl)
 	$(call step,clock_tree_fec_top,CHECK_LEVEL=fec_top CHECK_ODB=$(TOP_OUT)/6_final.odb \
-	    CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/fec_top/parasitics/slow.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/fec_top/parasitics/fast.spef \
+	    CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/fec_top/parasitics/slow_1p08V_125C.spef CHECK_SPEF_FAST=$(SIGNOFF_OUT)/fec_top/parasitics/fast_1p32V_m40C.spef \
 	    CHECK_BLOCK_LIB_SLOW=$(PART_OUT)/fec_part_slow.lib CHECK_BLOCK_LIB_FAST=$(PART_OUT)/fec_part_fast.lib \
 	    openroad -no_splash -threads $(THREADS) -exit checks/clock_tree.tcl)
 	$(call step,hold_buffer_area_fec_part,CHECK_ODB=$(PART_OUT)/6_final.odb openroad -no_splash -threads $(THREADS) -exit checks/hold_buffer_area.tcl)

@@ -4,7 +4,7 @@
 # Settings by environment, with their defaults:
 #   CHECK_TOP_NETLIST   build/signoff/fec_top/layout/final.v
 #   CHECK_PART_NETLIST  build/signoff/fec_part/layout/final.v
-#   CHECK_TOP_SPEF_DIR  build/signoff/fec_top/parasitics (holds slow.spef and fast.spef)
+#   CHECK_TOP_SPEF_DIR  build/signoff/fec_top/parasitics (holds slow_1p08V_125C.spef and fast_1p32V_m40C.spef)
 #   CHECK_PART_SPEF_DIR build/signoff/fec_part/parasitics
 #   CHECK_SDC_FUNC, CHECK_SDC_SHIFT  constraints/fec_top_func.sdc and constraints/fec_top_shift.sdc
 #   CHECK_PARTITIONS    u_part0 u_part1 u_part2 u_part3
@@ -110,10 +110,12 @@ set top_netlist [setting CHECK_TOP_NETLIST $root/build/signoff/fec_top/layout/fi
 set part_netlist [setting CHECK_PART_NETLIST $root/build/signoff/fec_part/layout/final.v]
 set top_spef_dir [setting CHECK_TOP_SPEF_DIR $root/build/signoff/fec_top/parasitics]
 set part_spef_dir [setting CHECK_PART_SPEF_DIR $root/build/signoff/fec_part/parasitics]
+# Sign-off names each corner's parasitics after its cell library (slow_1p08V_125C.spef).
+set spef_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
 set sdc_file [setting CHECK_SDC_[string toupper $mode] $root/constraints/fec_top_${mode}.sdc]
 set files [list $top_netlist $part_netlist $sdc_file]
 if {!$no_spef} {
-    lappend files $top_spef_dir/$corner.spef $part_spef_dir/$corner.spef
+    lappend files $top_spef_dir/$spef_name $part_spef_dir/$spef_name
 }
 foreach file $files {
     if {![file exists $file]} { fail_run "missing $file" }
@@ -147,9 +149,9 @@ foreach part $partitions {
 if {$no_spef} {
     puts "$mode $corner: timed without parasitics"
 } else {
-    read_spef $top_spef_dir/$corner.spef
+    read_spef $top_spef_dir/$spef_name
     foreach part $partitions {
-        read_spef -path $part $part_spef_dir/$corner.spef
+        read_spef -path $part $part_spef_dir/$spef_name
     }
     puts "$mode $corner: parasitics from $top_spef_dir and $part_spef_dir"
 

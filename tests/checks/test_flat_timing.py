@@ -147,7 +147,7 @@ class FlatTimingTest(unittest.TestCase):
         code, output = self.check("nospef", 0, {"CHECK_NO_SPEF": "0",
                                                 "CHECK_TOP_SPEF_DIR": "/nonexistent"})
         self.assertNotEqual(code, 0, output)
-        self.assertIn("missing /nonexistent/slow.spef", check_line(output, "flat_timing"), output)
+        self.assertIn("missing /nonexistent/slow_1p08V_125C.spef", check_line(output, "flat_timing"), output)
 
 
     def test_missing_netlist_fails(self):
@@ -174,7 +174,7 @@ class FlatTimingTest(unittest.TestCase):
         (folder / "top.sdc").write_text(SDC)
         for level, design, nets in (("top", "fec_top", TOP_NETS), ("part", "fec_part", part_nets)):
             (folder / level).mkdir()
-            for corner in ("slow", "fast"):
+            for corner in ("slow_1p08V_125C", "fast_1p32V_m40C"):
                 (folder / level / f"{corner}.spef").write_text(spef(design, nets))
         env = {
             "CHECK_TOP_NETLIST": str(folder / "fec_top.v"),
