@@ -49,6 +49,10 @@ export TOP_BUS_CHANNEL = 150.24
 export TOP_BAND = 150.0
 export TOP_BANK_STACK_GAP = 20.0
 export TOP_BANK_PAIR_GAP = 20.0
+# With three equal fields the address generator's cluster straddled the west pair, and global
+# routing left 149 tracks of overflow over it and 5,700 Metal5 shorts in detailed routing. With
+# 600 um side fields the cluster stays in the middle field and 22 are left.
+export TOP_SIDE_FIELD = 600.0
 export TOP_HALO = 10
 export TOP_PIN_LAYER_H = Metal3
 export TOP_PIN_LAYER_V = Metal4

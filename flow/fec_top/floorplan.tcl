@@ -85,23 +85,25 @@ set bus_middle [expr {($bus_west + $bus_east) / 2}]
 
 # Banks
 # Turned on end (R90 and R270) in six columns of two, from the south edge of the core up to the
-# middle band: one column at each side edge and two back-to-back pairs, so that three logic fields
-# of equal width lie between them and each field has four banks' pin edges facing into it. The
-# middle field holds the bus channel's line down to the south edge. Nothing blocks the way from a
-# field to the middle band, where the crossbar and the partitions' pins are. (In the first plan,
-# two bank rows faced each other across a 70 um channel and the logic south of the banks reached
-# the band through 40 um gaps between bank columns, which global routing could not pass.)
+# middle band: one column at each side edge and two back-to-back pairs, with a narrow field
+# between each edge column and its pair for the banks' own registers and a wide middle field for
+# the rest of the logic. Each field has four banks' pin edges facing into it, the middle field
+# holds the bus channel's line down to the south edge, and nothing blocks the way from a field to
+# the middle band, where the crossbar and the partitions' pins are. (In the first plan, two bank
+# rows faced each other across a 70 um channel and the logic south of the banks reached the band
+# through 40 um gaps between bank columns, which global routing could not pass.)
 # A bank's pins are on its long bottom edge, which R90 turns to the east and R270 to the west.
 set core_west $margin
 set core_east [expr {$die_width - $margin}]
 set core_south [expr {3 * 3.78}]
 set pair_gap $::env(TOP_BANK_PAIR_GAP)
-set field [expr {($core_east - $core_west - 6 * $bank_height - 2 * $pair_gap) / 3}]
+set side $::env(TOP_SIDE_FIELD)
+set field [expr {$core_east - $core_west - 6 * $bank_height - 2 * $pair_gap - 2 * $side}]
 set column_x [list $core_west \
-    [expr {$core_west + $bank_height + $field}] \
-    [expr {$core_west + 2 * $bank_height + $field + $pair_gap}] \
-    [expr {$core_west + 3 * $bank_height + 2 * $field + $pair_gap}] \
-    [expr {$core_west + 4 * $bank_height + 2 * $field + 2 * $pair_gap}] \
+    [expr {$core_west + $bank_height + $side}] \
+    [expr {$core_west + 2 * $bank_height + $side + $pair_gap}] \
+    [expr {$core_east - 3 * $bank_height - $side - $pair_gap}] \
+    [expr {$core_east - 2 * $bank_height - $side}] \
     [expr {$core_east - $bank_height}]]
 set column_orient {R90 R270 R90 R270 R90 R270}
 set row_y [list $core_south \
@@ -123,7 +125,7 @@ foreach inst $banks {
 }
 set band_top $part_y
 set band_bottom [expr {[lindex $row_y 1] + $bank_width}]
-puts "FLOORPLAN bus channel [format %.2f $bus_west] to [format %.2f $bus_east], band [format %.2f $band_bottom] to [format %.2f $band_top], fields [format %.2f $field] um wide"
+puts "FLOORPLAN bus channel [format %.2f $bus_west] to [format %.2f $bus_east], band [format %.2f $band_bottom] to [format %.2f $band_top], middle field [format %.2f $field] um wide"
 foreach column {0 1 2 3 4 5} {
     puts "FLOORPLAN bank column $column at x [format %.2f [lindex $column_x $column]], [lindex $column_orient $column]"
 }
