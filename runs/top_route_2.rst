@@ -1,0 +1,99 @@
+Top route 2: banks on end, the top routed to GDS and its first sign-off run
+==========================================================================
+
+Top route 1 left 20,509 tracks of global-route overflow in the bank region: two bank blocks of
+two columns by three rows, whose lower rows faced each other across a 70 um channel, with the
+top's logic (62,622 cells, five times its estimate) south of them and only 40 um gaps to reach the
+middle band. Route 2 stands the twelve banks on end (R90 and R270) in six columns of two, one at
+each side edge and two back-to-back pairs, so that three logic fields open north into the band
+and every bank's pin edge faces a field. The power grid crosses the banks' Metal4 supply pins,
+which now run east to west, with TopMetal1 straps at a 15 um pitch over each bank. Every run
+below used trial 5's netlist (706516d) and route 2's partition views, in clones with their own
+build folders::
+
+    make -f flow/stages.mk LEVEL=fec_top place
+    make -f flow/route.mk LEVEL=fec_top detail_route
+
+Two placements
+--------------
+
+With three fields of equal width (1,564 um, commit 33f6a3a) placement gave WNS -0.287 ns, and
+global routing closed to 149 tracks of overflow in 6 minutes, against 20,509 in route 1. Derating
+Metal2 and Metal3 by 0.65 and 0.5 there left 771 after fifteen rounds and was dropped for the
+partition's values (0.3, 0.25, 0.2 and 0.15 on Metal2 to TopMetal1). But the placer had spread the
+address generator's cluster over the west and middle fields, astride the west bank pair, and the
+nets between its halves crossed the banks on Metal5 or went round them. The worst global-route
+estimate was -9.821 ns, where an ``sg13g2_inv_1`` in the middle field drives 0.947 pF to loads in
+the west field, and detailed routing stalled at 5,749 violations in its seventh pass, 5,528 of
+them Metal5 shorts over the two pairs. That run was stopped.
+
+With side fields of 600 um and a middle field of 3,492 um (``TOP_SIDE_FIELD``, commit 349bac5) the
+whole cluster stays in the middle field, against the west pair's east face:
+
+.. image:: fec_top_place_route2.png
+
+=================================== ================ ================
+Stage                               equal fields     side fields
+=================================== ================ ================
+placed WNS (slow)                   -0.287 ns        -0.201 ns
+after the tree and repair           -1.066 ns        -0.812 ns
+hold after the tree (fast)          +0.024 ns        +0.014 ns
+hold buffers                        1,007            941
+global route overflow               149              22
+global route WNS, estimate          -9.821 ns        -2.368 ns
+global route hold, estimate         -1.309 ns        -0.380 ns
+=================================== ================ ================
+
+The side-field run went on to detailed routing at 10 threads. Its worst estimated paths start at
+the address generator's ``l_step`` registers, where an ``sg13g2_sdfrbpq_1`` drives 0.45 pF, which
+the repair on global-route parasitics would have sized (see below).
+
+Repairs before global routing
+-----------------------------
+
+Two repairs moved ahead of global routing (``flow/pre_route_repair.tcl``): the clock buffers that
+the tree builder left with 16 loads are split into eights, and ``test_mode`` is buffered with its
+case analysis taken off, since the resizer leaves a constant net alone and its wire across the die
+had 17 ns of slew at the clock muxes and reset bypasses. The repair on global-route parasitics ran
+for over 20 minutes on the top without ending (in route 1 as well), and the incremental global
+route after the first round of diodes did the same, so the top leaves both to later stages
+(``GRT_REPAIR = 0``, ``GRT_ANTENNA_ITERATIONS = 0``). It also skips the full ECO, which routes the
+whole level again (``ECO_FULL = 0``), and the incremental ECO round is not yet clean (pending row
+eco_round), so the top goes from detailed routing to fill and stream-out without a timing ECO.
+
+Clock tree
+----------
+
+``checks/clock_tree.tcl`` on the side-field tree database (placement parasitics, partition views
+from route 2)::
+
+    slow: 10152 flops, arrival 4.277 to 5.322 ns, mean 4.730 ns
+    ITEM slow insertion_ns 5.322 3.0 FAIL
+    ITEM slow top_skew_ns 1.045 0.8 FAIL
+    ITEM slow level_skew_ns 2.184 0.8 FAIL
+    ITEM slow tone_skew_ns 0.076 0.3 PASS
+    fast: 10152 flops, arrival 2.127 to 2.793 ns, mean 2.380 ns
+    ITEM fast insertion_ns 2.793 3.0 PASS
+    ITEM fast level_skew_ns 1.565 0.8 FAIL
+
+The latest flops sit under the address generator's clock gates, which the tree builder levels
+with up to nine ``delaybuf`` stages of ``sg13g2_buf_16`` ahead of each gate; the partitions' clock
+pins arrive at 2.8 to 3.4 ns. The bank clock pins came out at -1.05 to -1.25 ns at the slow corner
+(ten of twelve within 0.15 ns of the plan) but at -0.05 to -0.68 ns at the fast corner, where the
+two east banks (``u_bank10`` and ``u_bank11``) get almost no offset.
+
+Detailed route
+--------------
+
+The side-field run took four passes to come down to 7,823 violations (114,468, 49,719, 45,848),
+and then stalled: 5,738 after the fifth pass and 5,614 after the sixth, when it was stopped. The
+report after the fifth pass holds 5,803 markers, 5,452 of them Metal5 shorts and 305 Metal5
+spacing, nearly all over the west bank pair (x from 750 to 1,250 um) and the rest over the east
+one, many against VSS. The equal-field run had stalled the same way over its pairs. Metal5 is the
+only horizontal layer over a bank, since Metal1 to Metal4 are the bank's and TopMetal1 runs
+upright, and the bank grid's stacked vias from TopMetal1 down to the Metal4 supply pins leave a
+Metal5 pad at every crossing, a 3 by 2.8 um pad every 7.5 um along each supply pin. Global routing
+counts far more Metal5 tracks over a bank than the router can use between those pads. The cure
+is for the next run: fewer and narrower TopMetal1 straps over the banks, and a global-route
+adjustment on Metal5 over each bank so that the nets between the side and middle fields go round
+through the band.
