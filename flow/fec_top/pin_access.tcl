@@ -7,7 +7,10 @@
 # cannot be changed once it is read.
 set out_dir $::env(FLOW_OUT)
 set inset $::env(TOP_ACCESS_INSET)
-set access_lef $out_dir/fec_part_access.lef
+# The stream-out reads every LEF in the level's folder, and a second fec_part stops it, so this
+# copy is kept in a folder of its own.
+file mkdir $out_dir/access
+set access_lef $out_dir/access/fec_part_access.lef
 
 if {$::env(FLOW_STEP) eq "def"} {
     source $::env(FEC_ROOT)/flow/load.tcl
