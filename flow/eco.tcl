@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
     }
     puts "Clock buffer [$inst getName] split, [llength $loads] loads"
 }
-global_connect
+source $::env(FEC_ROOT)/flow/supply_connect.tcl
 
 # Ring tree
 # Only needed where the level's config asks for it (CTS_BALANCE, pairs of clock and reference).
@@ -128,7 +128,7 @@ while {[check_antennas] && $rounds < 3} {
     incr rounds
 }
 check_antennas -report_file $out_dir/5_3_eco_antennas.rpt
-global_connect
+source $::env(FEC_ROOT)/flow/supply_connect.tcl
 
 report_design_area
 write_db $out_dir/5_3_eco.odb

@@ -210,7 +210,7 @@ check_antennas -report_file $out_dir/5_4_eco_antennas.rpt
 # Fill
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
-global_connect
+source $::env(FEC_ROOT)/flow/supply_connect.tcl
 
 report_design_area
 write_db $out_dir/5_4_eco.odb

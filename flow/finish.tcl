@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 check_placement
-global_connect
+source $::env(FEC_ROOT)/flow/supply_connect.tcl
 write_db $out_dir/6_final.odb
 
 # Views

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     }
     puts "Clock buffer [$inst getName] split, [llength $loads] loads"
 }
-global_connect
+source $::env(FEC_ROOT)/flow/supply_connect.tcl
 
 # Test mode
 # Case analysis holds test_mode at 0, and the resizer leaves a constant net alone, so its wire to

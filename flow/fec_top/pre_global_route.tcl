@@ -56,6 +56,6 @@ foreach inst [$block getInsts] {
 }
 puts "Partition diodes: $inputs at inputs, $loads at driven gates"
 
-global_connect
+source $::env(FEC_ROOT)/flow/supply_connect.tcl
 detailed_placement
 check_placement -verbose
