@@ -9,3 +9,5 @@ trial-4,fec_top,21c29af,placement,-0.363,-7.4,--,--,--,"62,460","5920 x 2960 um,
 trial-5,fec_top,706516d,placement,-0.132,-1.1,--,--,--,"62,622","5920 x 2960 um, 51% util",top_route_1.rst
 route-2,fec_part,"051fb6a (to detailed route), 92dd2cb to 17ccdcd (ECO, finish)",GDS and full sign-off run,-0.559 (sign-off),-10.61,-0.101 (shift fast),0,0,"28,918","898,003 um2 cells, 66% util, 1412 x 1002 um",part_route_2.rst
 top-route-1,fec_top,"706516d RTL, flow 92dd2cb and 7442b52",global route (stopped),-7.123 (tree),"-2,422.7",-1.420 (tree),"20,509",--,"62,622","8.99 mm2 with blocks, 52% util",top_route_1.rst
+top-route-2 (equal fields),fec_top,"706516d RTL, flow 33f6a3a to 3040168",detailed route (stopped),-9.821 (global route estimate),"-1,381.2",-1.309 (global route estimate),149,"5,749 (pass 7)","62,622","banks on end, three 1,564 um fields",top_route_2.rst
+top-route-2,fec_top,"706516d RTL, flow 349bac5 to b610634, final database reconnected as b324ae3 does",one-pass route to GDS and a partial sign-off run,-7.429 (sign-off),"-3,224",-1.886 (sign-off slow),22,"49,719 (one pass; full route stalled at 5,614)","62,622","9.04 mm2 with blocks, 52% util, 600 um side fields",top_route_2.rst

@@ -97,3 +97,91 @@ counts far more Metal5 tracks over a bank than the router can use between those 
 is for the next run: fewer and narrower TopMetal1 straps over the banks, and a global-route
 adjustment on Metal5 over each bank so that the nets between the side and middle fields go round
 through the band.
+
+A dirty pass to GDS
+-------------------
+
+So that the top has a layout for sign-off in this pass, detailed routing was run again from the
+same global route, stopped after its first optimization pass (49,719 violations) and without
+antenna rounds::
+
+    make -f flow/route.mk LEVEL=fec_top DRT_END_ITER=1 DRT_ANTENNA_ROUNDS=0 detail_route
+    make -f flow/route.mk LEVEL=fec_top final gds picture
+
+Fill, extraction and stream-out ran with the flow of commit b610634 (the stream-out first stopped
+on the rebuilt partition LEF that pin access leaves beside the DEF). The GDS holds route 2's
+partition GDS four times. The flow's own extraction, without sign-off's RC scaling, read setup
+WNS -7.184 ns and TNS -1,720 ns at the slow corner, with slews up to 4.6 ns on long nets that no
+repair after global routing has sized. Cell area is 9.04 mm2 with the blocks (52% of the core).
+
+.. image:: fec_top_route.png
+
+Own checks on this layout::
+
+    checks/tm2_spacing.py 6_final.gds --top fec_top
+    CHECK tm2_spacing PASS violations=0 (59 polygons on 134/0)
+    CHECK_ODB=6_final.odb openroad -exit checks/hold_buffer_area.tcl
+    CHECK hold_buffer_area PASS fec_top hold_buffer_pct=0.98 (941 cells)
+
+Sign-off
+--------
+
+Sign-off ran on this layout from the clone's root, in two parts beside each other, and left out
+drc, lvs, the benches, coverage, mutants, gatesim, equiv and rtl for time (the benches, coverage
+and mutants run in CI on the same RTL)::
+
+    signoff run signoff/fec_top.toml -D flow=BUILD --only design,size,structure,crossings,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals
+    signoff run signoff/fec_top.toml -D flow=BUILD --only power,ir
+
+The first ended ``SIGNOFF FAIL fec_top (not signed off): 9 passed; failed: size, macros, grid,
+routing, antenna, slack, clocks, electrical, levels``. Its grid group found 1,240,582 supply pins on
+no net: the database had lost the grid step's connection rules (ODB-0378), so the cells added
+after it were never tied. Commit b324ae3 sets the rules again in every later stage; the final
+database was reconnected the same way and ``--only grid,power,ir`` run again on it, where grid and
+power passed.
+
+============== =========================================================================
+Group          Result
+============== =========================================================================
+design, structure, crossings, placement, parasitics, corners, sdc, constrained, exceptions
+               pass
+grid, power    pass on the reconnected database
+size           fail: 62,622 cells against at most 36,000 (listed as top_cells)
+macros         fail: the partition LEF that the top was routed with is the pin-access copy,
+               whose Metal3 and Metal4 obstructions are pulled in by 1.5 um
+routing        fail: the one-pass route (11,363 Metal2 spacing markers and about 1,200 others)
+antenna        fail: 2,681 nets, since no antenna round ran
+slack          fail: setup -7.429 ns at the slow corner (2,894 of 23,233 endpoints), worst
+               from a lockup latch into a tone flop's scan input; hold -1.886 ns (slow) and
+               -0.621 ns (fast) on lockup-to-scan-input paths; shift mode output hold -2.938 ns
+               on the tone outputs and hold -2.626 ns on ring-node paths
+clocks         fail: shift-mode port skew 3.55 ns at the slow corner (321 of 453 port
+               registers); one clock pin at 150.98 ps against 150 at the typical corner
+electrical     fail: 2,188 slew and 1,292 capacitance pins at the slow corner, worst 5.18 ns
+               and 806 fF (``u_addr_gen/a_lane[257]``), with no repair after global routing
+levels         fail: no run of the partition's own was found for this GDS, which is route 2's
+               partition GDS copied into this build folder
+============== =========================================================================
+
+Flat timing across the hierarchy (``checks/flat_timing.tcl`` on both levels' sign-off netlists
+and parasitics, each partition with its own SPEF by ``-path``)::
+
+    BOUNDARY func slow u_part0 input setup -1.278 scan_in[0] -> u_part0/u_ring_node/ring_out_data[14]$_DFF_PN0_/SCD
+    BOUNDARY func slow u_part0 output setup 2.370 u_part0/u_cw_buf/readable_q[5]$_DFF_PN0_/Q -> scan_out[3]
+    BOUNDARY func slow u_part3 output setup 2.644 u_part3/u_cw_out/beat_read_q[1]$_DFFE_PN0P_/Q -> u_out_merge/head_q[3][40]$_DFFE_PP_/D
+    BOUNDARY func fast u_part2 input hold 0.046 u_out_merge/spare_valid_q[2]$_DFFE_PN0P_/Q -> u_part2/u_cw_out/beat_read_q[0]$_DFFE_PN0P_/D
+    CHECK flat_timing FAIL 14 negative: ... boundary_setup_ns=-1.278 boundary_hold_ns=-1.593 overall_setup_ns=-7.429 overall_hold_ns=-3.181
+
+The worst boundary setup paths in the functional mode end on scan inputs (``SCD``), which only
+matter while scan_en is high; neither level's functional SDC excludes them yet, and sign-off's
+worst top paths are of the same kind. The stream boundaries themselves pass at both corners.
+
+``checks/clock_tree.tcl`` on the final database with sign-off's parasitics::
+
+    CHECK clock_tree FAIL fec_top 22 items over; insertion_ns=5.854 top_skew_ns=1.158 partition_insertion_ns=5.936 level_skew_ns=2.649 tone_skew_ns=0.198 offset_error_ns=0.956
+
+``checks/scan_shift.sh`` on the routed top netlist with route 2's partition netlist::
+
+    CHECK scan_shift PASS fec_top chains=20 flops_shifted=36583 of 36583 scan flops, outputs delayed 0.1 ns, every chain as stitched
+
+Not run on this layout: drc, lvs and the strict antenna deck.

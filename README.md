@@ -7,16 +7,17 @@ card in IHP SG13G2. The top level `fec_top` deinterleaves 16 latency paths throu
 32-bit stream. It is built for 118 MHz (8.47 ns) with a planned clock skew schedule.
 
 The design is not signed off. The RTL is frozen (commit 706516d, see the specification's "RTL
-freeze"), the partition has been routed to GDS and through a full sign-off run once (route-2),
-and the top has been through its clock tree and a first global route (top-route-1), which
-overflowed in the bank region. The table below gives each target against what has been
-measured, with the commit and run behind each figure; `signoff/pending` lists every open item
-with its reason.
+freeze"). The partition has been routed to GDS and through a full sign-off run once (route-2).
+The top's floorplan was redrawn with the banks on end (top-route-2), which took its global-route
+overflow from 20,509 to 22, but its detailed route stalls on Metal5 shorts over the bank pairs,
+so the top has only a one-pass dirty route, stream-out and a partial sign-off run so far. The
+table below gives each target against what has been measured, with the commit and run behind each
+figure; `signoff/pending` lists every open item with its reason.
 
 ![fec_part after routing (route-2): the buffer SRAM at the north edge](runs/fec_part_route.png)
 
 The partition after routing in route-2 (1,412 x 1,002 um): the buffer SRAM along the north
-edge, logic over the rest. The top's placement (trial-4) is in `runs/fec_top_place_trial4.png`.
+edge, logic over the rest. The top's placement in top-route-2 (banks on end, logic in the middle field) is in `runs/fec_top_place_route2.png`.
 
 ## Status
 
@@ -46,12 +47,18 @@ route-2 databases (runs/part_route_2.rst); the others from the flow's own report
 | partition clock tree: insertion, skew | <= 5.1 ns, <= 0.6 ns | 3.527 ns, 0.474 ns (slow) | route-2, `checks/clock_tree.tcl` |
 | SRAM clock offset against the -1.2 ns plan | within 0.15 ns | -1.512 ns slow, -0.624 ns fast (open) | route-2 |
 | partition hold buffers | <= 10% of cell area | 0.36% | route-2, `checks/hold_buffer_area.tcl` |
-| top clock tree: insertion, level skew | <= 3.0 ns, <= 0.8 ns | 5.364 ns, 0.988 ns (open) | top-route-1 |
-| top global route overflow | 0 | 20,509 in the bank region (open) | top-route-1 |
+| top clock tree: insertion, level skew | <= 3.0 ns, <= 0.8 ns | 5.854 ns, 2.649 ns (open) | top-route-2 final layout, `checks/clock_tree.tcl` with sign-off parasitics |
+| top global route overflow | 0 | 22 (open; 20,509 in top-route-1) | 349bac5, top-route-2 |
 | bank read cycles, no contention | <= 5 | 5 (RTL simulation) | 0be0520, `checks/bank_read_latency.sh` |
 | control outputs known after reset (Icarus) | none unknown | 0 unknown at both levels | 706516d, `checks/four_state_reset.sh` |
-| scan shift through every chain | all chains | partition: 4 of 4 chains, 6,518 flops on the trial-2 netlist; on the routed netlist 6,157 of 6,518 (open) | trial-2 and route-2, `checks/scan_shift.sh` |
-| top routing, GDS and sign-off, flat timing, TopMetal2 spacing, IR sum over both levels, `make signoff` end to end | see the specification | not run yet | |
+| scan shift through every chain | all chains | partition: 4 of 4 chains, 6,518 of 6,518 flops on the route-2 netlist; top: 20 chains, 36,583 of 36,583 on the top-route-2 routed netlist | af8fbe4, `checks/scan_shift.sh` (flop outputs delayed 0.1 ns) |
+| top sign-off run (partial: no drc, lvs, benches, mutants, gatesim, equiv, rtl) | SIGNOFF PASS | SIGNOFF FAIL: 9 groups pass; size, macros, routing, antenna, slack, clocks, electrical, levels fail; grid passes after reconnecting (open) | top-route-2 one-pass layout, b610634 flow, `signoff run signoff/fec_top.toml --only ...` |
+| top setup and hold, sign-off | >= 0 | setup -7.429 ns (slow), hold -1.886 ns (slow), -0.621 ns (fast) (open) | top-route-2 sign-off run |
+| top detailed route | 0 violations | stalls at 5,614 after six passes, Metal5 shorts over the bank pairs (open) | 349bac5, top-route-2 |
+| flat timing across the hierarchy | >= 0 | boundary setup -1.278 ns, hold -1.593 ns; overall setup -7.429 ns (open) | top-route-2, `checks/flat_timing.tcl` |
+| TopMetal2 spacing on the top GDS | no violation | pass (59 lines) | top-route-2, `checks/tm2_spacing.py` |
+| top hold buffers | <= 10% of cell area | 0.98% (941 cells) | top-route-2, `checks/hold_buffer_area.tcl` |
+| IR drop summed over both levels, `make signoff` end to end | see the specification | not run yet | |
 
 ## Repository
 
