@@ -36,8 +36,10 @@ def level_drops(path):
     if ir.get("status") not in ("pass", "fail"):
         fail(f"{path}: the ir check did not run ({ir.get('status')})")
 
+    # A check's own figures come as {"value": ...}, the run's as bare numbers.
     figures = dict(report.get("figures", {}))
-    figures.update(ir.get("figures", {}))
+    for name, value in ir.get("figures", {}).items():
+        figures[name] = value.get("value") if isinstance(value, dict) else value
     worst_mv = figures.get("ir_drop_mv")
     worst_pct = figures.get("ir_drop_pct")
     if not number(worst_mv) or not number(worst_pct):

@@ -20,7 +20,8 @@ def report(vdd_mv, vss_mv, supply_mv=1200.0, status="pass"):
                     {"name": "VDD", "status": "pass", "text": f"VDD drops {vdd_mv} mV"},
                     {"name": "VSS", "status": "pass", "text": f"VSS rises {vss_mv} mV"},
                 ],
-                "figures": {},
+                "figures": {"ir_drop_mv": {"value": worst, "recorded": False, "scale": None},
+                            "ir_drop_pct": {"value": 100.0 * worst / supply_mv, "recorded": False, "scale": None}},
                 "notes": [],
             }
         },
