@@ -138,7 +138,8 @@ routing, antenna, slack, clocks, electrical, levels``. Its grid group found 1,24
 no net: the database had lost the grid step's connection rules (ODB-0378), so the cells added
 after it were never tied. Commit b324ae3 sets the rules again in every later stage; the final
 database was reconnected the same way and ``--only grid,power,ir`` run again on it, where grid and
-power passed.
+power passed, and ir passed as well: static drop 1.71 mV (0.143%) on VDD and 0.88 mV on VSS at
+133.9 mW, against a 1% share at the top.
 
 ============== =========================================================================
 Group          Result
@@ -183,5 +184,15 @@ worst top paths are of the same kind. The stream boundaries themselves pass at b
 ``checks/scan_shift.sh`` on the routed top netlist with route 2's partition netlist::
 
     CHECK scan_shift PASS fec_top chains=20 flops_shifted=36583 of 36583 scan flops, outputs delayed 0.1 ns, every chain as stitched
+
+``checks/ir_sum.py`` on the top's IR run and route 2's partition run::
+
+    VDD            1.71     0.47     2.19   0.182
+    VSS            0.88     0.48     1.35   0.113
+    CHECK ir_sum PASS ir_sum_pct=0.182 (VDD, limit 2.5)
+
+The check had first failed on these reports, since it read the ir check's own figures as bare
+numbers; it was mended before this run. The drop is small because sign-off feeds each net over
+all its TopMetal2 pin shapes, and the partition's power is only what its Liberty states.
 
 Not run on this layout: drc, lvs and the strict antenna deck.

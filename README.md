@@ -58,7 +58,8 @@ route-2 databases (runs/part_route_2.rst); the others from the flow's own report
 | flat timing across the hierarchy | >= 0 | boundary setup -1.278 ns, hold -1.593 ns; overall setup -7.429 ns (open) | top-route-2, `checks/flat_timing.tcl` |
 | TopMetal2 spacing on the top GDS | no violation | pass (59 lines) | top-route-2, `checks/tm2_spacing.py` |
 | top hold buffers | <= 10% of cell area | 0.98% (941 cells) | top-route-2, `checks/hold_buffer_area.tcl` |
-| IR drop summed over both levels, `make signoff` end to end | see the specification | not run yet | |
+| IR drop summed over both levels | <= 2.5% | 0.182% (VDD; top 1.71 mV at 133.9 mW, partition 0.47 mV) | top-route-2 `--only grid,power,ir` run and route-2, `checks/ir_sum.py` |
+| `make signoff` end to end | one run | not run yet | |
 
 ## Repository
 
