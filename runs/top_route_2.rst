@@ -89,12 +89,13 @@ The side-field run took four passes to come down to 7,823 violations (114,468, 4
 and then stalled: 5,738 after the fifth pass and 5,614 after the sixth, when it was stopped. The
 report after the fifth pass holds 5,803 markers, 5,452 of them Metal5 shorts and 305 Metal5
 spacing, nearly all over the west bank pair (x from 750 to 1,250 um) and the rest over the east
-one, many against VSS. The equal-field run had stalled the same way over its pairs. Metal5 is the
+one, some of them against VSS. The equal-field run had stalled the same way over its pairs. Metal5 is the
 only horizontal layer over a bank, since Metal1 to Metal4 are the bank's and TopMetal1 runs
 upright, and the bank grid's stacked vias from TopMetal1 down to the Metal4 supply pins leave a
-Metal5 pad at every crossing, a 3 by 2.8 um pad every 7.5 um along each supply pin. Global routing
-counts far more Metal5 tracks over a bank than the router can use between those pads. The cure
-is for the next run: fewer and narrower TopMetal1 straps over the banks, and a global-route
+Metal5 pad of about 3 by 2.8 um wherever a strap crosses a supply pin of its own net, every 15 um
+along each pin. Global routing appears to count far more Metal5 tracks over a bank than the router
+can use between those pads (this was read from the markers, not measured). The cure is for the
+next run: fewer and narrower TopMetal1 straps over the banks, and a global-route
 adjustment on Metal5 over each bank so that the nets between the side and middle fields go round
 through the band.
 
@@ -102,8 +103,8 @@ A dirty pass to GDS
 -------------------
 
 So that the top has a layout for sign-off in this pass, detailed routing was run again from the
-same global route, stopped after its first optimization pass (49,719 violations) and without
-antenna rounds::
+same global route at 14 threads, stopped after its first optimization pass (49,719 violations)
+and without antenna rounds::
 
     make -f flow/route.mk LEVEL=fec_top DRT_END_ITER=1 DRT_ANTENNA_ROUNDS=0 detail_route
     make -f flow/route.mk LEVEL=fec_top final gds picture
@@ -173,9 +174,13 @@ and parasitics, each partition with its own SPEF by ``-path``)::
     BOUNDARY func fast u_part2 input hold 0.046 u_out_merge/spare_valid_q[2]$_DFFE_PN0P_/Q -> u_part2/u_cw_out/beat_read_q[0]$_DFFE_PN0P_/D
     CHECK flat_timing FAIL 14 negative: ... boundary_setup_ns=-1.278 boundary_hold_ns=-1.593 overall_setup_ns=-7.429 overall_hold_ns=-3.181
 
-The worst boundary setup paths in the functional mode end on scan inputs (``SCD``), which only
-matter while scan_en is high; neither level's functional SDC excludes them yet, and sign-off's
-worst top paths are of the same kind. The stream boundaries themselves pass at both corners.
+Every negative boundary figure (eight of them) runs from a ``scan_in`` port into a partition's
+first chain flop (``u_ring_node/ring_out_data[14]``, its ``SCD`` pin). In the functional mode
+that is a setup miss on a path that only matters while scan_en is high, which neither level's
+functional SDC excludes yet, and sign-off's worst top paths are of the same kind. In shift mode
+it is a hold miss that counts (-1.593 ns at the slow corner, -0.700 ns at the fast one). Every
+other boundary path, the stream and ring ports included, has positive slack in both modes and
+corners.
 
 ``checks/clock_tree.tcl`` on the final database with sign-off's parasitics::
 
