@@ -24,13 +24,25 @@ set_case_analysis 0 [get_ports scan_en]
 # Scan data pins
 # With scan_en low every scan flop's SCE is low (checks/scan_enable.py traces each one back to the
 # scan_en port), so no SCD pin is sampled in this mode, but the kit's SCD checks carry no condition
-# and the timer would still time the shift paths. The false path stays inside each clock, so that
-# the crossings keep their bound below, and the flow leaves the paths timed (::flow_times_scan),
-# so that its repair still sees the shift paths' hold.
-set scan_data_pins [get_pins -hierarchical -quiet */SCD]
-if {[llength $scan_data_pins] > 0 && ![info exists ::flow_times_scan]} {
+# and the timer would still time the shift paths. The false path stays inside each clock: it runs
+# from that clock's registers and, for core_clk, from the scan inputs, to the SCD pins of that
+# clock's registers, so that the crossings keep their bound below. (Written from the clock itself,
+# through or to the same pins, the timer had not finished reading this SDC at the top after 48
+# minutes, against 18 seconds in this form; on partition route 3 both forms give the same setup
+# and hold slack, in 676 and 24 seconds.)
+# The flow leaves the paths timed (::flow_times_scan), so that its repair still sees the shift
+# paths' hold.
+if {![info exists ::flow_times_scan]} {
     foreach clock {core_clk ring_clk} {
-        set_false_path -from [get_clocks $clock] -through $scan_data_pins -to [get_clocks $clock]
+        set scan_data_pins {}
+        foreach pin [all_registers -clock [get_clocks $clock] -data_pins] {
+            if {[string match */SCD [get_full_name $pin]]} { lappend scan_data_pins $pin }
+        }
+        set launch [all_registers -clock [get_clocks $clock] -clock_pins]
+        if {$clock eq "core_clk"} { set launch [concat $launch [get_ports {scan_in[*]}]] }
+        if {[llength $scan_data_pins] > 0} {
+            set_false_path -from $launch -to $scan_data_pins
+        }
     }
 }
 
