@@ -47,7 +47,10 @@ export TOP_EDGE_MARGIN = 20.16
 export TOP_PLAIN_CHANNEL = 40.32
 export TOP_BUS_CHANNEL = 150.24
 export TOP_BAND = 150.0
-export TOP_BANK_STACK_GAP = 20.0
+# The two banks of a column stand 190 um apart, so that each back-to-back pair has a routing
+# channel through its middle (see the floorplan). That is what the 2:1 outline leaves once the band
+# keeps its 150 um; the band comes out 175.6 um high.
+export TOP_BANK_STACK_GAP = 190.0
 export TOP_BANK_PAIR_GAP = 20.0
 # With three equal fields the address generator's cluster straddled the west pair, and global
 # routing left 149 tracks of overflow over it and 5,700 Metal5 shorts in detailed routing. With

@@ -134,6 +134,22 @@ foreach column {0 1 2 3 4 5} {
 set halo $::env(TOP_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Channels through the bank pairs
+# The gap between the two banks of each back-to-back pair is a routing channel from the side
+# field to the middle field. Without it, nets from the side field's logic to the address
+# generator in the middle field went round the pair through the band, up to 1,600 um and back
+# (top route 3). A soft blockage keeps the global placer's cells out of it, as over the channels
+# between SRAMs, so that its tracks stay free for the crossing.
+set channel_south [expr {$core_south + $bank_width}]
+set channel_north [lindex $row_y 1]
+foreach {west east} [list [lindex $column_x 1] [expr {[lindex $column_x 2] + $bank_height}] \
+    [lindex $column_x 3] [expr {[lindex $column_x 4] + $bank_height}]] {
+    set blockage [odb::dbBlockage_create $block [expr {int(round($west * $dbu))}] [expr {int(round($channel_south * $dbu))}] \
+        [expr {int(round($east * $dbu))}] [expr {int(round($channel_north * $dbu))}]]
+    $blockage setSoft
+    puts "FLOORPLAN channel [format %.2f $west] to [format %.2f $east], [format %.2f $channel_south] to [format %.2f $channel_north]"
+}
+
 # Tone stages
 # The first stage sits at the north end of the bus channel and the second at its south end, so
 # the middle band keeps its room for the crossbar. Synthesis names the second stage after the
