@@ -13,6 +13,12 @@ synth = "$flow/fec_top/fec_top_synth.v"
 odb = "$flow/fec_top/6_final.odb"
 gds = "$flow/fec_top/6_final.gds"
 
+# The kit's extra rules are left out at the top, as a release run of over 10,000 cells leaves them
+# out. In top route 3's full run they ran as several decks side by side, and the kernel ended one
+# of them at 22 GB for want of memory; the partition's runs keep them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fec_top_func.sdc"]
