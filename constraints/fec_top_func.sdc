@@ -45,9 +45,25 @@ if {![info exists ::flow_times_scan]} {
         }
         set launch [all_registers -clock [get_clocks $clock] -clock_pins]
         if {$clock eq "core_clk"} { set launch [concat $launch [get_ports {scan_in[*]}]] }
+        set scan_data($clock) $scan_data_pins
+        set scan_launch($clock) $launch
         if {[llength $scan_data_pins] > 0} {
             set_false_path -from $launch -to $scan_data_pins
         }
+    }
+
+    # Scan links into and out of dmt_clk
+    # The tone stages run on dmt_clk alone and pass no data to or from the other clocks (sign-off's
+    # crossings check finds no crossing with them), so the only paths between dmt_clk and another
+    # clock are the chain links through the two lockup latches: ring_clk to dmt_clk through
+    # scan_lockup_0 and dmt_clk to core_clk through scan_lockup_1, into SCD pins that this mode
+    # does not select. They keep a bound, as a crossing does, and no hold check. Timed as
+    # synchronous clocks, they read setup -2.559 ns (typical corner) and hold -1.808 ns (slow
+    # corner) at the lockups in top route 4's sign-off run.
+    foreach {from to} {ring_clk dmt_clk dmt_clk core_clk} {
+        if {[llength $scan_data($to)] == 0 || [llength $scan_launch($from)] == 0} continue
+        set_max_delay 8.47 -ignore_clock_latency -from $scan_launch($from) -to $scan_data($to)
+        set_false_path -hold -from $scan_launch($from) -to $scan_data($to)
     }
 }
 
