@@ -12,4 +12,5 @@ the figure.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run of each level. It is written
 by the sign-off command (``signoff run signoff/NAME.toml --record``), not by hand; the fec_part
-rows come from the route-2 run (``part_route_2.rst``).
+rows come from partition route 4's run (``part_route_4.rst``) and the fec_top rows from top
+route 4's (``top_route_4.rst``).

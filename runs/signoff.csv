@@ -1,16 +1,31 @@
 name,figure,value
 fec_part,bench_bytes_per_kcycle,1000
 fec_part,bench_cycles,16605
-fec_part,cell_area_um2,800495
-fec_part,core_area_um2,1.35753e+06
-fec_part,die_area_um2,1.40922e+06
-fec_part,excepted_endpoints,7025
+fec_part,cell_area_um2,805655
+fec_part,core_area_um2,1.3628e+06
+fec_part,die_area_um2,1.41456e+06
+fec_part,excepted_endpoints,7123
 fec_part,exceptions,13
-fec_part,hold_slack_ns,-0.065055
+fec_part,hold_slack_ns,-0.081584
 fec_part,max_delays_ns,8.47
 fec_part,period_ns,8.47
-fec_part,power_mw,23.4564
-fec_part,setup_slack_ns,-0.204168
+fec_part,power_mw,23.5473
+fec_part,setup_slack_ns,-0.467611
 fec_part,synth_cells,33127
 fec_part,timed_endpoints,20958
-fec_part,wire_length_um,4.05627e+06
+fec_part,wire_length_um,4.11866e+06
+fec_top,bench_cycles,38314
+fec_top,bench_top_bytes_per_kcycle,3301
+fec_top,cell_area_um2,1.6124e+06
+fec_top,core_area_um2,1.72699e+07
+fec_top,die_area_um2,1.75226e+07
+fec_top,excepted_endpoints,12542
+fec_top,exceptions,14
+fec_top,hold_slack_ns,-3.15252
+fec_top,max_delays_ns,8.47
+fec_top,period_ns,8.47
+fec_top,power_mw,136.195
+fec_top,setup_slack_ns,-5.93191
+fec_top,synth_cells,129535
+fec_top,timed_endpoints,38961
+fec_top,wire_length_um,1.77049e+07
