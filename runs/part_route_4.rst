@@ -51,10 +51,10 @@ antenna, IR, grid, rtl, equiv, gatesim and mutants among them; the excerpt is in
 - clocks: two clock pins at 262.3 ps against 150 ps at the typical corner (worst
   ``u_readout/load_slot_q[2]``).
 
-The run was repeated from a clone of 990162e with the layout linked under the project's own
-build folder (``-D flow=build/flow``), so that its report records the GDS among its inputs (``make signoff`` passes the flow
-folder in the same form) and the top's checks can find it: the same groups passed and were
-open, with the same figures.
+The run was repeated from a clone of 990162e with the layout linked under the project's own build
+folder (``-D flow=build/flow``), so that its report records the GDS among its inputs (``make
+signoff`` passes the flow folder in the same form) and the top's checks can find it: the same
+groups passed and were open, with the same figures.
 
 Own checks on this layout, from the first clone::
 

@@ -76,13 +76,13 @@ Open, each listed in ``signoff/pending``:
 - routing and drc: one TopMetal1 spacing marker between VSS and a signal net at (847.99, 68.88)
   um, over bank 2 (TM1.b in the deck, Metal_Spacing in the router's check), and one Metal4
   spacing marker (M4.b) at (3,661.98, 1,947.35) um, 0.65 um inside partition 2's south edge.
-- lvs: 14 faults at the partitions' edges, where a top wire touches a partition's own Metal3
-  just inside its south edge (y 1,947.12 to 1,947.54 um, in partitions 1 and 2 among others); the hand-off LEF pulls its Metal3 and
-  Metal4 obstructions 1.5 um inside the outline so that the top can reach the pins, and the
-  partition has metal of its own in that margin. The check also found no run that shows the
-  partition's GDS clean, because the partition's run had read its layout from a folder outside
-  the project and recorded no GDS among its inputs (see below).
-- levels: no partition run has judged this GDS, for the same reason.
+- lvs: 14 faults at the partitions' edges, where a top wire touches a partition's own Metal3 just
+  inside its south edge (y 1,947.12 to 1,947.54 um, in partitions 1 and 2 among others); the
+  hand-off LEF pulls its Metal3 and Metal4 obstructions 1.5 um inside the outline so that the top can
+  reach the pins, and the partition has metal of its own in that margin. The check also found no
+  run that shows the partition's GDS clean, because the partition's run had read its layout from a
+  folder outside the project and recorded no GDS among its inputs (see below).
+- levels: no partition run has judged this GDS, for the same reason (see below).
 - slack, at the slow corner in the functional mode: setup -5.932 ns on 1,561 of 12,725
   endpoints (1,602 ns in all), the worst inside the address generator as in the flow's report;
   recovery -0.171 ns on 5 endpoints from the core reset synchronizer to ``u_in_port``; hold
@@ -99,7 +99,21 @@ Open, each listed in ``signoff/pending``:
 
 The scan links between dmt_clk and the other clocks are the only paths between those clocks:
 the tone stages exchange no data with the rest. Commit 990162e bounds them as crossings
-(set_max_delay with no hold check); see the timing run below.
+(set_max_delay with no hold check). The timing groups were run again on the same layout from a
+clone of 990162e, with both levels' layouts linked under the project's build folder::
+
+    signoff run signoff/fec_top.toml -j 8 -D flow=build/flow --only lvs,levels,macros,parasitics,
+        corners,slack,clocks,electrical,sdc,constrained,exceptions,crossings
+
+constrained, exceptions, sdc, corners, parasitics and crossings pass; slack passes 25 of 36
+items against 23: the functional setup misses at the typical and fast corners are gone, and the
+functional hold misses left are bank 5's SRAM inputs (-0.405 ns slow, -0.498 ns fast), whose
+early clock tap came out short (-0.655 ns against the -1.2 ns plan at the slow corner, see the
+clock tree below). Setup at the slow corner is -5.932 ns on 1,560 endpoints; electrical and
+clocks are unchanged. (macros failed there only on the pending row that dbff091 removes.) With
+the partition's run now under the same build folder, lvs takes the partition's inside from that
+run, where drc and lvs pass, and leaves only the 14 edge faults; levels reads that run and stays
+open because the partition's verdict is OPEN.
 
 Own checks on this layout::
 
@@ -110,3 +124,21 @@ Own checks on this layout::
     checks/ir_sum.py             CHECK ir_sum PASS ir_sum_pct=0.169 (VDD, limit 2.5)
                                  VDD top 1.64 mV, partition 0.39 mV; VSS 0.92 and 0.50 mV
 
+
+Clock tree and flat timing (own scripts on the full run's netlists and parasitics)::
+
+    checks/clock_tree.tcl   CHECK clock_tree FAIL fec_top 25 items over
+      slow: top flops 4.572 to 6.091 ns (at most 3.0), top skew 1.519 ns, partition flops up to
+            5.934 ns (at most 5.1), level skew 2.457 ns, tone stages 0.320 ns (at most 0.3);
+            banks -0.655 (bank 5) to -2.338 ns (banks 10, 11) against -1.2, 8 of 12 within 0.15
+      fast: top flops up to 2.669 ns, top skew 0.803 ns, level skew 1.072 ns, tone 0.163 ns;
+            banks -0.172 to -1.013 ns, none within 0.15
+    checks/flat_timing.tcl  CHECK flat_timing FAIL 20 negative
+      overall setup -5.932 ns, hold -3.513 ns; boundary setup -1.350 ns (scan_in[0] into
+      u_part0's ring node, a core_clk to ring_clk link with its crossing bound), boundary hold
+      -0.157 ns
+
+Open for the next round: a timing and electrical ECO on the routed top (flow/eco_round.tcl or a
+repair of the long nets), antenna rounds, the partitions' edge margin in the hand-off LEF, the
+clock trunk and the bank taps, and the address generator's cluster, which packs the west half of
+the middle field.

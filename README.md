@@ -65,7 +65,7 @@ project's scripts.
 | scan shift through every chain | all chains | partition: 4 of 4 chains, 6,513 of 6,513 flops on the route-4 netlist; top: 20 chains, 36,563 of 36,563 on the top-route-4 routed netlist with route-4's partition | af8fbe4, `checks/scan_shift.sh` (flop outputs delayed 0.1 ns), run at 68c3c0f |
 | scan enable of every scan flop from scan_en (proof of the SCD false path) | all flops | partition 6,513 of 6,513 (route-4); top with its partitions 36,563 of 36,563 (top-route-4) | 032d50b, `checks/scan_enable.py`, run at 68c3c0f |
 | top sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL: 19 groups pass; macros fails only on its stale pending row (removed); size, routing, antenna, drc, lvs, slack, clocks, electrical and levels open | top-route-4, `signoff run signoff/fec_top.toml -j 6 --record` at 68c3c0f, one hour (runs/top_route_4.rst) |
-| top setup and hold, sign-off | >= 0 | setup -5.932 ns on 1,561 endpoints, func hold -1.808 ns (a scan link), shift output hold -3.153 ns (open) | top-route-4 sign-off run (68c3c0f) |
+| top setup and hold, sign-off | >= 0 | setup -5.932 ns on 1,560 endpoints; functional hold -0.498 ns (bank 5's SRAM inputs, fast corner); shift output hold -3.153 ns (open) | top-route-4, sign-off timing groups at 990162e (`--only`, runs/top_route_4.rst); full run at 68c3c0f: hold -1.808 ns on a scan link that 990162e bounds |
 | top detailed route | 0 violations | 0 after 36 passes | 9814523, top-route-4 |
 | flat timing across the hierarchy | >= 0 | boundary setup -1.350 ns (scan input into a partition's ring node), hold -0.157 ns; overall setup -5.932 ns, hold -3.513 ns (open) | top-route-4, `checks/flat_timing.tcl` on sign-off's netlists and parasitics |
 | TopMetal2 spacing on the top GDS | no violation | pass (59 lines) | top-route-4, `checks/tm2_spacing.py` |
