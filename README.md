@@ -9,8 +9,8 @@ card in IHP SG13G2. The top level `fec_top` deinterleaves 16 latency paths throu
 The design is not signed off. The RTL is frozen (commit 706516d, see the specification's "RTL
 freeze"). Both levels are routed to GDS at their frozen outlines and have been through a full
 sign-off run in both modes. The partition (route-4, built from a clean clone with
-`make part-views`) is SIGNOFF OPEN with 26 groups passing; setup, one clock slew and capacitance
-are open (runs/part_route_4.rst). The top (top-route-4) now has a routing channel through each
+`make part-views`) is SIGNOFF OPEN with 26 groups passing; setup, shift hold, clock-pin slew
+and capacitance are open (runs/part_route_4.rst). The top (top-route-4) now has a routing channel through each
 back-to-back bank pair, which took global routing from 24.6 to 20.3 m of wire, routes to zero
 detailed-route violations and holds four copies of partition route-4; its first complete
 sign-off run passes 19 groups and is far from closed in timing, electrical limits, antennas and
