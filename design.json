@@ -92,6 +92,7 @@
     "plusargs": [
       "+test=depths",
       "+test=aligned",
+      "+test=test_mode",
       "+test=saturate",
       "+test=full_reconfig",
       "+test=workload",

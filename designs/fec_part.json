@@ -64,6 +64,7 @@
     "seconds": 30,
     "plusargs": [
       "+test=basic",
+      "+test=test_mode",
       "+test=workload",
       "+test=short",
       "+test=r2",

@@ -56,9 +56,10 @@ module fec_part_tb;
   wire [7:0] ring_out_addr;
   wire [31:0] ring_out_data;
 
-  // scan, held off
+  // Scan is held off. The test_mode run holds test_mode high from time zero, before the
+  // first reset, to the end.
   logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
+  logic test_mode = $test$plusargs("test=test_mode");
   logic [3:0] scan_in = '0;
   wire [3:0] scan_out;
 
@@ -97,16 +98,24 @@ module fec_part_tb;
   );
 
   // clock generation
+  // In test mode the top feeds both clocks of the partition from scan_clk, so ring_clk
+  // then follows core_clk edge for edge.
   real core_period_ns = 8.47;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+      if (test_mode)
+        ring_clk = core_clk;
+    end
   end
 
   initial begin
     #3.0;
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    if (!test_mode)
+      forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   // Random numbers come from the bench's own xorshift so that a seed gives the same
@@ -216,7 +225,8 @@ module fec_part_tb;
   endtask
 
   // Copy of the top's core reset synchronizer. The top may send a beat only once its
-  // own copy has released, which is when the partition's copy releases.
+  // own copy has released, which is when the partition's copy releases. Test mode
+  // bypasses both.
   logic [1:0] core_sync = 2'b00;
 
   always @(posedge core_clk or negedge core_rst_n) begin
@@ -226,7 +236,33 @@ module fec_part_tb;
       core_sync <= {core_sync[0], 1'b1};
   end
 
-  wire core_live = core_sync[1];
+  wire core_live = test_mode ? core_rst_n : core_sync[1];
+
+  // First beat after the power-on reset. The basic and test_mode runs send one beat on path
+  // 0, still off, in the first cycle in which the reset model above lets the top send, and
+  // its credit must come back on an exact core_clk edge counted from the release. Without
+  // test mode the beat leaves on edge 3 and its credit is seen on edge 7. Test mode skips
+  // the two synchronizer edges, so there the credit comes two edges sooner.
+  localparam int FIRST_CREDIT_EDGE = 7;
+  localparam int SYNC_EDGES = 2;
+  bit first_beat_probe = 1'b0;
+  bit first_beat_due = 1'b0;
+  bit first_credit_due = 1'b0;
+  int release_edges = 0;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      release_edges = 0;
+    end else begin
+      release_edges++;
+      if (first_credit_due && dl_credit) begin
+        first_credit_due = 1'b0;
+        if (release_edges != FIRST_CREDIT_EDGE - (test_mode ? SYNC_EDGES : 0))
+          fail($sformatf("credit of the first beat at core_clk edge %0d after the core reset, expected %0d",
+                         release_edges, FIRST_CREDIT_EDGE - (test_mode ? SYNC_EDGES : 0)));
+      end
+    end
+  end
 
   // dl_ driver with the top's credit counter
   bit feeding = 1'b0;
@@ -258,7 +294,13 @@ module fec_part_tb;
       dl_data <= random_word();
       dl_keep <= junk[3:0];
       dl_path <= junk[5:4];
-      if (feeding && dl_next < dl_total && available > 0 && !(feed_gaps && random_below(5) == 0)) begin
+      if (first_beat_due && available > 0) begin
+        first_beat_due = 1'b0;
+        dl_valid <= 1'b1;
+        dl_path <= 2'd0;
+        dl_keep <= 4'b1111;
+        available--;
+      end else if (feeding && dl_next < dl_total && available > 0 && !(feed_gaps && random_below(5) == 0)) begin
         beat = dl_beats[dl_next];
         dl_valid <= 1'b1;
         dl_path <= beat[37:36];
@@ -470,10 +512,17 @@ module fec_part_tb;
       @(posedge core_clk);
   endtask
 
+  // The resets start high for one reset length so that their fall resets every flop, whatever
+  // state the simulator started in.
   task automatic power_on();
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #(RESET_MIN_NS);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     judged = 1'b1;
+    first_beat_due = first_beat_probe;
+    first_credit_due = first_beat_probe;
     #(RESET_MIN_NS);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -867,12 +916,15 @@ module fec_part_tb;
   // Every ring reset leaves DROPPED set, power-on included, and the first read clears it.
   task automatic test_plain();
     bit dropped;
+    first_beat_probe = test_name == "basic" || test_name == "test_mode";
     power_on();
     read_reset_values(1'b0);
+    if (first_credit_due)
+      fail("no credit for the first beat after the core reset");
     ring_dropped(dropped);
     if (!dropped)
       fail("DROPPED clear after the power-on ring reset");
-    if (test_name == "basic")
+    if (test_name == "basic" || test_name == "test_mode")
       check_ring_rules();
     configure_paths();
     run_case();
@@ -995,7 +1047,7 @@ module fec_part_tb;
     end
 
     case (test_name)
-      "basic", "workload", "short", "r2", "mixed", "backpressure": test_plain();
+      "basic", "test_mode", "workload", "short", "r2", "mixed", "backpressure": test_plain();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_all": test_reset_all();

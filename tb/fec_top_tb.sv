@@ -74,9 +74,13 @@ module fec_top_tb;
   wire [7:0] ring_out_addr;
   wire [31:0] ring_out_data;
 
-  // scan, held off
+  // Scan is held off. Both test-mode runs hold test_mode high from time zero, before the
+  // first reset, to the end. $test$plusargs matches a prefix, so +test=test_mode_traffic
+  // sets test_mode as well.
+  bit test_traffic = $test$plusargs("test=test_mode_traffic");
+  bit scan_clock_run = $test$plusargs("test=test_mode") && !test_traffic;
   logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
+  logic test_mode = $test$plusargs("test=test_mode");
   logic [19:0] scan_in = '0;
   wire [19:0] scan_out;
 
@@ -119,27 +123,53 @@ module fec_top_tb;
   );
 
   // clock generation
+  // In test mode every tree of the design runs on scan_clk. The test_mode_traffic run then
+  // copies core_clk onto the other three clocks in the same step, so that the drivers and
+  // monitors on core_clk, dmt_clk and ring_clk edges stay on the edges that the design sees.
   real core_period_ns = 8.47;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+      if (test_traffic) begin
+        scan_clk = core_clk;
+        dmt_clk = core_clk;
+        ring_clk = core_clk;
+      end
+    end
   end
 
   initial begin
     #3.0;
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    if (!test_traffic)
+      forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   initial begin
     #1.3;
-    forever #(DMT_PERIOD_NS / 2.0) dmt_clk = ~dmt_clk;
+    if (!test_traffic)
+      forever #(DMT_PERIOD_NS / 2.0) dmt_clk = ~dmt_clk;
   end
 
-  // scan_clk runs in every test to show that the functional clocks ignore it
+  // scan_clk runs in every test but test_mode_traffic, to show that the functional clocks
+  // ignore it. The test_mode run may hold it low for a while (scan_hold). The time of every
+  // rising edge is noted before the edge is made.
+  bit scan_hold = 1'b0;
+  realtime scan_rise_ns = -1.0;
+
   initial begin
     #7.9;
-    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
+    if (!test_traffic)
+      forever begin
+        #(SCAN_PERIOD_NS / 2.0);
+        if (scan_clk || !scan_hold) begin
+          if (!scan_clk)
+            scan_rise_ns = $realtime;
+          scan_clk = ~scan_clk;
+        end
+      end
   end
 
   // Random numbers come from the bench's own xorshift so that a seed gives the same
@@ -322,7 +352,8 @@ module fec_top_tb;
              packet_total, event_total, out_total);
   endtask
 
-  // Copy of the core reset synchronizer. While it holds, in_ready and out_valid stay low.
+  // Copy of the core reset synchronizer, which test mode bypasses. While it holds, in_ready
+  // and out_valid stay low.
   logic [1:0] core_sync = 2'b00;
 
   always @(posedge core_clk or negedge core_rst_n) begin
@@ -332,7 +363,7 @@ module fec_top_tb;
       core_sync <= {core_sync[0], 1'b1};
   end
 
-  wire core_live = core_sync[1];
+  wire core_live = test_mode ? core_rst_n : core_sync[1];
 
   // input driver
   bit feeding = 1'b0;
@@ -462,7 +493,8 @@ module fec_top_tb;
   longint tone_checked = 0;
 
   always @(negedge dmt_clk)
-    tone_in <= {random_word(), random_word(), random_word()};
+    if (!scan_clock_run)
+      tone_in <= {random_word(), random_word(), random_word()};
 
   always @(posedge dmt_clk or negedge dmt_rst_n) begin
     if (!dmt_rst_n) begin
@@ -478,19 +510,22 @@ module fec_top_tb;
     end
   end
 
-  // tone_out is 0 from the tone reset until two dmt_clk edges after its release
+  // tone_out is 0 from the tone reset until two dmt_clk edges after its release. Test mode
+  // bypasses the synchronizer and the stages load from the first edge on, so there tone_out
+  // may change from the second edge.
   bit dmt_reset_seen = 1'b0;
+  wire [1:0] dmt_zero_edges = test_mode ? 2'd1 : 2'd2;
 
   always @(negedge dmt_rst_n) begin
-    dmt_reset_seen = 1'b1;
+    dmt_reset_seen = !scan_clock_run;
     #0.001;
     if (tone_out !== '0)
       fail($sformatf("tone_out %024h as the tone reset asserts", tone_out));
   end
 
   always @(negedge dmt_clk)
-    if (dmt_reset_seen && (!dmt_rst_n || dmt_quiet <= 2) && tone_out !== '0)
-      fail($sformatf("tone_out %024h within two dmt_clk edges of the tone reset", tone_out));
+    if (dmt_reset_seen && (!dmt_rst_n || dmt_quiet <= int'(dmt_zero_edges)) && tone_out !== '0)
+      fail($sformatf("tone_out %024h within %0d dmt_clk edges of the tone reset", tone_out, dmt_zero_edges));
 
   always @(posedge dmt_clk) begin
     tone_taken[1] <= tone_taken[0];
@@ -528,8 +563,8 @@ module fec_top_tb;
   // Copy of the ring stages. Every field moves on in every cycle, valid or not, and between
   // packets only the node field changes (each node decrements it). We compare all of
   // ring_out_* with the copy between packets, and valid, write, node and addr while a packet
-  // is out. The copy sits behind its own two-flop ring reset synchronizer, so it releases at
-  // the same edge as the nodes.
+  // is out. The copy sits behind its own two-flop ring reset synchronizer, bypassed in test
+  // mode as in the design, so it releases at the same edge as the nodes.
   typedef struct packed {
     logic valid;
     logic write;
@@ -542,7 +577,7 @@ module fec_top_tb;
   logic [1:0] ring_sync = 2'b00;
   ring_fields_t ring_copy [RING_STAGES];
   bit ring_copy_known = 1'b0;
-  wire ring_copy_rst_n = ring_sync[1];
+  wire ring_copy_rst_n = test_mode ? ring_rst_n : ring_sync[1];
   wire ring_fields_t ring_seen = {ring_out_valid, ring_out_write, ring_out_ack, ring_out_node, ring_out_addr,
                                   ring_out_data};
 
@@ -579,7 +614,7 @@ module fec_top_tb;
   // Flops that miss their reset show in the moment it asserts, before the next clock edge
   // loads them with the reset values of the stage ahead.
   always @(negedge ring_rst_n) begin
-    ring_copy_known = 1'b1;
+    ring_copy_known = !scan_clock_run;
     #0.001;
     if (ring_seen !== '0)
       fail($sformatf("ring_out_* %012h as the ring reset asserts", ring_seen));
@@ -1295,6 +1330,230 @@ module fec_top_tb;
     $display("path %0d decoded again after EN was cleared in mid-codeword", close_tag);
   endtask
 
+  // Test mode. Every tree runs on scan_clk and every reset synchronizer passes its raw
+  // reset, while the functional clocks keep their own waveforms. We check the outputs that
+  // no clock gate feeds (ring stages, tone stages, in_ready and the reset values) against a
+  // copy clocked by scan_clk alone and reset by the raw pins. The clock gates are open in
+  // test mode, so the gated core registers load in every cycle and nothing is sent that
+  // would reach them.
+  localparam int SCAN_PAUSE_PERIODS = 12;
+  localparam int WATCHED_BITS = $bits(ring_fields_t) + 96 + 2 + 20;
+
+  bit scan_judged = 1'b0;
+  realtime reset_fall_ns = -1.0;
+  int core_release_edges = 0;
+  int dmt_release_edges = 0;
+  int ring_release_edges = 0;
+  int scan_compared = 0;
+  int stat_node_next = -1;
+
+  ring_fields_t scan_ring [RING_STAGES];
+  logic scan_dropped [RING_NODES];
+  logic [95:0] scan_north = '0;
+  logic [95:0] scan_south = '0;
+  logic scan_in_ready = 1'b0;
+
+  // copy of the ring stages, NODE_STAT reads included
+  always @(posedge scan_clk or negedge ring_rst_n) begin
+    ring_fields_t packet;
+    if (!ring_rst_n) begin
+      for (int stage = 0; stage < RING_STAGES; stage++)
+        scan_ring[stage] <= '0;
+      for (int node = 0; node < RING_NODES; node++)
+        scan_dropped[node] <= 1'b1;
+      ring_release_edges <= 0;
+    end else begin
+      for (int stage = 0; stage < RING_STAGES; stage++) begin
+        packet = stage == 0 ? {ring_in_valid, ring_in_write, ring_in_ack, ring_in_node, ring_in_addr, ring_in_data}
+                            : scan_ring[stage - 1];
+        if (stage < RING_NODES) begin
+          if (packet.valid && packet.node == 3'd0 && packet.addr == 8'hff) begin
+            packet.ack = 1'b1;
+            if (!packet.write) begin
+              packet.data = {31'd0, scan_dropped[stage]};
+              scan_dropped[stage] <= 1'b0;
+            end
+          end
+          packet.node = packet.node - 3'd1;
+        end
+        scan_ring[stage] <= packet;
+      end
+      ring_release_edges <= ring_release_edges + 1;
+    end
+  end
+
+  // copy of the tone stages
+  always @(posedge scan_clk or negedge dmt_rst_n) begin
+    if (!dmt_rst_n) begin
+      scan_north <= '0;
+      scan_south <= '0;
+      dmt_release_edges <= 0;
+    end else begin
+      scan_north <= tone_in;
+      scan_south <= scan_north;
+      dmt_release_edges <= dmt_release_edges + 1;
+    end
+  end
+
+  // in_ready rises at the first edge out of reset while no beat is offered
+  always @(posedge scan_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      scan_in_ready <= 1'b0;
+      core_release_edges <= 0;
+    end else begin
+      scan_in_ready <= 1'b1;
+      core_release_edges <= core_release_edges + 1;
+    end
+  end
+
+  // Inputs change on the falling edge of scan_clk. ring_in carries no valid packet except
+  // the NODE_STAT reads of the run, because any other packet that a node takes starts a
+  // transfer into the gated core registers.
+  always @(negedge scan_clk) begin
+    logic [31:0] junk;
+    if (scan_clock_run) begin
+      junk = random_word();
+      tone_in <= {random_word(), random_word(), random_word()};
+      ring_in_valid <= stat_node_next >= 0;
+      ring_in_write <= stat_node_next >= 0 ? 1'b0 : junk[0];
+      ring_in_ack <= junk[1];
+      ring_in_node <= stat_node_next >= 0 ? 3'(stat_node_next) : junk[4:2];
+      ring_in_addr <= stat_node_next >= 0 ? 8'hff : junk[15:8];
+      ring_in_data <= random_word();
+      stat_node_next = -1;
+    end
+  end
+
+  // compare after every scan_clk rising edge
+  always @(negedge scan_clk) begin
+    if (scan_clock_run && scan_judged) begin
+      scan_compared++;
+      if (ring_seen !== scan_ring[RING_STAGES - 1])
+        fail($sformatf("scan_clk edge %0d after the ring reset: ring_out_* %012h, expected %012h",
+                       ring_release_edges, ring_seen, scan_ring[RING_STAGES - 1]));
+      if (tone_out !== scan_south)
+        fail($sformatf("scan_clk edge %0d after the tone reset: tone_out %024h, expected %024h",
+                       dmt_release_edges, tone_out, scan_south));
+      else
+        tone_checked++;
+      if (in_ready !== scan_in_ready)
+        fail($sformatf("scan_clk edge %0d after the core reset: in_ready %b, expected %b",
+                       core_release_edges, in_ready, scan_in_ready));
+      if (out_valid !== 1'b0)
+        fail($sformatf("out_valid %b in test mode with no beat sent", out_valid));
+      if (scan_out !== '0)
+        fail($sformatf("scan_out %05h before stitching", scan_out));
+    end
+  end
+
+  // A watched output may change only in the step of a scan_clk rising edge or of a reset
+  // assertion, so an edge of a functional clock moves none of them.
+  wire [WATCHED_BITS - 1:0] scan_watched = {ring_seen, tone_out, in_ready, out_valid, scan_out};
+
+  always @(scan_watched)
+    if (scan_clock_run && scan_judged && $realtime != scan_rise_ns && $realtime != reset_fall_ns)
+      fail($sformatf("outputs changed at %0.3f ns, the last scan_clk rising edge was at %0.3f ns",
+                     $realtime, scan_rise_ns));
+
+  // Resets assert 7 ns after a falling edge of scan_clk and release 5 ns after one.
+  task automatic scan_assert(input bit core, input bit dmt, input bit ring);
+    @(negedge scan_clk);
+    #(7.0);
+    reset_fall_ns = $realtime;
+    if (core)
+      core_rst_n = 1'b0;
+    if (dmt)
+      dmt_rst_n = 1'b0;
+    if (ring)
+      ring_rst_n = 1'b0;
+  endtask
+
+  task automatic scan_release(input bit core, input bit dmt, input bit ring);
+    @(negedge scan_clk);
+    #(5.0);
+    if (core)
+      core_rst_n = 1'b1;
+    if (dmt)
+      dmt_rst_n = 1'b1;
+    if (ring)
+      ring_rst_n = 1'b1;
+  endtask
+
+  // one NODE_STAT read of every node, answered from the ring side
+  task automatic scan_stat_reads(input logic [31:0] expected);
+    for (int node = 0; node < RING_NODES; node++) begin
+      @(posedge scan_clk);
+      stat_node_next = node;
+      repeat (RING_STAGES + 1) @(negedge scan_clk);
+      if (ring_out_valid !== 1'b1 || ring_out_ack !== 1'b1 || ring_out_data !== expected)
+        fail($sformatf("NODE_STAT read of node %0d came back valid %b ack %b data %08h, expected %08h",
+                       node, ring_out_valid, ring_out_ack, ring_out_data, expected));
+    end
+  endtask
+
+  // scan_clk is held low while the functional clocks run and the inputs change on their edges
+  task automatic hold_scan_clock();
+    logic [31:0] junk;
+    @(negedge scan_clk);
+    scan_hold = 1'b1;
+    fork
+      repeat (SCAN_PAUSE_PERIODS) begin
+        @(negedge ring_clk);
+        junk = random_word();
+        ring_in_write = junk[0];
+        ring_in_ack = junk[1];
+        ring_in_node = junk[4:2];
+        ring_in_addr = junk[15:8];
+        ring_in_data = random_word();
+      end
+      repeat (3 * SCAN_PAUSE_PERIODS) begin
+        @(negedge dmt_clk);
+        tone_in = {random_word(), random_word(), random_word()};
+      end
+    join
+    #(1.0);
+    scan_hold = 1'b0;
+  endtask
+
+  task automatic test_scan_clocking();
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    dmt_rst_n = 1'b1;
+    #(RESET_MIN_NS);
+
+    // power-on, each reset released on its own scan_clk cycle
+    scan_assert(1'b1, 1'b1, 1'b1);
+    scan_judged = 1'b1;
+    repeat (4) @(negedge scan_clk);
+    scan_release(1'b0, 1'b0, 1'b1);
+    repeat (3) @(negedge scan_clk);
+    scan_release(1'b0, 1'b1, 1'b0);
+    repeat (3) @(negedge scan_clk);
+    scan_release(1'b1, 1'b0, 1'b0);
+    repeat (RING_STAGES + 2) @(negedge scan_clk);
+
+    // DROPPED is set by the ring reset and cleared by the first read
+    scan_stat_reads(32'h1);
+    scan_stat_reads(32'h0);
+
+    hold_scan_clock();
+    repeat (RING_STAGES + 2) @(negedge scan_clk);
+
+    // each reset alone
+    for (int domain = 0; domain < 3; domain++) begin
+      scan_assert(domain == 0, domain == 1, domain == 2);
+      repeat (3) @(negedge scan_clk);
+      scan_release(domain == 0, domain == 1, domain == 2);
+      repeat (RING_STAGES + 2) @(negedge scan_clk);
+    end
+    scan_stat_reads(32'h1);
+    scan_stat_reads(32'h0);
+
+    $display("test mode: outputs compared after %0d scan_clk edges", scan_compared);
+    if (scan_compared < 200)
+      fail($sformatf("outputs compared after only %0d scan_clk edges", scan_compared));
+  endtask
+
   // tests
   // Every ring reset leaves DROPPED set, power-on included, and the first read clears it.
   task automatic clear_dropped();
@@ -1319,12 +1578,12 @@ module fec_top_tb;
     power_on();
     read_reset_values(1'b0);
     clear_dropped();
-    if (test_name == "aligned" || test_name == "backpressure")
+    if (test_name == "aligned" || test_name == "test_mode_traffic" || test_name == "backpressure")
       check_ring_rules();
     configure();
     run_case();
     print_rates(test_name == "workload");
-    if (test_name == "aligned")
+    if (test_name == "aligned" || test_name == "test_mode_traffic")
       check_close();
     check_no_dropped();
   endtask
@@ -1413,12 +1672,13 @@ module fec_top_tb;
         "saturate": case_name = "t_saturate";
         "full_reconfig": case_name = "t_full_reconfig";
         "workload": case_name = "t_workload";
-        "aligned": case_name = "t_aligned";
+        "aligned", "test_mode_traffic": case_name = "t_aligned";
         default: case_name = "t_depths";
       endcase
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
-    load_case();
+    if (!scan_clock_run)
+      load_case();
     watchdog_cycles = 600000 + 30 * longint'(in_total);
     poll_enable = test_name != "workload" && test_name != "saturate";
     if (test_name == "backpressure") begin
@@ -1427,7 +1687,8 @@ module fec_top_tb;
     end
 
     case (test_name)
-      "depths", "aligned", "saturate", "full_reconfig", "workload", "backpressure": test_plain();
+      "depths", "aligned", "test_mode_traffic", "saturate", "full_reconfig", "workload", "backpressure": test_plain();
+      "test_mode": test_scan_clocking();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_dmt": test_reset_dmt();
