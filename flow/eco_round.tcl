@@ -41,10 +41,47 @@ proc legalize {block before} {
     set locked {}
     set lock 1
     if {[info exists ::env(ECO_ROUND_LOCK)]} { set lock $::env(ECO_ROUND_LOCK) }
+    # Cells within ECO_ROUND_UNLOCK_RADIUS um of a new or resized cell may move as well (0 unless
+    # the level sets ECO_ROUND_N_UNLOCK_RADIUS for the round), so that a larger cell finds room
+    # beside its old place instead of far off.
+    set radius 0.0
+    if {[info exists ::env(ECO_ROUND_UNLOCK_RADIUS)] && $::env(ECO_ROUND_UNLOCK_RADIUS) ne ""} {
+        set radius $::env(ECO_ROUND_UNLOCK_RADIUS)
+    }
+    set near [dict create]
+    if {$lock && $radius > 0} {
+        set step [expr {int($radius * 1000)}]
+        set buckets [dict create]
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            lassign [$inst getLocation] x y
+            dict lappend buckets "[expr {$x / $step}] [expr {$y / $step}]" $inst
+        }
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            set name [$inst getName]
+            if {[dict exists $before $name] && [dict get $before $name] eq [cell_signature $inst]} continue
+            lassign [$inst getLocation] x y
+            set bx [expr {$x / $step}]
+            set by [expr {$y / $step}]
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key "[expr {$bx + $dx}] [expr {$by + $dy}]"
+                    if {![dict exists $buckets $key]} continue
+                    foreach other [dict get $buckets $key] {
+                        lassign [$other getLocation] ox oy
+                        if {abs($ox - $x) + abs($oy - $y) <= $step} { dict set near [$other getName] 1 }
+                    }
+                }
+            }
+        }
+        puts "ECO legalizer: [dict size $near] cells within $radius um of a changed cell may move"
+    }
     if {$lock} {
         foreach inst [$block getInsts] {
             if {[$inst getPlacementStatus] ne "PLACED"} continue
             set name [$inst getName]
+            if {[dict exists $near $name]} continue
             if {[dict exists $before $name] && [dict get $before $name] eq [cell_signature $inst]} {
                 $inst setPlacementStatus LOCKED
                 lappend locked $inst
@@ -124,8 +161,26 @@ if {$::env(FLOW_STEP) eq "repair"} {
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] [cell_signature $inst] }
 
+    # A round repairs with the resizer (ECO_ROUND_REPAIR = full) or only resizes cells in place
+    # (size), which makes no net: the nets that a round makes take their placement estimate in
+    # its repair and are routed by the incremental global route through whatever tracks are left,
+    # which on partition trial 7 sent three scan links crossing the block's middle 1.4 to 4.9 mm
+    # round it (rebuffer22313's 440 um link, 920.7 fF on a buf_1).
+    set repair_mode full
+    if {[info exists ::env(ECO_ROUND_REPAIR)] && $::env(ECO_ROUND_REPAIR) ne ""} { set repair_mode $::env(ECO_ROUND_REPAIR) }
+    if {$repair_mode ni {full size}} {
+        puts "FLOW-ERROR ECO_ROUND_REPAIR is $repair_mode, not full or size"
+        exit 1
+    }
+    puts "ECO round repair: $repair_mode"
+
     # Slew, capacitance and fanout
-    repair_design -slew_margin 20 -cap_margin 20
+    if {$repair_mode eq "full"} {
+        repair_design -slew_margin 20 -cap_margin 20
+    } else {
+        source $::env(FEC_ROOT)/flow/eco_size.tcl
+        eco_size_electrical
+    }
 
     # Clock pin slew
     # Sign-off holds clock pins to 150 ps at the typical corner, about 210 ps at the slow one. A
@@ -161,11 +216,16 @@ if {$::env(FLOW_STEP) eq "repair"} {
     if {[info exists ::env(ECO_ROUND_SETUP_MARGIN)]} { set setup_margin $::env(ECO_ROUND_SETUP_MARGIN) }
     set passes {}
     if {[info exists ::env(ECO_ROUND_MAX_PASSES)]} { set passes [list -max_passes $::env(ECO_ROUND_MAX_PASSES)] }
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$passes
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+    if {$repair_mode eq "full"} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$passes
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 
-    # Loads that the timing repair made larger
-    repair_design -slew_margin 20 -cap_margin 20
+        # Loads that the timing repair made larger
+        repair_design -slew_margin 20 -cap_margin 20
+    } else {
+        eco_size_setup $setup_margin
+        eco_size_electrical
+    }
 
     legalize $block $before
     report_worst_slack -max -digits 3
@@ -205,11 +265,13 @@ while {[gets $source line] >= 0} { dict set original {*}$line }
 close $source
 set changed 0
 set made 0
+set changed_names {}
 foreach net [lrange [$block getNets] 0 end] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {[dict exists $original $name] && [dict get $original $name] eq [net_signature $net]} continue
     incr changed
+    lappend changed_names $name
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     if {![dict exists $original $name] && [llength [$net getBTerms]] == 0} {
@@ -232,6 +294,81 @@ foreach net [lrange [$block getNets] 0 end] {
 puts "ECO round nets made again: $made"
 puts "ECO round nets changed: $changed"
 global_route -end_incremental -congestion_report_file $out_dir/${::round}_congestion.rpt
+
+# Detours
+# The incremental global route fits a changed net into the tracks that the routed nets leave,
+# and across a full band it goes round: on partition trial 7 the second round's rebuffer22313
+# took a 440 um scan link across the block's middle into guides 1,283 um wide and a wire of
+# 4.9 mm (920.7 fF), where the link's own first route had been a column beside its pins. A
+# changed net whose guides reach more than twice as far as its pins (and over 200 um) takes
+# instead one guide on each routing layer over its pins' box widened by a gcell, within which
+# the detailed router finds the tracks that the global route's counts did not show. A level
+# turns this on for a round (ECO_ROUND_N_BOX_DETOURS = 1); the rounds that partition trial 7
+# took before it was written run without it.
+set grid_x [[$block getGCellGrid] getGridX]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set die [$block getDieArea]
+set layers {}
+set on 0
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getName] eq "Metal1"} { set on 1 }
+    if {$on} { lappend layers $layer }
+    if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} break
+}
+proc net_extents {net} {
+    set xs {}; set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set gx {}; set gy {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend gx [$box xMin] [$box xMax]
+        lappend gy [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] < 4 || [llength $gx] == 0} { return {} }
+    set xs [lsort -integer $xs]; set ys [lsort -integer $ys]
+    set gx [lsort -integer $gx]; set gy [lsort -integer $gy]
+    set pins [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+    set guides [expr {([lindex $gx end] - [lindex $gx 0] + [lindex $gy end] - [lindex $gy 0]) / 1000.0}]
+    return [list $pins $guides [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+set boxed 0
+set box_detours 0
+if {[info exists ::env(ECO_ROUND_BOX_DETOURS)] && $::env(ECO_ROUND_BOX_DETOURS) ne ""} { set box_detours $::env(ECO_ROUND_BOX_DETOURS) }
+if {!$box_detours} { set changed_names {} }
+foreach name $changed_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set extents [net_extents $net]
+    if {$extents eq ""} continue
+    lassign $extents pins guides x0 y0 x1 y1
+    if {$guides <= 2.0 * ($pins + 30.0) || $guides <= 200.0} continue
+    set x0 [expr {max([$die xMin], ($x0 / $gcell - 1) * $gcell)}]
+    set y0 [expr {max([$die yMin], ($y0 / $gcell - 1) * $gcell)}]
+    set x1 [expr {min([$die xMax], ($x1 / $gcell + 2) * $gcell)}]
+    set y1 [expr {min([$die yMax], ($y1 / $gcell + 2) * $gcell)}]
+    $net clearGuides
+    set count [llength $layers]
+    for {set i 0} {$i < $count} {incr i} {
+        set layer [lindex $layers $i]
+        set via_layer [lindex $layers [expr {min($i + 1, $count - 1)}]]
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x0 $y0 $x1 $y1] 0]
+        if {$i == 0} { $guide setIsConnectedToTerm 1 }
+    }
+    incr boxed
+    puts [format "ECO round detour: %s pins %.0f um, guides %.0f um, boxed to %.1f x %.1f um" $name $pins $guides \
+              [expr {($x1 - $x0) / 1000.0}] [expr {($y1 - $y0) / 1000.0}]]
+}
+puts "ECO round nets boxed for their detour: $boxed"
 
 # Guides
 # Every net keeps its guide. The router keeps the wires that it finds clean and needs a guide to

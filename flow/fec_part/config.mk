@@ -100,10 +100,18 @@ export CTS_TREE_BALANCE = ring_clk:core_clk
 # on 10 and its slew pins from 23 to 8, but left 14 pins over 300 fF that its repair had not
 # read over the limit. The second round took setup to -0.021 ns on one endpoint and the
 # capacitance misses to 8, five of them rebuffer cells (three its own, on scan links), and its
-# legalizer moved one register 187 um (5 clock pins at 151.5 ps). A third round stops on a crash
-# inside the resizer (part_trial_7.rst).
+# legalizer moved one register 187 um (5 clock pins at 151.5 ps). A third round with the
+# resizer stops on a crash inside it (part_trial_7.rst), and its new nets would cross the middle
+# again, so the third round only resizes (eco_size.tcl): drivers to 97% of their Liberty
+# capacitance and of max_transition, the worst path's cells a size up, and leaf clock drivers.
+# Cells within 10 um of a resized one may move, and a changed net that the incremental global
+# route sends round the block gets a guide over its pins' box (eco_round.tcl).
 export ECO_FULL = 0
-export ECO_ROUND = 2
+export ECO_ROUND = 3
+ECO_ROUND_3_REPAIR = size
+ECO_ROUND_3_UNLOCK_RADIUS = 10
+ECO_ROUND_3_BOX_DETOURS = 1
+export ECO_SIZE_CAP_SHARE = 0.97
 
 # Global routing derating by layer (Metal2 and Metal4 run vertically)
 # Every net between the south pins and the codeword buffer at the north edge crosses the block's
