@@ -189,7 +189,7 @@ codeword buffer) above.
      - medium
      - margins before routing and a last ECO of sizing and local buffering with incremental routing
      - partition routes 5a to 5f (runs/part_route_5.rst), partition trial 7's ECO rounds (runs/part_trial_7.rst)
-     - margins and net splitting took global route from -0.26 to +0.032 ns; the incremental round left its new nets unrouted (route 5e) and, routed, read -0.942 ns on its own buffers (route 5f); on partition trial 7 two incremental rounds (254950e, now the partition's flow) took sign-off's setup from -0.414 to -0.157 and -0.021 ns on one endpoint, with 8 slew, 8 capacitance and 5 clock pins left, several on the second round's own buffers and moves; a third round's repair crashes inside the resizer (runs/part_trial_7.rst)
+     - margins and net splitting took global route from -0.26 to +0.032 ns; the incremental round left its new nets unrouted (route 5e) and, routed, read -0.942 ns on its own buffers (route 5f); on partition trial 7 two incremental rounds (254950e, now the partition's flow) took sign-off's setup from -0.414 to -0.157 and -0.021 ns on one endpoint, with 8 slew, 8 capacitance and 5 clock pins left, several on the second round's own buffers and moves; a third round with the resizer crashes inside it, and the second round's new nets had been sent round the block by the incremental global route (rebuffer22313: 4.9 mm of wire for a 440 um link); a third round that only resizes (``flow/eco_size.tcl``, 0a3d6ae) and gives detoured changed nets a guide over their pins' box brought the partition to SIGNOFF PASS (setup +0.154 ns, part-trial-7-eco3, runs/part_trial_7.rst)
    * - B7
      - flat timing reports -1.787 ns on the scan input into each ring node's first chain flop in the functional mode
      - low

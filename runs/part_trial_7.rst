@@ -246,3 +246,76 @@ flops at the fast corner            0.694 to 0.922 ns         --
 Open on this layout: the one setup endpoint (-0.021 ns), the eight capacitance and eight slew
 pins, the five clock pins at 151.47 ps, and the record group, which a ``--record`` run of the final layout resets. The detailed
 route of the layout (4 h 15 min) is still too long for make signoff.
+
+Third round: resizing only
+--------------------------
+
+Round 2's misses came from its own edits. Its setup repair had split three scan links across the
+block's middle onto new rebuffer cells, and the incremental global route, fitting those new nets
+into the tracks that the routed nets leave, sent them round the block: rebuffer22313's net (pins
+469 um apart, a 440 um link from (738, 752) to (726, 314) um) got guides 1,283 um wide and a wire
+of 4,934 um, 3,736 um of it on Metal5, where the same link's first route (net ``_27057_``) had
+been a column of guides beside its pins. Its 920.7 fF on a buf_1 gave the 6.936 ns slew, and
+rebuffer22310's 2,296 um wire (460.1 fF) put 1.9 ns on the one setup path. The capacitance bar
+is each driver's Liberty max_capacitance (0.3 pF for a buf_1 or sdfrbpq_1, 0.6 pF for their
+_2), not a flat 300 fF.
+
+So the third round makes no net (commit 0a3d6ae, ``flow/eco_size.tcl``, ECO_ROUND_3_REPAIR =
+size). Its repair session resizes drivers up to 97% of their Liberty capacitance and of
+max_transition, takes the worst path's cells a size up while the worst slack rises (registers
+and clock cells excepted) and keeps the leaf clock drivers' step; cells within 10 um of a resized
+one may move in the legalizer. Its route session gives each changed net whose guides reach more
+than twice as far as its pins (and over 200 um) one guide per routing layer over its pins' box
+widened by a gcell. Rounds 1 and 2 keep the settings they ran with. It ran on round 2's database
+with the round's extraction (repair and route sessions of 0a3d6ae's files, 4 and 6 threads).
+
+=========================================== ==============================================
+Figure                                      round 3
+=========================================== ==============================================
+setup read by the round's extraction        -0.021 ns; +0.097 ns after the electrical
+                                            sizing, +0.160 ns after four setup moves
+cells resized                               4 registers (sdfrbpq_1 to _2, 298 to 334 fF),
+                                            7 rebuffer and fanout buffers (rebuffer22313 to
+                                            buf_16), 4 on the worst path, 3 leaf clock
+                                            drivers (buf_2 to buf_4)
+cells moved by the legalizer, furthest      17, 11.3 um (171 cells free to move; 18 cells
+                                            and 221 um with every unchanged cell locked)
+nets routed again, boxed for their detour   68, 13
+router: violations after its first pass,    1,253, 10; no antenna net
+passes
+time                                        repair about 2 min, route 13 min
+rebuffer22313, 22310, 22311 wire            4,934, 2,296, 1,635 um before; 547, 483, 409
+                                            um after
+=========================================== ==============================================
+
+The first route session of the round ended after its fill with a Tcl error, since the script
+was edited on disk while the session was reading it; the session was run again from a copy of
+the files and gave the same router passes. ``signoff run signoff/fec_part.toml -j 6 --record``
+then ran every group on the round's final database from a clone of 48b9395 (the commit that
+takes the partition's four open rows off the pending list), beside the top's detailed route:
+
+**SIGNOFF PASS fec_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record.**
+Setup +0.154 ns and hold +0.050 ns at their worst, clocks, electrical, drc, lvs, bench,
+mutants, coverage and gatesim among the groups; the run took 22 min and wrote its 15 figures to
+runs/signoff.csv (cell area 881,169 um2, wire 4.593 m, power 29.2 mW).
+runs/part_trial_7_eco3_signoff.txt holds its output.
+
+``checks/clock_tree.tcl`` on the same layout with that run's parasitics at all three corners:
+
+=================================== ========================= ==============================
+Item (slow corner unless named)     figure                    budget, result
+=================================== ========================= ==============================
+SRAM port A / B against their 41    -1.193 / -1.221 ns        -1.2 +-0.15 ns, pass
+port registers
+port registers' spread, A / B       0.159 / 0.166 ns          0.10 ns, fail
+SRAM input hold, fast corner        +0.308 / +0.282 ns        >= 0, pass
+flops on core_clk (7,234)           1.567 to 2.104 ns         1.35 to 1.80 ns, fail at the top
+skew                                0.538 ns                  0.45 ns, fail
+clock-pin slew, typical corner      0.111 ns                  0.150 ns, pass
+=================================== ========================= ==============================
+
+So the partition is signed off by the sign-off command, while its own clock budget stays open
+(latest flop 2.104 ns, skew 0.538 ns, port registers spread 0.166 ns; pending rows
+partition_clock_skew and sram_clock_offset). The layout needs the 4 h 15 min detailed route and
+three ECO rounds, so make signoff has still not run it end to end; the three rounds have run in
+order only across two flow versions (rounds 1 and 2 with 254950e's files, round 3 with 0a3d6ae's).

@@ -1,19 +1,19 @@
 name,figure,value
 fec_part,bench_bytes_per_kcycle,1000
-fec_part,bench_cycles,16605
-fec_part,cell_area_um2,805655
+fec_part,bench_cycles,16624
+fec_part,cell_area_um2,881169
 fec_part,core_area_um2,1.3628e+06
 fec_part,die_area_um2,1.41456e+06
-fec_part,excepted_endpoints,7123
+fec_part,excepted_endpoints,7951
 fec_part,exceptions,13
-fec_part,hold_slack_ns,-0.081584
+fec_part,hold_slack_ns,0.050429
 fec_part,max_delays_ns,8.47
 fec_part,period_ns,8.47
-fec_part,power_mw,23.5473
-fec_part,setup_slack_ns,-0.467611
-fec_part,synth_cells,33127
-fec_part,timed_endpoints,20958
-fec_part,wire_length_um,4.11866e+06
+fec_part,power_mw,29.223
+fec_part,setup_slack_ns,0.154032
+fec_part,synth_cells,35997
+fec_part,timed_endpoints,24576
+fec_part,wire_length_um,4.5926e+06
 fec_top,bench_cycles,38314
 fec_top,bench_top_bytes_per_kcycle,3301
 fec_top,cell_area_um2,1.6124e+06

@@ -22,10 +22,12 @@ test enable, and the partition's codeword buffer, which now runs the workloads o
 at one byte per cycle, a new burst case of short codewords aside), written a clock budget into the
 specification, and rebuilt the top's clock as a scripted trunk with its placement guide, fanout
 trees and sign-off-view repair. The partition of the staged buffer's RTL routes at its frozen
-outline (part-trial-7) and, after two incremental routed ECO rounds, passes 25 sign-off groups in
-a full run, with one setup endpoint at -0.021 ns, 8 slew and 8 capacitance pins, 5 clock pins at
-151.5 ps and the record group open (part-trial-7-eco2); its detailed route takes 4 h 15 min, so
-`make signoff` has not been run end to end on it. The top has been detail-routed once with the
+outline (part-trial-7) and, after three incremental routed ECO rounds, the last of them resizing
+only, is **SIGNOFF PASS** in a full `signoff run signoff/fec_part.toml --record` (29 groups, setup
++0.154 ns, hold +0.050 ns; part-trial-7-eco3, 48b9395). Its own clock-budget check still fails
+(latest flop 2.104 ns against 1.80, skew 0.538 ns against 0.45), and its detailed route takes
+4 h 15 min, so `make signoff` has not been run end to end on it: that layout was built stage by
+stage, rounds 1 and 2 with the round files of 254950e and round 3 with those of 0a3d6ae. The top has been detail-routed once with the
 new trunk (top-trial-22, on route-4 partition views, without a routed ECO): setup -2.915 ns in
 sign-off against -1.725 ns at global route, 610 antenna nets. The table below gives each target
 against what has been measured, with the commit and run behind each figure; `signoff/pending`
@@ -66,18 +68,18 @@ from the flow's own reports or the project's scripts.
 | partition logic cells | plan 29,000, at most 58,000 | 30,771 (35,998 synthesized) with the staged buffer, under the ceiling | 35dcd20, `make part-synth` (runs/partition_buffer.rst) |
 | partition global route with the staged buffer and the new tree | 0 overflow | 0 tracks after 3 rounds at 71% utilization after the tree (634 in part-trial-6 at 77%); gated-branch buffers downsized, vertical derating 0.05 and none | part-trial-7 (f92843f and 2735236, runs/part_trial_7.rst) |
 | partition routed with the staged buffer (no routed ECO), sign-off groups | SIGNOFF PASS | drc, lvs, routing, antenna, ir, power, grid, equiv, clocks (latency 1.823 ns, skew 0.581 ns, clock pins 141.4 ps) pass; setup -0.414 ns on 90 endpoints, 23 slew and 12 capacitance pins (open); every hold passes (shift fast +0.004 ns); detailed route took 4 h 15 min | part-trial-7 (2735236 flow, `signoff run ... --only` without the bench groups, runs/part_trial_7.rst, runs/part_trial_7_signoff.txt) |
-| partition routed with the staged buffer and two routed ECO rounds, full sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 groups pass (bench, mutants, coverage, gatesim, drc, lvs, routing, antenna, ir, goals among them); setup -0.021 ns on 1 of 8,070 endpoints, 8 slew pins (worst 6.936 ns) and 8 over 300 fF (worst 920.7 fF, the second round's own buffer on a scan link) open; clocks fail on 5 pins at 151.47 ps (a register that the round's legalizer moved 187 um); record fails against route 4's figures. After the first round: 26 groups pass, setup -0.157 ns on 10 endpoints, 8 slew and 14 capacitance pins. A third round stops on a crash inside the resizer | part-trial-7-eco1 and -eco2 (round files of 254950e from a clone of 8499357, `signoff run signoff/fec_part.toml`, runs/part_trial_7.rst, runs/part_trial_7_eco_signoff.txt) |
+| partition routed with the staged buffer and three routed ECO rounds, full sign-off run | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass (bench, mutants, coverage, gatesim, drc, lvs, routing, antenna, ir, slack, clocks, electrical and goals among them), setup +0.154 ns and hold +0.050 ns at their worst, 15 figures recorded; the third round only resizes (15 cells and 3 leaf clock drivers) and routes 68 nets again, 13 of them on guides over their pins in place of the detours that the second round's nets took. After round 2: 25 groups pass, setup -0.021 ns, 8 slew and 8 capacitance pins, 5 clock pins at 151.47 ps; after round 1: 26 groups pass, setup -0.157 ns | part-trial-7-eco3 (round files of 0a3d6ae on part-trial-7-eco2; `signoff run signoff/fec_part.toml --record` from a clone of 48b9395; runs/part_trial_7.rst, runs/part_trial_7_eco3_signoff.txt) |
 | top logic cells | plan 63,000, at most 126,000 | 62,622 (pass against the corrected plan; sign-off's size group last ran against the old ceiling) | trial-5 (runs/top_route_1.rst), make-signoff-1 |
 | placed WNS, fec_part | >= -0.42 ns (trial) | +0.445 ns | route-2 placement |
 | placed WNS, fec_top | >= -0.42 ns (trial) | -0.132 ns | trial-5 on 706516d (-0.363 ns in trial-4) |
-| fec_part full sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass; slack, clocks, electrical open | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst), 22 minutes at 6 jobs; the same layout and figures as route-4 (`--record` at 68c3c0f, runs/part_route_4.rst) |
-| fec_part routed: DRC, LVS, antenna, IR, grid | clean | pass | partition route-4 sign-off run (68c3c0f); the same in make-signoff-1 |
-| fec_part setup, sign-off | >= 0 | -0.468 ns, 14 endpoints (open; -0.204 ns in route-3) | partition route-4 sign-off run (68c3c0f); the same in make-signoff-1 |
-| fec_part hold, sign-off | >= 0 | func pass; shift -0.082 ns at the fast corner on 2 endpoints (open) | partition route-4 sign-off run (68c3c0f); the same in make-signoff-1 |
-| fec_part slew, capacitance | Liberty limits | no slew miss, 8 pins over 300 fF (open; 4 and 3 in route-3) | partition route-4 sign-off run (68c3c0f); the same in make-signoff-1 |
+| fec_part full sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS (29 groups, 22 minutes at 6 jobs); make-signoff-1 was SIGNOFF OPEN with 27 groups passing (slack, clocks, electrical open) | part-trial-7-eco3 (48b9395, runs/part_trial_7.rst); make-signoff-1 (aa4ea00, runs/make_signoff_1.rst) |
+| fec_part routed: DRC, LVS, antenna, IR, grid | clean | pass | part-trial-7-eco3 sign-off run (48b9395); route-4 and make-signoff-1 before it |
+| fec_part setup, sign-off | >= 0 | +0.154 ns (-0.468 ns on 14 endpoints in route-4 and make-signoff-1) | part-trial-7-eco3 sign-off run (48b9395) |
+| fec_part hold, sign-off | >= 0 | +0.050 ns at the worst, both modes and every corner (shift -0.082 ns in route-4) | part-trial-7-eco3 sign-off run (48b9395) |
+| fec_part slew, capacitance | Liberty limits | no miss at any corner (8 slew and 8 capacitance pins after round 2; 8 over 300 fF in route-4) | part-trial-7-eco3 sign-off run (48b9395) |
 | partition clock tree: insertion, skew | <= 5.1 ns, <= 0.6 ns | 3.512 ns, 0.736 ns slow (skew open); 1.451 ns, 0.341 ns fast | route-4 and make-signoff-1, `checks/clock_tree.tcl` on its sign-off parasitics |
 | partition clock tree against the budget (route 5e, old netlist) | pin to flops 1.35 to 1.80 ns, skew <= 0.45 ns | flops 1.628 to 2.123 ns with the 5% derate (about 2.02 ns latest nominal), skew 0.494 ns derated (about 0.47 nominal), clock pins 97.9 ps at typical (open against the budget; within the requirements' 5.1 and 0.6 ns) | route-5e (35dadb9 flow on route 4's placement and netlist, runs/part_route_5.rst), flow extraction scaled as sign-off scales it |
-| partition clock tree against the budget (staged buffer's RTL, two routed ECO rounds) | pin to flops 1.35 to 1.80 ns, skew <= 0.45 ns | flops 1.567 to 2.105 ns at the slow corner, skew 0.538 ns (open); SRAM ports -1.193 and -1.221 ns against their port registers (pass), input hold +0.308 and +0.282 ns at the fast corner, port registers spread 0.159 and 0.166 ns against 0.10 (open) | part-trial-7-eco2 (runs/part_trial_7.rst), `checks/clock_tree.tcl` with sign-off's slow and fast parasitics |
+| partition clock tree against the budget (staged buffer's RTL, three routed ECO rounds) | pin to flops 1.35 to 1.80 ns, skew <= 0.45 ns | flops 1.567 to 2.104 ns at the slow corner, skew 0.538 ns (open); SRAM ports -1.193 and -1.221 ns against their port registers (pass), input hold +0.308 and +0.282 ns at the fast corner, port registers spread 0.159 and 0.166 ns against 0.10 (open); clock-pin slew 0.111 ns at the typical corner (pass) | part-trial-7-eco3 (runs/part_trial_7.rst), `checks/clock_tree.tcl` with that sign-off run's parasitics at three corners |
 | partition sign-off slack, clocks, electrical (routes 5e and 5f) | pass | route 5e read setup -0.112 ns, every hold passing, clocks passing, but 46 nets that its incremental ECO made had no wire; route 5f, the fixed round with them routed, reads setup -0.942 ns on 186 endpoints and 21 slew and 7 capacitance pins on the round's own buffers (open); the flow is back on the full routed ECO, not yet run on the new tree | route-5e and route-5f (runs/part_route_5.rst), `signoff run ... --only slack,clocks,electrical` |
 | SRAM clock offset against the -1.2 ns plan | within 0.15 ns at the slow corner, hold at its inputs at the fast one | partition -1.185 ns slow (pass), -0.500 ns fast with input hold +0.174 ns (route-5e); top banks -0.576 to -2.061 ns slow, -0.169 to -0.809 ns fast, bank 5's inputs missing hold (make-signoff-1, 4 of 12 within 0.15 ns) | route-5e (runs/part_route_5.rst) and make-signoff-1, `checks/clock_tree.tcl` |
 | partition hold buffers | <= 10% of cell area | 0.52% (258 cells) | route-4 and make-signoff-1, `checks/hold_buffer_area.tcl` |
