@@ -225,6 +225,12 @@ if {$::env(FLOW_STEP) eq "repair"} {
     } else {
         eco_size_setup $setup_margin
         eco_size_electrical
+        # A level whose functional hold misses may let the size round buffer hold as well
+        # (ECO_SIZE_HOLD = 1): these buffers sit beside their loads, and their nets are the only
+        # ones that the round makes.
+        if {[info exists ::env(ECO_SIZE_HOLD)] && $::env(ECO_SIZE_HOLD) eq "1"} {
+            repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+        }
     }
 
     legalize $block $before
