@@ -143,7 +143,17 @@ if {$::env(FLOW_STEP) eq "extract"} {
 }
 
 if {$::env(FLOW_STEP) eq "repair"} {
-    unset_case_analysis [get_ports scan_en]
+    # The repair times the scan data pins with scan_en free (::flow_times_scan), unless the level
+    # asks for sign-off's functional view (ECO_ROUND_VIEW = signoff), where scan_en is low and no
+    # SCD pin is timed: at the top the scan links read -8.3 ns in the flow's view against sign-off's
+    # -2.9 ns (top trial 23), and a repair in that view works on paths that sign-off never times.
+    if {[info exists ::env(ECO_ROUND_VIEW)] && $::env(ECO_ROUND_VIEW) eq "signoff"} {
+        unset -nocomplain ::flow_times_scan
+        read_sdc $::env(FLOW_SDC)
+        puts "ECO round view: sign-off's functional view"
+    } else {
+        unset_case_analysis [get_ports scan_en]
+    }
     remove_fillers
     read_corners $out_dir
     report_worst_slack -max -digits 3
@@ -228,7 +238,10 @@ if {$::env(FLOW_STEP) eq "repair"} {
         # A level whose functional hold misses may let the size round buffer hold as well
         # (ECO_SIZE_HOLD = 1): these buffers sit beside their loads, and their nets are the only
         # ones that the round makes.
+        # The resizer stops with EST-0104 (inconsistent parasitics state) after the cells that
+        # replace_cell swapped (top trial 23), so the corners are read again first.
         if {[info exists ::env(ECO_SIZE_HOLD)] && $::env(ECO_SIZE_HOLD) eq "1"} {
+            read_corners $out_dir
             repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
         }
     }
