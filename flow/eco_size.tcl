@@ -75,6 +75,21 @@ proc eco_size_swap {cell master} {
 # whose net has a pin over that share of max_transition, goes up to the smallest member of its
 # family that carries the net's capacitance within the share, and at least a size, for up to
 # four passes at each corner. Clock nets are left to the clock driver step of eco_round.tcl.
+# A pin with a limit of its own below the cells' max_transition (a bank SRAM's inputs at 0.595
+# ns, top trial 23) counts when the timer reports it over that limit.
+proc eco_size_timer_slew_nets {} {
+    set text ""
+    with_output_to_variable text { report_check_types -max_slew -violators -digits 4 }
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+    }
+    return $nets
+}
 proc eco_size_electrical {} {
     if {![info exists ::eco_size_family]} { eco_size_limits }
     set share 0.85
@@ -86,6 +101,7 @@ proc eco_size_electrical {} {
             set resized 0
             set left 0
             set checked 0
+            set timer_slew [eco_size_timer_slew_nets]
             foreach net [get_nets *] {
                 set db_net [sta::sta_to_db_net $net]
                 if {[$db_net isSpecial]} continue
@@ -105,13 +121,13 @@ proc eco_size_electrical {} {
                 set limit [dict get $::eco_size_cap_limit $master]
                 set over_cap [expr {$cap > $share * $limit}]
                 set worst_slew 0.0
-                if {$over_cap || $cap > 0.1e-12} {
+                if {$over_cap || $cap > 0.1e-12 || [dict exists $timer_slew [get_full_name $net]]} {
                     foreach pin $pins {
                         set slew [get_property $pin slew_max]
                         if {$slew > $worst_slew} { set worst_slew $slew }
                     }
                 }
-                set over_slew [expr {$worst_slew > $slew_bar}]
+                set over_slew [expr {$worst_slew > $slew_bar || [dict exists $timer_slew [get_full_name $net]]}]
                 if {!$over_cap && !$over_slew} continue
                 set target [eco_size_larger $master]
                 while {$target ne "" && $cap > $share * [dict get $::eco_size_cap_limit $target]} {
