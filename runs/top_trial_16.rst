@@ -269,4 +269,120 @@ antenna round at global route       1,617: 1,386 jumpers,  1,577: 1,394 jumpers,
 The worst setup endpoints are the address generator's context registers (w_context) and the bank
 scheduler's clock-gate enables of banks 10 and 11. Its detailed route was started (6 threads,
 115,409 violations after the first pass, which took 48 minutes beside other runs) and stopped for
-want of time, so trial 23 is not detail-routed.
+want of time in that session.
+
+Trial 23 detail-routed
+----------------------
+
+The detailed route ran again from trial 23's global route (8 threads, the route step of d5384e8,
+whose route files equal 6b8b695's): 115,409 violations after the first pass, then 59,303, 54,636,
+3,876, 351, 34, 17, 17 and none after the ninth, in 1 h 24 min; 16.55 m of wire and 585 nets over
+the antenna ratio (the top takes no antenna round after detailed routing). Fill and stream-out
+then ran with no routed ECO (ECO_ROUND = 0), on the views of the signed-off partition
+(part-trial-7-eco3: its LEF, Liberty at three corners and GDS; its LEF differs from the one the
+top was routed on only in the antenna gate areas of four pins).
+
+``signoff run signoff/fec_top.toml -j 6 --only equiv,structure,placement,macros,grid,routing,
+antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,levels`` from a clone of 48b9395
+(32 min), with drc in a run of its own after it:
+
+=================================== ==========================================================
+Group                               result
+=================================== ==========================================================
+structure, equiv, placement, grid,  pass
+parasitics, corners, macros, power,
+routing, ir
+lvs                                 11 of 12 items pass: none of the faults at the partitions'
+                                    edges that route 4's LEF gave (design review B4); the one
+                                    open item is inside fec_part, which needs the partition's
+                                    own run on the same GDS
+levels                              open: no run of the partition's own has judged this GDS
+                                    (the partition's passing run read its GDS from outside the
+                                    project's folder, and its report lists no GDS among its
+                                    inputs)
+slack                               setup -1.501 ns on 1,367 of 12,813 endpoints (561.8 ns in
+                                    all), worst u_addr_gen/rq_wsame_bank[12] to bank 11's entry
+                                    gate; functional hold -0.429 ns (slow, u_addr_gen
+                                    w_context to context_mem) and -0.178 ns (fast,
+                                    u_xbar/dl_valid[3] to u_part3); shift hold -0.978 ns on 238
+                                    endpoints (the top's ring node, core_rdata_q to rdata_q)
+electrical                          18 slew pins at the slow corner (worst bank 6's SRAM A_BM
+                                    inputs, 0.859 ns against their own 0.595 ns) and 6 over
+                                    300 fF (worst u_addr_gen/context_mem[515] Q, 374 fF)
+clocks                              158 clock pins over 150 ps at the typical corner (worst
+                                    681.7 ps at u_bank10/row_q[3]); port skew 1.096 ns on
+                                    core_clk and 0.684 ns on dmt_clk at the slow corner
+antenna                             585 nets over the ratio (worst 760 at fanout82506/A on
+                                    Metal3)
+=================================== ==========================================================
+
+Against trial 22 (route-4 views, the old LEF): setup -1.501 against -2.915 ns, 13 and 9
+electrical pins then, 18 and 6 now; the lvs edge faults are gone with the new LEF. Its drc group
+was stopped after 28 minutes, when its three KLayout processes held 26 GB beside the ECO round's
+router (9.5 GB) and 5 GB of the machine's 47 were left, so drc on trial 23 is read on the ECO'd
+layout below.
+
+Trial 23 with one size round
+----------------------------
+
+The routed layout then took one incremental round that only resizes (``flow/eco_size.tcl`` and
+``flow/eco_round.tcl`` of 7596ff8; ECO_ROUND_1_REPAIR = size, in sign-off's functional view,
+with functional hold buffers, at most 200 setup moves, a 10 um unlock radius, guides over the
+pins' box for detoured nets and one antenna round; repair 4 threads, route 8). The flow's view
+with scan_en free, which the earlier rounds used, had read -8.3 ns on the scan links; in
+sign-off's view the round's extraction read -1.501 ns, as sign-off did.
+
+=========================================== ==============================================
+Figure                                      round
+=========================================== ==============================================
+setup, flow's extraction                    -1.501 ns; -0.671 ns after 116 cells a size up
+                                            (the worst path then had no cell left to size)
+electrical sizing                           18 drivers (the SRAM inputs' own slew limit was
+                                            not yet read, so their drivers were left)
+functional hold                             -0.429 to +0.050 ns, 161 buffers
+legalizer                                   475 cells moved, furthest 52.9 um (repair);
+                                            1,619, furthest 73.6 um (route session)
+shift hold (route session)                  -0.978 ns on 705 endpoints, 13 buffers
+nets routed again (made again), boxed       4,826 (952), 64
+router                                      29,064 violations after the first pass, none
+                                            after the eighth; antenna round: 635 nets, 754
+                                            diodes, 23,012 violations, none after the
+                                            ninth pass; 39 antenna nets left
+time                                        repair 5 min, route session 1 h 25 min
+=========================================== ==============================================
+
+``signoff run signoff/fec_top.toml -j 6 --only`` with the same groups (levels aside), from the
+same clone:
+
+=================================== ============================ ============================
+Group                               no routed ECO                one size round
+=================================== ============================ ============================
+setup, slow                         -1.501 ns, 1,367 endpoints   -0.920 ns, 1,030 endpoints
+                                    (561.8 ns in all)            (298.4 ns in all)
+functional hold, slow / fast        -0.429 / -0.178 ns           -0.338 / -0.477 ns
+shift hold, slow                    -0.978 ns, 238 endpoints     -0.501 ns, 153 endpoints
+slew pins, slow                     18                           20 (worst a new hold
+                                                                 buffer's 518.7 fF net and a
+                                                                 scan input at 3.444 ns)
+capacitance pins, slow              6                            1
+clock pins over 150 ps, typical     158 (worst 681.7 ps)         161 (worst 1,879.7 ps)
+port skew, core_clk / dmt_clk       1.096 / 0.684 ns             1.080 / 0.683 ns
+antenna nets                        585                          39
+routing, ir, power, grid, equiv,    pass                         pass
+structure, placement, macros,
+corners, parasitics
+=================================== ============================ ============================
+
+The round halves the setup miss and takes nearly every antenna net, but the sizing that speeds
+the worst paths speeds short ones too: fast-corner functional hold fell from -0.178 to -0.477 ns
+(u_addr_gen/w_context to context_mem), since the hold repair reads its margin at the corners it
+loads and the route session rerouted 4,826 nets after it. The worst clock pin is a leaf of the
+address generator's context clock (clknet_4_9__leaf of gen_context[9].context_clk): a buf_16
+driving five registers spread over 1.2 mm (the tree builder's cluster, context_mem[915] 820 um
+from the others). None of its pins moved or changed in the round, yet its guides came back from
+the round's incremental global route reaching from x = 1,836 um instead of 2,311 um, and its
+wire is 3.9 mm; since the round boxes only the nets that it changed, this one kept the detour.
+Its registers are the worst fast-corner hold endpoints (context_mem[915]), so the late, slow
+clock edge is the likely cause of that hold figure too; why the global route remade an
+unchanged net's guides was not found. The top's flow now takes this
+round (ECO_ROUND = 1 in its config.mk), with the SRAM inputs' slew limit read as well.

@@ -201,5 +201,19 @@ export GRT_ANTENNA_ITERATIONS = 1
 # antenna misses are listed.
 export DRT_ANTENNA_ROUNDS = 0
 # The first ECO routes the whole level again, which at the top costs as much as its detailed
-# route, so the top goes from detailed routing straight to fill and stream-out.
+# route, so the top goes from detailed routing to one incremental round that only resizes
+# (eco_size.tcl), in sign-off's functional view, with functional hold buffers, at most 200 setup
+# moves and one antenna round. On top trial 23's routed layout it took sign-off's setup from
+# -1.501 to -0.920 ns and the antenna nets from 585 to 39 (754 diodes), shift hold from -0.978
+# to -0.501 ns, but fast-corner functional hold from -0.178 to -0.477 ns; its route session took
+# 1 h 25 min at 8 threads (runs/top_trial_16.rst). That round ran before eco_size.tcl learnt the
+# SRAM inputs' own slew limit.
 export ECO_FULL = 0
+export ECO_ROUND = 1
+ECO_ROUND_1_REPAIR = size
+ECO_ROUND_1_VIEW = signoff
+ECO_ROUND_1_UNLOCK_RADIUS = 10
+ECO_ROUND_1_BOX_DETOURS = 1
+export ECO_SIZE_HOLD = 1
+export ECO_SIZE_SETUP_MOVES = 200
+export ECO_ROUND_ANTENNA_ROUNDS = 1
