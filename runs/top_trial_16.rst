@@ -379,10 +379,12 @@ the worst paths speeds short ones too: fast-corner functional hold fell from -0.
 loads and the route session rerouted 4,826 nets after it. The worst clock pin is a leaf of the
 address generator's context clock (clknet_4_9__leaf of gen_context[9].context_clk): a buf_16
 driving five registers spread over 1.2 mm (the tree builder's cluster, context_mem[915] 820 um
-from the others). None of its pins moved or changed in the round, yet its guides came back from
-the round's incremental global route reaching from x = 1,836 um instead of 2,311 um, and its
-wire is 3.9 mm; since the round boxes only the nets that it changed, this one kept the detour.
+from the others). None of its pins moved or changed in the round, yet its guides were remade in
+the round's route session (by its incremental global route or by its antenna round; not traced:
+the net is not among the antenna nets before or after), reaching from x = 1,836 um instead of
+2,311 um, and its wire grew from 1,770 to 3,926 um; since the round boxes only the nets that it
+changed, this one kept the detour.
 Its registers are the worst fast-corner hold endpoints (context_mem[915]), so the late, slow
-clock edge is the likely cause of that hold figure too; why the global route remade an
-unchanged net's guides was not found. The top's flow now takes this
+clock edge is the likely cause of that hold figure too; why an unchanged net was
+routed again was not found. The top's flow now takes this
 round (ECO_ROUND = 1 in its config.mk), with the SRAM inputs' slew limit read as well.
