@@ -352,7 +352,7 @@ time                                        repair 5 min, route session 1 h 25 m
 =========================================== ==============================================
 
 ``signoff run signoff/fec_top.toml -j 6 --only`` with the same groups (levels aside), from the
-same clone:
+same clone (32 min), and drc in a run of its own after it:
 
 =================================== ============================ ============================
 Group                               no routed ECO                one size round
@@ -368,6 +368,8 @@ capacitance pins, slow              6                            1
 clock pins over 150 ps, typical     158 (worst 681.7 ps)         161 (worst 1,879.7 ps)
 port skew, core_clk / dmt_clk       1.096 / 0.684 ns             1.080 / 0.683 ns
 antenna nets                        585                          39
+lvs                                 11 of 12 items, no edge      11 of 12 items, no edge
+                                    fault                        fault
 routing, ir, power, grid, equiv,    pass                         pass
 structure, placement, macros,
 corners, parasitics
