@@ -140,7 +140,7 @@ Findings from the first full build
 
 make-signoff-1 built both levels to GDS from a clean checkout (runs/make_signoff_1.rst). Its
 open sign-off groups, own checks, pictures and pending list gave the findings below, B1 to B7;
-the closure runs that followed gave B8 to B10.
+the closure runs that followed gave B8 to B12.
 The two RTL changes of the same closure are R15 (clock gates' test enable) and R16 to R18 (the
 codeword buffer) above.
 
@@ -214,3 +214,15 @@ codeword buffer) above.
      - clock gates, clock muxes and the drivers of the builder's nets are held FIRM while it runs, after each gate is moved to the mean of its loads as the builder would have moved it (``flow/cts.tcl``, 6b8b695)
      - top trials 21 and 22 (runs/top_trial_16.rst)
      - no copy left; latest register at the tree step 3.46 ns (3.76 in trial 20, 4.73 with the gates where the placer left them); global route -1.725 ns, TNS -620 ns, worst hold -0.531 ns (trial 20: -1.334, -731, -1.244 ns); detail-routed (trial 22) sign-off setup -2.915 ns; placed again on the ECO'd partition's views (trial 23) -1.099 ns, TNS -210 ns at global route
+   * - B11
+     - a routed ECO round's new nets take the tracks that the routed nets leave: on partition trial 7 the second round's setup repair moved three scan links across the block's middle onto new rebuffer cells, and the incremental global route sent them round the block (rebuffer22313: guides 1,283 um wide, 4,934 um of wire for a 440 um link, 920.7 fF on a buf_1, 6.936 ns of slew; rebuffer22310's 2,296 um wire gave the one setup miss); a third round with the resizer crashed inside repair_timing
+     - medium
+     - the last round only resizes, drivers to 97% of their Liberty limits and the worst path's cells a size up, so that it makes no net; a changed net whose guides reach more than twice as far as its pins gets one guide per layer over its pins' box; cells within 10 um of a resized one may move (``flow/eco_size.tcl``, ``flow/eco_round.tcl``, 0a3d6ae)
+     - part-trial-7-eco3 (runs/part_trial_7.rst, runs/part_trial_7_eco3_signoff.txt)
+     - the three links routed in 547, 483 and 409 um; the partition SIGNOFF PASS (setup +0.154 ns); the resizer's crash itself not explained
+   * - B12
+     - the routed ECO repairs in the flow's view, where scan_en is free and the scan data pins are timed: on top trial 23's routed layout that view read -8.3 ns on scan links against sign-off's -1.501 ns, so the top's earlier round (trial 22) worked on paths that sign-off never times
+     - high
+     - a round may repair in sign-off's functional view (ECO_ROUND_N_VIEW = signoff); the top takes one size round in that view with functional hold buffers and one antenna round (7596ff8, 1b7489b)
+     - top-trial-23-eco1 (runs/top_trial_16.rst, runs/top_trial_23_eco_signoff.txt)
+     - sign-off setup -1.501 to -0.920 ns, antenna nets 585 to 39; fast-corner hold -0.178 to -0.477 ns and the worst clock pin 1,879.7 ps on an unchanged clock leaf that the route session rerouted (open)
