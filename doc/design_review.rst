@@ -177,7 +177,7 @@ codeword buffer) above.
      - high
      - the LEF blocks to the outline with an opening only at each pin; a script holds a routed block's LEF against its GDS near the outline
      - ``flow/abstract_edge.py`` on the routed partition's GDS (runs/part_route_5.rst)
-     - the old LEF left 54 pieces of the partition's metal open to the top on route 4's GDS, the new one none on route 4's and route 5e's; the top now routes on it without its own copy; top trial 23, detail-routed on it, has none of the edge faults in sign-off's lvs (11 of 12 items pass; the open one needs the partition's own run on the same GDS), drc on it in runs/top_trial_16.rst
+     - the old LEF left 54 pieces of the partition's metal open to the top on route 4's GDS, the new one none on route 4's and route 5e's; the top now routes on it without its own copy; top trial 23, detail-routed on it, has none of the edge faults in sign-off's lvs (11 of 12 items pass; the open one needs the partition's own run on the same GDS), and its drc after the size round is clean (make-signoff-1's M4.b marker gone)
    * - B5
      - 2,780 top nets over the antenna ratio, and the partition LEF carries no antenna areas
      - medium

@@ -370,6 +370,11 @@ port skew, core_clk / dmt_clk       1.096 / 0.684 ns             1.080 / 0.683 n
 antenna nets                        585                          39
 lvs                                 11 of 12 items, no edge      11 of 12 items, no edge
                                     fault                        fault
+drc                                 stopped after 28 min (above) clean: every drc item passes
+                                                                 (53 min at 4 jobs); the group
+                                                                 failed only on its stale
+                                                                 pending row (make-signoff-1's
+                                                                 M4.b marker), now removed
 routing, ir, power, grid, equiv,    pass                         pass
 structure, placement, macros,
 corners, parasitics
