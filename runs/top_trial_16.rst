@@ -387,11 +387,15 @@ loads and the route session rerouted 4,826 nets after it. The worst clock pin is
 address generator's context clock (clknet_4_9__leaf of gen_context[9].context_clk): a buf_16
 driving five registers spread over 1.2 mm (the tree builder's cluster, context_mem[915] 820 um
 from the others). None of its pins moved or changed in the round, yet its guides were remade in
-the round's route session (by its incremental global route or by its antenna round; not traced:
-the net is not among the antenna nets before or after), reaching from x = 1,836 um instead of
-2,311 um, and its wire grew from 1,770 to 3,926 um; since the round boxes only the nets that it
-changed, this one kept the detour.
+the round's route session, reaching from x = 1,836 um instead of 2,311 um, and its wire grew
+from 1,770 to 3,926 um. A probe of the route session on the round's repair database, stopped
+after its incremental global route (a copy of eco_round.tcl's route session up to its detour
+step), found the net outside the round's changed nets, its guides already remade and its wire
+gone, while the repair database still had both; so the session's first part (the incremental
+global route, the shift-mode hold repair or the legalizer) takes unchanged nets up again, most
+likely the global route rerouting nets through congested gcells. Since the round boxes only the
+nets that it changed, this one kept the detour.
 Its registers are the worst fast-corner hold endpoints (context_mem[915]), so the late, slow
-clock edge is the likely cause of that hold figure too; why an unchanged net was
-routed again was not found. The top's flow now takes this
+clock edge is the likely cause of that hold figure too; which of those steps took the
+unchanged net up was not narrowed further. The top's flow now takes this
 round (ECO_ROUND = 1 in its config.mk), with the SRAM inputs' slew limit read as well.
