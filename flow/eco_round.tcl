@@ -264,6 +264,35 @@ set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER) -clock Metal2-$::env
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Guides of the routed nets
+# In top trial 23's size round the route session took up an unchanged net as well: a context-clock
+# leaf of the address generator, outside the round's changed nets, came out of the incremental
+# global route with new guides and no wire, and was routed again in 3.9 mm against 1.8 mm (1.88 ns
+# of clock slew, hold -0.477 ns at the fast corner). A level may keep every unchanged net on the
+# guides it was routed in (ECO_ROUND_N_KEEP_GUIDES = 1): they are saved here and put back after
+# the incremental global route for each net outside the changed ones whose guides it remade.
+proc guide_signature {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax] [$guide isConnectedToTerm] [$guide isCongested]
+    }
+    return $guides
+}
+set keep_guides 0
+if {[info exists ::env(ECO_ROUND_KEEP_GUIDES)] && $::env(ECO_ROUND_KEEP_GUIDES) ne ""} { set keep_guides $::env(ECO_ROUND_KEEP_GUIDES) }
+set saved_guides [dict create]
+set saved_wired [dict create]
+if {$keep_guides} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set saved_guides [$net getName] [guide_signature $net]
+        if {[$net getWire] ne "NULL"} { dict set saved_wired [$net getName] 1 }
+    }
+    puts "ECO round guides saved: [dict size $saved_guides] nets"
+}
 global_route -start_incremental
 read_corners $out_dir
 set before [dict create]
@@ -313,6 +342,32 @@ foreach net [lrange [$block getNets] 0 end] {
 puts "ECO round nets made again: $made"
 puts "ECO round nets changed: $changed"
 global_route -end_incremental -congestion_report_file $out_dir/${::round}_congestion.rpt
+
+# Unchanged nets back on their guides
+if {$keep_guides} {
+    set changed_set [dict create]
+    foreach name $changed_names { dict set changed_set $name 1 }
+    set restored 0
+    set unwired 0
+    set clocks 0
+    dict for {name guides} $saved_guides {
+        if {[dict exists $changed_set $name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[dict exists $saved_wired $name] && [$net getWire] eq "NULL"} { incr unwired }
+        if {[guide_signature $net] eq $guides} continue
+        $net clearGuides
+        foreach {layer via_layer x0 y0 x1 y1 term congested} $guides {
+            set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+                [odb::Rect x $x0 $y0 $x1 $y1] $congested]
+            if {$term} { $guide setIsConnectedToTerm 1 }
+        }
+        incr restored
+        if {[$net getSigType] eq "CLOCK"} { incr clocks }
+        if {$restored <= 20} { puts "ECO round guides put back: $name" }
+    }
+    puts "ECO round unchanged nets put back on their guides: $restored ($clocks clock nets); unchanged nets without their wire: $unwired"
+}
 
 # Detours
 # The incremental global route fits a changed net into the tracks that the routed nets leave,

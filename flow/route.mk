@@ -72,9 +72,10 @@ endif
 # round now makes again inside its incremental global route (route 5f, partition trial 7).
 ECO_ROUND ?= 0
 # Settings of round N (1 to 3): ECO_ROUND_N_REPAIR (full or size), ECO_ROUND_N_UNLOCK_RADIUS,
-# ECO_ROUND_N_BOX_DETOURS and ECO_ROUND_N_VIEW (eco_round.tcl)
+# ECO_ROUND_N_BOX_DETOURS, ECO_ROUND_N_VIEW and ECO_ROUND_N_KEEP_GUIDES (eco_round.tcl)
 eco_round_env = ECO_ROUND_REPAIR=$(ECO_ROUND_$(1)_REPAIR) ECO_ROUND_UNLOCK_RADIUS=$(ECO_ROUND_$(1)_UNLOCK_RADIUS) \
-    ECO_ROUND_BOX_DETOURS=$(ECO_ROUND_$(1)_BOX_DETOURS) ECO_ROUND_VIEW=$(ECO_ROUND_$(1)_VIEW)
+    ECO_ROUND_BOX_DETOURS=$(ECO_ROUND_$(1)_BOX_DETOURS) ECO_ROUND_VIEW=$(ECO_ROUND_$(1)_VIEW) \
+    ECO_ROUND_KEEP_GUIDES=$(ECO_ROUND_$(1)_KEEP_GUIDES)
 ECO_SHIFT_SDC ?= $(wildcard $(FEC_ROOT)/constraints/$(LEVEL)_shift.sdc)
 export ECO_CLOCK_SLEW ?= 0.18
 export ECO_ROUND_SETUP_MARGIN ?= 0.15

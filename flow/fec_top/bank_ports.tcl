@@ -10,6 +10,46 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {int($::env(TOP_HALO) * $dbu)}]
 set gap [expr {int(2 * $dbu)}]
+
+# Repeaters of the timing-driven global placer
+# The global placer keeps the buffers of its own design repair, so by now some bank pins reach
+# their register through a chain of them, and such a register was not seen as the pin's: in top
+# trial 23, 27 of bank 8's 91 port registers (its row, read, write and data registers) stayed
+# 1.2 to 1.6 mm away in the middle field, and the bank's own clock tap built leaves of six
+# registers over 2 mm (up to 680 ps of clock slew at the typical corner). The buffers on a bank
+# pin's net, and on the nets behind them, are taken out first, so that each register sits on the
+# pin's net again; the placement repair buffers the moved nets anew.
+set repeaters {}
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne $::env(FLOW_SRAMS)} continue
+    set queue {}
+    foreach iterm [$bank getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend queue $net }
+    }
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        # A wide net (a test or reset tree) is no bank port's own.
+        if {[llength [$net getITerms]] > 64} continue
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {[lsearch -exact $repeaters $inst] >= 0} continue
+            lappend repeaters $inst
+            foreach pin [$inst getITerms] {
+                if {[[$pin getMTerm] getSigType] ne "SIGNAL"} continue
+                set next [$pin getNet]
+                if {$next ne "NULL" && $next ne $net} { lappend queue $next }
+            }
+        }
+    }
+}
+puts "Bank ports: [llength $repeaters] repeaters of the global placer taken off the banks' nets"
+if {[llength $repeaters] > 0} {
+    remove_buffers {*}[lmap inst $repeaters { $inst getName }]
+}
 set moved 0
 foreach bank [$block getInsts] {
     if {[[$bank getMaster] getName] ne $::env(FLOW_SRAMS)} continue

@@ -90,6 +90,14 @@ export CTS_FLOP_TARGET = 2.3
 export CTS_TRUNK_DELAY_BUFFER = sg13g2_buf_4
 export CTS_BLOCK_CLOCK_PIN = core_clk
 export TOP_GATE_CLONE_MIN = 8
+# Clock gates split by cluster ahead of the trunk, as in the partition: at most 64 registers
+# within 250 um of half-perimeter a copy. With one copy a trunk leaf, a gate's registers spread
+# over a leaf's area (up to 1.5 x 0.7 mm): in top trial 23 the skid gate's tree took 1.5 ns to
+# its registers (3.07 to 4.24 ns), so hold missed by 0.338 ns at the slow corner from registers
+# on a shorter gated branch, the request gate's registers launched 1.76 ns after the bank
+# scheduler's capture (setup -0.920 ns), and the context gates' leaf nets held five or six
+# registers over 0.6 to 1.2 mm (clock pins over 150 ps at the typical corner).
+export CTS_GATE_SPLIT = 64 250
 # The trees below the gates keep the builder's buf_16: brought down to the smallest buffer whose
 # loads keep 0.20 ns of slew, as in the partition, they put the registers' mean arrival 0.27 ns
 # later (3.05 ns against 2.78 ns in the tree step of top trial 18), since the top's gates carry
@@ -214,6 +222,9 @@ ECO_ROUND_1_REPAIR = size
 ECO_ROUND_1_VIEW = signoff
 ECO_ROUND_1_UNLOCK_RADIUS = 10
 ECO_ROUND_1_BOX_DETOURS = 1
+# The route session puts back every unchanged net's guides that the incremental global route
+# remade (trial 23's rerouted context-clock leaf, see eco_round.tcl).
+ECO_ROUND_1_KEEP_GUIDES = 1
 export ECO_SIZE_HOLD = 1
 export ECO_SIZE_SETUP_MOVES = 200
 export ECO_ROUND_ANTENNA_ROUNDS = 1
