@@ -40,7 +40,7 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_1_tree.odb $(FLOW_DIR)/cts.tcl $(SHARED)
 	    > $(FLOW_OUT)/4_cts_shift.log 2>&1 || { tail -20 $(FLOW_OUT)/4_cts_shift.log; exit 1; })
 
 GRT_INPUT ?= $(FLOW_OUT)/4_cts.odb
-$(FLOW_OUT)/5_1_grt.odb: $(GRT_INPUT) $(FLOW_DIR)/route.tcl $(SHARED)
+$(FLOW_OUT)/5_1_grt.odb: $(GRT_INPUT) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/grt_size.tcl $(FLOW_DIR)/eco_size.tcl $(SHARED)
 	FLOW_INPUT=$< FLOW_STEP=global $(OPENROAD) $(FLOW_DIR)/route.tcl > $(FLOW_OUT)/5_1_grt.log 2>&1 \
 	    || { tail -20 $(FLOW_OUT)/5_1_grt.log; exit 1; }
 

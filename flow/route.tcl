@@ -88,6 +88,11 @@ if {$::env(FLOW_STEP) eq "global"} {
         repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin 10
     }
     check_placement -verbose
+
+    # Sizing on the global route's parasitics (GRT_SIZE = 1, flow/grt_size.tcl)
+    if {[info exists ::env(GRT_SIZE)] && $::env(GRT_SIZE) eq "1"} {
+        source $::env(FEC_ROOT)/flow/grt_size.tcl
+    }
     check_antennas -report_file $out_dir/5_1_antennas.rpt
 
     # Report

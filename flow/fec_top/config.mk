@@ -145,6 +145,8 @@ export GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.25 Metal4 0.2 Metal5 0.15 TopMetal1
 # detailed routing as the tree step left it, and its slew and timing misses are left to an ECO on
 # the routed database.
 export GRT_REPAIR = 0
+# It is resized on the global route's parasitics instead, with no new net (flow/grt_size.tcl).
+export GRT_SIZE = 1
 
 # Placement
 # The address generator's cluster (45,000 cells once each unnamed cell takes its neighbours'
