@@ -226,3 +226,27 @@ codeword buffer) above.
      - a round may repair in sign-off's functional view (ECO_ROUND_N_VIEW = signoff); the top takes one size round in that view with functional hold buffers and one antenna round (7596ff8, 1b7489b)
      - top-trial-23-eco1 (runs/top_trial_16.rst, runs/top_trial_23_eco_signoff.txt)
      - sign-off setup -1.501 to -0.920 ns, antenna nets 585 to 39; fast-corner hold -0.178 to -0.477 ns and the worst clock pin 1,879.7 ps on an unchanged clock leaf that the route session rerouted (open)
+   * - B13
+     - the timing-driven global placer keeps the buffers of its own design repair, so by the time the bank port cells are moved some bank pins reach their register only through them, and those registers stay where the placer left them: in top trial 23, 27 of bank 8's 91 port registers (row, read, write and data registers) sat 1.2 to 1.6 mm away in the middle field, and the bank's tap built leaves of six registers over up to 2 mm (up to 680 ps of clock slew at the typical corner, 30 of the 161 clock pins over 150 ps)
+     - high
+     - the buffers on each bank pin's net and on the nets behind them are taken off before the pin's registers and tie cells move beside the bank (``flow/fec_top/bank_ports.tcl``, e91161d); the placement repair buffers the moved nets anew
+     - top trial 24 (runs/top_trial_16.rst)
+     - 791 buffers taken off and 2,796 cells moved (2,465 in trial 23); detailed route of trial 24 running
+   * - B14
+     - with one gate copy for each trunk leaf, a gate's registers spread over a leaf's area (up to 1.5 x 0.7 mm) and the tree below it runs long: in top trial 23 the skid gate's tree took 1.5 ns from its root to its registers (3.07 to 4.24 ns), so hold missed by 0.338 ns at the slow corner from registers on a shorter gated branch; the request gate's registers launched 1.76 ns after the bank scheduler's capture (the -0.920 ns setup path); context-gate leaf nets held five or six registers over 0.6 to 1.2 mm
+     - high
+     - the clock gates are split by cluster ahead of the trunk, as in the partition: at most 64 registers within 250 um of half-perimeter a copy, each copy at its group's centre on the same enable and test enable (CTS_GATE_SPLIT = 64 250, e91161d)
+     - top trial 24 (runs/top_trial_16.rst)
+     - 1,058 copies of 164 gates; at the tree step (placement estimate, slow corner) registers at p90 2.942 and latest 3.642 ns against 3.603 and 3.964 ns on the same kind of placement, clock pins over 150 ps (slow corner, estimate) 0 against 428 at the tree step; at global route p90 3.105 ns and latest 3.662 ns (3.498 and 4.726 in trial 23), worst hold -0.138 ns (-0.686); the gated copies still arrive 0.3 to 0.6 ns after the registers beside them, since the tree builder balances the copies as sinks of their tap
+   * - B15
+     - the routed round's route session takes up unchanged nets: in top trial 23's size round a context-clock leaf of the address generator, outside the round's changed nets, came out of the incremental global route with new guides and no wire and was routed again in 3.9 mm against 1.8 mm (1.88 ns of clock slew, fast-corner hold -0.477 ns at its registers)
+     - high
+     - every net's guides are saved ahead of the route session's incremental global route and put back for each unchanged net whose guides it remade (ECO_ROUND_N_KEEP_GUIDES = 1, ``flow/eco_round.tcl``, e91161d; the top's round)
+     - trial 23's size round routed again from the same repair (tt2, runs/top_trial_16.rst)
+     - 61 unchanged nets put back on their guides (9 clock nets, the rerouted leaf among them), 75 unchanged nets had lost their wire and were routed again inside their old guides (tt2): every hold check of sign-off passes in both modes at every corner (functional -0.477 and shift -0.501 ns before), the worst clock pin 677.5 ps against 1,879.7 ps, setup -0.866 ns against -0.920 ns
+   * - B16
+     - the global route's congestion rounds send nets of the worst paths round the hot spots: in top trial 24 an or3_1 drove a net with pins 8 x 385 um apart through guides 655 x 424 um wide (270 fF, 1.70 ns of slew), and global-route setup read -1.794 ns (TNS -847 ns) against the tree step's -0.764 ns; the repair with buffers does not end at the top
+     - medium
+     - the global step resizes on the global route's parasitics, written to SPEF and read back at each corner, as the routed size round does, then legalizes and routes the changed nets again (GRT_SIZE = 1, ``flow/grt_size.tcl``, def5437)
+     - top trial 24 (runs/top_trial_16.rst)
+     - 68 cells resized; global-route setup -0.989 ns, TNS -538 ns (-1.794 ns and -847 ns as routed, -0.711 ns at the end of the sizing on the global route's SPEF); detailed route of trial 24 running

@@ -1,5 +1,5 @@
 Top trial 16: clock nets on Metal4 and above, repair aimed at 0.75 ns slew
-=========================================================================
+==========================================================================
 
 Trial 16 placed the top again from trial 14's global placement with the settings of commit
 5c073af (6 threads): the repair aims at a slew of 0.75 ns instead of the kit's 2.5 ns, keeps 0.3 ns
@@ -399,3 +399,118 @@ Its registers are the worst fast-corner hold endpoints (context_mem[915]), so th
 clock edge is the likely cause of that hold figure too; which of those steps took the
 unchanged net up was not narrowed further. The top's flow now takes this
 round (ECO_ROUND = 1 in its config.mk), with the SRAM inputs' slew limit read as well.
+
+Trial 23's size round with the guides kept (tt2)
+------------------------------------------------
+
+The round's route session ran again on the same repair database (the size round of 7596ff8 as in
+trial 23, so its repair is the one above) with eco_round.tcl of e91161d and
+ECO_ROUND_KEEP_GUIDES = 1 (7 threads, 1 h 7 min): every net's guides were saved ahead of its
+incremental global route, and after it 61 unchanged nets whose guides it had remade were put back
+on them, 9 of them clock nets (among them ``clknet_4_9__leaf`` of gen_context[9].context_clk and
+``clknet_0`` of the skid clock); 75 unchanged nets had lost their wire and were routed again
+inside their old guides. 4,826 nets changed, as before; the router had 28,748 violations after
+the first pass and none after the ninth, and the antenna round (632 nets, 750 diodes) none after
+the seventh pass, 25 antenna nets left.
+
+``signoff run signoff/fec_top.toml -j 4 --only`` with the same groups as the round above (drc
+and levels aside), from a clone of def5437 (26 min; runs/top_trial_23_guides_signoff.txt):
+
+=================================== ============================ ============================
+Group                               one size round (trial 23)    the same, guides kept (tt2)
+=================================== ============================ ============================
+setup, slow                         -0.920 ns, 1,030 endpoints   -0.866 ns, 1,013 endpoints
+                                    (298.4 ns in all)            (285.0 ns in all)
+functional hold, slow / typ / fast  -0.338 / -0.411 / -0.477 ns  +0.119 / +0.065 / +0.034 ns
+shift hold, slow / typ / fast       -0.501 / -0.441 / -0.477 ns  +0.040 / +0.044 / +0.014 ns
+slew pins, slow                     20                           18 (bank 6's SRAM A_BM
+                                                                 inputs over their own 0.595
+                                                                 ns, worst 0.846 ns)
+capacitance pins, slow              1                            0
+clock pins over 150 ps, typical     161 (worst 1,879.7 ps)       162 (worst 677.5 ps at
+                                                                 u_bank10/row_q[3], a bank
+                                                                 port register 2 mm from its
+                                                                 bank, design review B13)
+port skew, core_clk / dmt_clk       1.080 / 0.683 ns             1.096 / 0.688 ns
+antenna nets                        39                           25
+lvs                                 11 of 12 items               11 of 12 items (the open one
+                                                                 inside fec_part, as before)
+routing, ir, power, grid, equiv,    pass                         pass
+structure, placement, macros,
+corners, parasitics
+=================================== ============================ ============================
+
+With the nine clock nets back on their old guides (the context-clock leaf and the skid clock's
+root net among them, which carry the worst fast-corner and shift-mode hold endpoints of the
+round above) every hold check of the top passes in both modes at every corner,
+and no pin is over 300 fF; what is left is setup in the address generator and bank scheduler,
+bank 6's mask inputs, the bank port registers' clock leaves and the port skew of gated and
+ungated port registers, which trial 24 goes after at their causes. drc was not run on this
+layout (its wires differ from trial 23's size round, which was drc clean, only in the round's
+route session).
+
+Trial 24: bank port registers, clock gates split by cluster, sizing at global route
+-----------------------------------------------------------------------------------
+
+Trial 24 placed the top again from its floorplan (e91161d and def5437, 6 threads, the signed-off
+partition's views of part-trial-7-eco3) with three changes, each at the cause that trial 23
+showed (design review B13, B14 and B16):
+
+- the global placer's repair buffers on the banks' pin nets come off before the bank port cells
+  move: 791 buffers off, 2,796 cells beside the banks (2,465 in trial 23, where 27 of bank 8's
+  91 port registers stayed 1.2 to 1.6 mm away and its tap's leaves spread over up to 2 mm);
+- the clock gates are split by cluster ahead of the trunk (CTS_GATE_SPLIT = 64 250): 1,058
+  copies of 164 gates;
+- the global step resizes on the global route's parasitics (GRT_SIZE = 1): run as a session of
+  its own on the step's database, in the step's order, since the step had run before the sizing
+  was written.
+
+At the tree step (placement estimate, slow corner, sign-off's functional view), against trial
+23's tree step:
+
+=================================== ====================== ======================
+Figure                              trial 23               trial 24
+=================================== ====================== ======================
+registers p10 / p50 / p90           2.218 / 2.799 /        1.995 / 2.729 /
+                                    3.603 ns               2.942 ns
+latest register                     3.964 ns               3.642 ns
+clock pins over 150 ps (slow)       428 (worst 0.799 ns)   0 (worst 0.132 ns)
+partition pins                      --                     1.462 to 1.486 ns
+=================================== ====================== ======================
+
+The tree step's repair left -0.764 ns (flow's report, placement estimate; trial 23 -0.079 ns),
+on the address generator's base to l_step paths, 8 ns of logic in an 8.47 ns cycle, with the
+capturing gate copy 0.6 ns earlier than the launching one: the builder balances the gate copies
+with the registers at each tap, and the copy's own tree (0.3 to 0.6 ns) then comes on top.
+
+At global route (sign-off's functional view, global-route parasitics):
+
+=================================== ====================== ======================
+Figure                              trial 23               trial 24
+=================================== ====================== ======================
+overflow                            0                      0 (19 extra rounds)
+wire (global route)                 18.82 m                18.84 m
+setup, as routed                    -1.099 ns, TNS -210 ns -1.794 ns, TNS -847 ns
+setup after the sizing              --                     -0.989 ns, TNS -538 ns
+worst hold                          -0.686 ns              -0.138 ns
+registers p10 / p50 / p90           2.507 / 2.809 /        2.522 / 2.739 /
+                                    3.498 ns               3.105 ns
+latest register                     4.726 ns               3.662 ns
+partition pins                      1.681 to 1.694 ns      1.828 to 1.844 ns
+=================================== ====================== ======================
+
+Trial 24's worst global-route paths run from the address generator's request registers into the
+bank scheduler (pick_entry_q, entry_valid, entry_older; 317 of the 400 worst endpoints), through
+nets that the congestion rounds sent round: an or3_1 drove a net with pins 8 x 385 um apart
+through guides 655 x 424 um wide (270 fF, 1.70 ns of slew, 1.34 ns of delay). The sizing at global
+route first ran with the timer's own estimate, which re-estimated a resized cell's nets without
+their global routes: it read +0.097 ns after 396 cells and -1.340 ns once the global route's
+parasitics were estimated again. Read from the global route's SPEF instead, it started at
+-1.546 ns (0.25 ns better than the estimate read in the same session; the cause of that
+difference was not found), resized 68 cells, stopped at -0.711 ns with no cell left to size on the
+worst path, and read -0.989 ns, TNS -538 ns after the legalizer (421 um moved in all, 27.9 um at
+most) and the incremental global route. The partition pins are 0.15 ns later than in trial 23 on
+the same branch. Longer trunk steps were tried on trial 23's placement at the tree step: 1,400
+and 1,800 um between the partition branch's inv_16 gave 1.448 to 1.468 and 1.455 to 1.636 ns
+against 1.463 to 1.484 ns at 900 um, so the branch is not shortened that way.
+Its detailed route was started on this sized global route (8 threads); its figures follow when it ends.
