@@ -319,3 +319,16 @@ So the partition is signed off by the sign-off command, while its own clock budg
 partition_clock_skew and sram_clock_offset). The layout needs the 4 h 15 min detailed route and
 three ECO rounds, so make signoff has still not run it end to end; the three rounds have run in
 order only across two flow versions (rounds 1 and 2 with 254950e's files, round 3 with 0a3d6ae's).
+
+Sign-off again with the layout inside the project's build folder
+----------------------------------------------------------------
+
+The top's levels check takes a partition as clean only from the partition's own passing run on the
+same GDS, and the run above read its layout from outside the clone (``-D flow=``), so its report
+lists no GDS among its inputs. The same layout (part-trial-7-eco3's 6_final.odb and 6_final.gds,
+byte for byte, and its synthesized netlist) was copied under a clone's ``build/flow/fec_part`` and
+``signoff run signoff/fec_part.toml -j 4`` ran there with its defaults, from a clone of def5437
+(26 min, beside a top detailed route at 8 threads): **SIGNOFF PASS fec_part**, 30 groups pass
+(frozen, rebuilt, levels and faults not applicable), and its report lists
+``build/flow/fec_part/6_final.gds`` among its inputs. Not recorded with ``--record``; the figures
+of runs/signoff.csv stay those of the run above.

@@ -77,7 +77,7 @@ from the flow's own reports or the project's scripts.
 | top logic cells | plan 63,000, at most 126,000 | 62,622 (pass against the corrected plan; sign-off's size group last ran against the old ceiling) | trial-5 (runs/top_route_1.rst), make-signoff-1 |
 | placed WNS, fec_part | >= -0.42 ns (trial) | +0.445 ns | route-2 placement |
 | placed WNS, fec_top | >= -0.42 ns (trial) | -0.132 ns | trial-5 on 706516d (-0.363 ns in trial-4) |
-| fec_part full sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS (29 groups, 22 minutes at 6 jobs); make-signoff-1 was SIGNOFF OPEN with 27 groups passing (slack, clocks, electrical open) | part-trial-7-eco3 (48b9395, runs/part_trial_7.rst); make-signoff-1 (aa4ea00, runs/make_signoff_1.rst) |
+| fec_part full sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS (29 groups, 22 minutes at 6 jobs; again with the same layout under a clone's build folder, so that its report lists the GDS for the top's levels check: 30 groups pass, 26 minutes at 4 jobs, def5437); make-signoff-1 was SIGNOFF OPEN with 27 groups passing (slack, clocks, electrical open) | part-trial-7-eco3 (48b9395, runs/part_trial_7.rst); make-signoff-1 (aa4ea00, runs/make_signoff_1.rst) |
 | fec_part routed: DRC, LVS, antenna, IR, grid | clean | pass | part-trial-7-eco3 sign-off run (48b9395); route-4 and make-signoff-1 before it |
 | fec_part setup, sign-off | >= 0 | +0.154 ns (-0.468 ns on 14 endpoints in route-4 and make-signoff-1) | part-trial-7-eco3 sign-off run (48b9395) |
 | fec_part hold, sign-off | >= 0 | +0.050 ns at the worst, both modes and every corner (shift -0.082 ns in route-4) | part-trial-7-eco3 sign-off run (48b9395) |
