@@ -41,4 +41,4 @@ top-trial-23,fec_top,"6b8b695 from the floorplan (6 threads) on part-trial-7-eco
 part-trial-7-eco3,fec_part,"third incremental ECO round, resizing only (eco_size.tcl and eco_round.tcl of 0a3d6ae), on part-trial-7-eco2; repair 4 threads, route 6","GDS; full sign-off run with --record",+0.154 (sign-off),0.000,+0.050 (sign-off),0,"0 (sign-off drc, lvs and routing pass)","35,997 synthesized","881,169 um2 cells, 72% util; 68 nets routed again, 13 on guides over their pins; SIGNOFF PASS (29 groups)",part_trial_7.rst
 top-trial-23-route,fec_top,"top-trial-23 detail-routed (route step of d5384e8, 8 threads) on part-trial-7-eco3's views, no routed ECO","GDS; sign-off groups (--only)",-1.501 (sign-off),-561.8,-0.978 (sign-off; functional -0.429),0,"0 (flow); lvs without edge faults","62,622","16.55 m of wire; 585 antenna nets; 18 slew, 6 capacitance and 158 clock pins",top_trial_16.rst
 top-trial-23-eco1,fec_top,"one routed round that only resizes, in sign-off's view (eco_round.tcl and eco_size.tcl of 7596ff8; repair 4 threads, route 8) on top-trial-23-route","GDS; sign-off groups (--only)",-0.920 (sign-off),-298.4,-0.501 (sign-off; functional -0.477 fast),0,0 (flow),"62,622","4,826 nets routed again, 754 diodes, 39 antenna nets; 20 slew, 1 capacitance and 161 clock pins",top_trial_16.rst
-top-trial-23-guides,fec_top,"the route session of top-trial-23-eco1 again on its repair database, unchanged nets kept on their guides (eco_round.tcl of e91161d, 7 threads)","GDS; sign-off groups (--only)",-0.866 (sign-off),-285.0,+0.014 (sign-off; every hold passes),0,"0 (flow); drc not run","62,622","61 unchanged nets put back on their guides (9 clock nets); 18 slew, 0 capacitance and 162 clock pins; 25 antenna nets",top_trial_16.rst
+top-trial-23-guides,fec_top,"the route session of top-trial-23-eco1 again on its repair database, unchanged nets kept on their guides (eco_round.tcl of e91161d, 7 threads)","GDS; sign-off groups (--only)",-0.866 (sign-off),-285.0,+0.014 (sign-off; every hold passes),0,"0 (flow); sign-off drc clean","62,622","61 unchanged nets put back on their guides (9 clock nets); 18 slew, 0 capacitance and 162 clock pins; 25 antenna nets",top_trial_16.rst

@@ -413,8 +413,8 @@ inside their old guides. 4,826 nets changed, as before; the router had 28,748 vi
 the first pass and none after the ninth, and the antenna round (632 nets, 750 diodes) none after
 the seventh pass, 25 antenna nets left.
 
-``signoff run signoff/fec_top.toml -j 4 --only`` with the same groups as the round above (drc
-and levels aside), from a clone of def5437 (26 min; runs/top_trial_23_guides_signoff.txt):
+``signoff run signoff/fec_top.toml -j 4 --only`` with the same groups as the round above
+(levels aside, drc in a run of its own), from a clone of def5437 (26 min; runs/top_trial_23_guides_signoff.txt):
 
 =================================== ============================ ============================
 Group                               one size round (trial 23)    the same, guides kept (tt2)
@@ -435,6 +435,7 @@ port skew, core_clk / dmt_clk       1.080 / 0.683 ns             1.096 / 0.688 n
 antenna nets                        39                           25
 lvs                                 11 of 12 items               11 of 12 items (the open one
                                                                  inside fec_part, as before)
+drc                                 clean                        clean
 routing, ir, power, grid, equiv,    pass                         pass
 structure, placement, macros,
 corners, parasitics
@@ -445,9 +446,8 @@ root net among them, which carry the worst fast-corner and shift-mode hold endpo
 round above) every hold check of the top passes in both modes at every corner,
 and no pin is over 300 fF; what is left is setup in the address generator and bank scheduler,
 bank 6's mask inputs, the bank port registers' clock leaves and the port skew of gated and
-ungated port registers, which trial 24 goes after at their causes. drc was not run on this
-layout (its wires differ from trial 23's size round, which was drc clean, only in the round's
-route session).
+ungated port registers, which trial 24 goes after at their causes. drc ran in a run of its own
+after the groups (``--only drc``, 4 jobs, 60 min): every drc item passes.
 
 Trial 24: bank port registers, clock gates split by cluster, sizing at global route
 -----------------------------------------------------------------------------------
