@@ -231,13 +231,13 @@ codeword buffer) above.
      - high
      - the buffers on each bank pin's net and on the nets behind them are taken off before the pin's registers and tie cells move beside the bank (``flow/fec_top/bank_ports.tcl``, e91161d); the placement repair buffers the moved nets anew
      - top trial 24 (runs/top_trial_16.rst)
-     - 791 buffers taken off and 2,796 cells moved (2,465 in trial 23); detailed route of trial 24 running
+     - 791 buffers taken off and 2,796 cells moved (2,465 in trial 23); routed with one size round (top-trial-24-eco1), sign-off reads 7 clock pins over 150 ps at the typical corner, worst 194.7 ps (162 and 677.5 ps at a bank port register in tt2), and no slew or capacitance pin (bank 6's 18 mask-input slew pins in tt2)
    * - B14
      - with one gate copy for each trunk leaf, a gate's registers spread over a leaf's area (up to 1.5 x 0.7 mm) and the tree below it runs long: in top trial 23 the skid gate's tree took 1.5 ns from its root to its registers (3.07 to 4.24 ns), so hold missed by 0.338 ns at the slow corner from registers on a shorter gated branch; the request gate's registers launched 1.76 ns after the bank scheduler's capture (the -0.920 ns setup path); context-gate leaf nets held five or six registers over 0.6 to 1.2 mm
      - high
      - the clock gates are split by cluster ahead of the trunk, as in the partition: at most 64 registers within 250 um of half-perimeter a copy, each copy at its group's centre on the same enable and test enable (CTS_GATE_SPLIT = 64 250, e91161d)
      - top trial 24 (runs/top_trial_16.rst)
-     - 1,058 copies of 164 gates; at the tree step (placement estimate, slow corner) registers at p90 2.942 and latest 3.642 ns against 3.603 and 3.964 ns on the same kind of placement, clock pins over 150 ps (slow corner, estimate) 0 against 428 at the tree step; at global route p90 3.105 ns and latest 3.662 ns (3.498 and 4.726 in trial 23), worst hold -0.138 ns (-0.686); the gated copies still arrive 0.3 to 0.6 ns after the registers beside them, since the tree builder balances the copies as sinks of their tap
+     - 1,058 copies of 164 gates; at the tree step (placement estimate, slow corner) registers at p90 2.942 and latest 3.642 ns against 3.603 and 3.964 ns on the same kind of placement, clock pins over 150 ps (slow corner, estimate) 0 against 428 at the tree step; at global route p90 3.105 ns and latest 3.662 ns (3.498 and 4.726 in trial 23), worst hold -0.138 ns (-0.686); the gated copies still arrive 0.3 to 0.6 ns after the registers beside them, since the tree builder balances the copies as sinks of their tap; routed (top-trial-24-eco1) every hold check passes, dmt_clk port skew 0.130 ns passes, core_clk port skew 0.850 ns stays open on gated l_step port registers
    * - B15
      - the routed round's route session takes up unchanged nets: in top trial 23's size round a context-clock leaf of the address generator, outside the round's changed nets, came out of the incremental global route with new guides and no wire and was routed again in 3.9 mm against 1.8 mm (1.88 ns of clock slew, fast-corner hold -0.477 ns at its registers)
      - high
@@ -249,4 +249,4 @@ codeword buffer) above.
      - medium
      - the global step resizes on the global route's parasitics, written to SPEF and read back at each corner, as the routed size round does, then legalizes and routes the changed nets again (GRT_SIZE = 1, ``flow/grt_size.tcl``, def5437)
      - top trial 24 (runs/top_trial_16.rst)
-     - 68 cells resized; global-route setup -0.989 ns, TNS -538 ns (-1.794 ns and -847 ns as routed, -0.711 ns at the end of the sizing on the global route's SPEF); detailed route of trial 24 running
+     - 68 cells resized; global-route setup -0.989 ns, TNS -538 ns (-1.794 ns and -847 ns as routed, -0.711 ns at the end of the sizing on the global route's SPEF); routed, the flow's extraction read -1.763 ns and the size round -1.057 ns, and sign-off -1.066 ns on 1,808 endpoints (tt2 -0.866 ns): the sizing at global route does not reach the routed detours, which stay open

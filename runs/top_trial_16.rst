@@ -513,4 +513,76 @@ most) and the incremental global route. The partition pins are 0.15 ns later tha
 the same branch. Longer trunk steps were tried on trial 23's placement at the tree step: 1,400
 and 1,800 um between the partition branch's inv_16 gave 1.448 to 1.468 and 1.455 to 1.636 ns
 against 1.463 to 1.484 ns at 900 um, so the branch is not shortened that way.
-Its detailed route was started on this sized global route (8 threads); its figures follow when it ends.
+Trial 24 detail-routed, with one size round
+-------------------------------------------
+
+The detailed route ran on the sized global route (route step of def5437, 8 threads, 1 h 25 min
+beside other runs): 117,626 violations after the first pass (115,409 in trial 23), none after
+the tenth. The top's flow then took its size round (eco_round.tcl and eco_size.tcl of def5437,
+guides kept, 8 threads):
+
+=========================================== ==============================================
+Figure                                      round
+=========================================== ==============================================
+setup, flow's extraction (sign-off view)    -1.763 ns, TNS -785 ns as routed; -1.057 ns,
+                                            TNS -601 ns after 65 cells a size up (the worst
+                                            path, request decode into the bank scheduler,
+                                            then had no cell left to size)
+electrical sizing                           13 drivers
+functional hold                             -0.229 to +0.052 ns, 72 buffers
+shift hold (route session)                  -0.173 ns, 192 buffers
+legalizer                                   142 cells moved (repair), 448 (route session),
+                                            furthest 40.9 um
+nets routed again (made again), boxed       1,480 (291), 9; 5 unchanged nets put back on
+                                            their guides, none a clock net
+router                                      9,764 violations after the first pass, none after
+                                            the sixth; antenna round: 619 nets, 716 diodes,
+                                            23,705 violations, none after the ninth pass; 42
+                                            antenna nets left
+time                                        repair 4 min, route session 1 h 1 min
+=========================================== ==============================================
+
+``signoff run signoff/fec_top.toml -j 6 --only`` with the groups above and levels, from a clone
+of def5437 whose ``build/signoff/fec_part`` holds the partition's passing run on the same GDS
+(runs/part_trial_7.rst; 38 min; runs/top_trial_24_signoff.txt):
+
+=================================== ============================ ============================
+Group                               tt2 (trial 23, guides kept)  trial 24, one size round
+=================================== ============================ ============================
+setup, slow                         -0.866 ns, 1,013 endpoints   -1.066 ns, 1,808 endpoints
+                                    (285.0 ns in all)            (630.4 ns in all; u_bank_sched
+                                                                 entry_valid to an entry's
+                                                                 clock gate)
+functional hold, slow / typ / fast  +0.119 / +0.065 / +0.034 ns  +0.151 / +0.095 / +0.048 ns
+shift hold, slow / typ / fast       +0.040 / +0.044 / +0.014 ns  +0.067 / +0.095 / +0.042 ns
+slew and capacitance pins           18 slew (bank 6's mask       none at any corner: every
+                                    inputs), 0 capacitance       electrical item passes
+clock pins over 150 ps, typical     162 (worst 677.5 ps)         7 (worst 194.7 ps, the ring
+                                                                 node's core-side synchronizer)
+port skew core_clk, slow / typ      1.096 / 0.687 ns             0.850 / 0.556 ns (l_step[555]
+                                                                 at 3.699 ns against a mean of
+                                                                 2.849); fast 0.380 ns passes
+port skew dmt_clk, slow             0.688 ns                     0.130 ns (passes)
+antenna nets                        25                           42
+lvs                                 11 of 12 items (fec_part     every item passes: fec_part
+                                    inside unproven)             taken as clean from its own
+                                                                 passing run on the same GDS
+levels                              not run                      fec_part passes
+routing, ir, power, grid, equiv,    pass                         pass
+structure, placement, macros,
+corners, parasitics
+drc                                 clean                        not finished at this commit
+=================================== ============================ ============================
+
+The electrical, lvs and levels groups fail only on their pending rows (fec_top:electrical,
+fec_top:lvs, fec_top:levels), which now cover nothing and leave the list. Trial 24 closes hold,
+the electrical limits, lvs, levels, the dmt_clk port skew and all but 7 clock pins; setup is worse
+than tt2's (-1.066 against -0.866 ns, 1,808 endpoints against 1,013): the bank scheduler's entry
+paths from the address generator's request registers, through the request decode's or3_1 cells
+on nets that the congestion rounds detour (design review B16), and into the entries' clock
+gates (the worst endpoint is now a gate's enable, bank 9's entry 2 u_entry_gate/u_icg/GATE,
+whose enable net now reaches the gate's copies as well; whether the split by cluster made these
+paths longer was not measured). The port
+skew left is the gated address-generator port registers (l_step), which arrive 0.3 to 0.6 ns
+after the ungated ones beside them (design review B14). Power reads 279.1 mW against tt2's 153.0
+mW since with the partition's run found, sign-off counts each partition at its own run's power.

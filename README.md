@@ -33,8 +33,12 @@ only resizes: sign-off setup -0.920 ns on 1,030 endpoints (-1.501 ns before the 
 -0.477 ns at the fast corner, 39 antenna nets (585 before), 161 clock pins over 150 ps, no lvs
 fault at the partitions' edges and a clean drc. With the round's route session keeping unchanged
 nets on their guides (top-trial-23-guides) every hold check of the top passes and setup reads
--0.866 ns on 1,013 endpoints; setup, bank 6's mask-input slew, clock-pin slew, port skew and 25
-antenna nets stay open, so the top is not closed. The table below gives each target
+-0.866 ns on 1,013 endpoints. Top-trial-24, built by the top's flow as it now stands from its
+floorplan (bank port registers found through the placer's repeaters, clock gates split by
+cluster, sizing at global route, one size round with guides kept), passes hold, every electrical
+limit, lvs (the partitions taken as clean from the partition's own passing run on the same GDS)
+and levels, with 7 clock pins over 150 ps; setup (-1.066 ns on 1,808 endpoints), core_clk port
+skew (0.850 ns) and 42 antenna nets stay open, so the top is not closed. The table below gives each target
 against what has been measured, with the commit and run behind each figure; `signoff/pending`
 lists every open item with its reason.
 
@@ -89,9 +93,9 @@ from the flow's own reports or the project's scripts.
 | SRAM clock offset against the -1.2 ns plan | within 0.15 ns at the slow corner, hold at its inputs at the fast one | partition -1.185 ns slow (pass), -0.500 ns fast with input hold +0.174 ns (route-5e); top banks -0.576 to -2.061 ns slow, -0.169 to -0.809 ns fast, bank 5's inputs missing hold (make-signoff-1, 4 of 12 within 0.15 ns) | route-5e (runs/part_route_5.rst) and make-signoff-1, `checks/clock_tree.tcl` |
 | partition hold buffers | <= 10% of cell area | 0.52% (258 cells) | route-4 and make-signoff-1, `checks/hold_buffer_area.tcl` |
 | top clock tree: insertion, level skew | <= 3.0 ns, <= 0.8 ns | 6.163 ns, 2.797 ns slow; 2.719 ns, 1.281 ns fast (open); partition flops up to 6.423 ns against 5.1 | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst), `checks/clock_tree.tcl` with sign-off parasitics |
-| top clock trunk at global route (estimate, no derates) | budget: partition pins 1.00 +-0.03 ns, registers 2.30 to 2.85 ns | partition pins 1.681 to 1.694 ns; registers 2.51 / 2.81 / 3.50 ns (p10 / p50 / p90), latest 4.73 ns (open); no clock driver copies (trial 20 had nine, the dmt_clk mux's among them) | top-trial-23 (6b8b695, runs/top_trial_16.rst), global-route parasitics |
+| top clock trunk at global route (estimate, no derates) | budget: partition pins 1.00 +-0.03 ns, registers 2.30 to 2.85 ns | top-trial-24 (gates split by cluster): partition pins 1.828 to 1.844 ns; registers 2.52 / 2.74 / 3.11 ns (p10 / p50 / p90), latest 3.66 ns (open); top-trial-23: partition pins 1.681 to 1.694 ns; registers 2.51 / 2.81 / 3.50 ns, latest 4.73 ns; no clock driver copies (trial 20 had nine, the dmt_clk mux's among them) | top-trial-24 (e91161d), top-trial-23 (6b8b695); runs/top_trial_16.rst, global-route parasitics |
 | top global route overflow | 0 | 0 tracks (top-trials 16 to 23; 530 in make-signoff-1) | top-trial-23 (6b8b695, runs/top_trial_16.rst) |
-| top setup at global route (estimate, sign-off's functional view) | >= 0 | -1.099 ns, TNS -210 ns, worst hold -0.686 ns (open; -1.725 / -620 / -0.531 ns in top-trial-22 on route-4 views, -1.334 / -731 / -1.244 ns in top-trial-20) | top-trial-23 (6b8b695, runs/top_trial_16.rst) |
+| top setup at global route (estimate, sign-off's functional view) | >= 0 | top-trial-24: -0.989 ns, TNS -538 ns after the sizing at global route (-1.794 ns, TNS -847 ns as routed), worst hold -0.138 ns (open); top-trial-23: -1.099 ns, TNS -210 ns, worst hold -0.686 ns (open; -1.725 / -620 / -0.531 ns in top-trial-22 on route-4 views, -1.334 / -731 / -1.244 ns in top-trial-20) | top-trial-24 (e91161d, def5437), top-trial-23 (6b8b695); runs/top_trial_16.rst |
 | top antenna repair at global route | none left | trial 23: 1,577 violations, 1,394 jumpers on 1,243 nets and 533 diodes, 35 nets left at global route; trial 22 detail-routed: 610 nets over the ratio in sign-off's antenna group (open; the top takes no antenna round after detailed routing) | top-trial-23 and top-trial-22 (6b8b695, runs/top_trial_16.rst) |
 | bank read cycles, no contention | <= 5 | 5 (RTL simulation) | 0be0520, `checks/bank_read_latency.sh` |
 | control outputs known after reset (Icarus) | none unknown | 0 unknown at both levels | 706516d, `checks/four_state_reset.sh` |
@@ -100,9 +104,10 @@ from the flow's own reports or the project's scripts.
 | top sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL: 20 groups pass, routing among them now; routing fails only on its stale pending row (removed) and record on the figures of top-route-4 (listed); size, antenna, drc, lvs, slack, clocks, electrical and levels open | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst), 50 minutes at 6 jobs |
 | top sign-off groups, top-trial-23 detail-routed on the signed-off partition's views, with one routed ECO round that only resizes | pass | structure, placement, macros, grid, parasitics, corners, equiv, power, routing and ir pass; setup -0.920 ns on 1,030 endpoints (-1.501 ns on 1,367 before the round); functional hold -0.338 ns slow and -0.477 ns fast (-0.429 and -0.178 before), shift hold -0.501 ns (-0.978); 20 slew and 1 capacitance pins; 161 clock pins over 150 ps (worst 1,879.7 ps on a rerouted context-clock leaf), port skew 1.080 ns core_clk; 39 antenna nets (585 before the round); lvs: no edge fault with the new LEF (11 of 12 items before and after the round; the open item needs the partition's own run on the same GDS); drc clean (every item passes after the round; make-signoff-1's M4.b marker at a partition's edge is gone) | top-trial-23 (route d5384e8; round 7596ff8; `signoff run signoff/fec_top.toml --only` from a clone of 48b9395; runs/top_trial_16.rst, runs/top_trial_23_eco_signoff.txt) |
 | top sign-off groups, top-trial-23's size round routed again with the unchanged nets kept on their guides | pass | hold passes in both modes at every corner (functional +0.034 ns fast, shift +0.014 ns fast); no pin over its capacitance limit; setup -0.866 ns on 1,013 endpoints; 18 slew pins (bank 6's SRAM mask inputs over their own 0.595 ns); 162 clock pins over 150 ps (worst 677.5 ps at a bank port register 2 mm from its bank), port skew 1.096 ns core_clk and 0.688 ns dmt_clk; 25 antenna nets; lvs 11 of 12 items (the open one inside fec_part); routing, ir, power, grid, equiv, structure, placement, macros, corners, parasitics pass; drc clean (every item passes, 60 min at 4 jobs) | top-trial-23-guides (eco_round.tcl of e91161d; `signoff run signoff/fec_top.toml --only` from a clone of def5437; runs/top_trial_16.rst, runs/top_trial_23_guides_signoff.txt) |
+| top sign-off groups, top-trial-24 (the top's flow of def5437 from its floorplan: bank port registers, gates split by cluster, sizing at global route, one size round with guides kept) | pass | hold passes in both modes at every corner (functional +0.048 ns fast, shift +0.042 ns fast); every electrical item passes (no slew or capacitance pin); lvs passes every item and levels passes (the partition's own passing run on the same GDS); setup -1.066 ns on 1,808 endpoints (open); 7 clock pins over 150 ps (worst 194.7 ps); port skew core_clk 0.850 ns slow (open), dmt_clk 0.130 ns; 42 antenna nets (open); routing, ir, power, grid, equiv, structure, placement, macros, corners, parasitics pass; drc started after the groups, not finished at this commit | top-trial-24-eco1 (def5437; `signoff run signoff/fec_top.toml --only` from a clone of def5437; runs/top_trial_16.rst, runs/top_trial_24_signoff.txt) |
 | top sign-off groups on the scripted trunk, detail-routed without a routed ECO (route-4 partition views) | pass | structure, placement, macros, grid, parasitics, corners pass; setup -2.915 ns on 1,704 endpoints and hold -1.167 ns (slack), 13 slew and 9 capacitance pins (electrical), 121 clock pins over 150 ps and port skew 1.162 ns (clocks), 610 antenna nets, 11 lvs faults at the partitions' south edges from route 4's old LEF (open); routing passes (run alone); drc stopped unfinished after 61 minutes, not known | top-trial-22 (6b8b695 tree, `signoff run ... --only`, runs/top_trial_16.rst) |
 | top setup and hold, sign-off | >= 0 | setup -4.668 ns on 2,401 endpoints; functional hold -0.521 ns (bank 5's SRAM inputs); shift output hold -2.944 ns (open) | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst) |
-| top detailed route | 0 violations | 0 after 9 passes, 1 h 24 min at 8 threads (115,409 after the first), 16.55 m; the round's reroute 0 after 8 passes and its antenna round 0 after 9 | top-trial-23 (runs/top_trial_16.rst); top-trial-22 1 h 22 min; make-signoff-1 0 after 29 passes |
+| top detailed route | 0 violations | top-trial-24: 0 after 10 passes, 1 h 25 min at 8 threads (117,626 after the first), 16.53 m after the round; the round's reroute 0 after 6 passes and its antenna round 0 after 9; top-trial-23: 0 after 9 passes, 1 h 24 min (115,409 after the first), 16.55 m | top-trial-24, top-trial-23 (runs/top_trial_16.rst); top-trial-22 1 h 22 min; make-signoff-1 0 after 29 passes |
 | flat timing across the hierarchy | >= 0 | boundary setup -1.787 ns (scan input into a partition's ring node), hold -0.492 ns; overall setup -4.668 ns, hold -3.211 ns (open) | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst), `checks/flat_timing.tcl` |
 | TopMetal2 spacing on the top GDS | no violation | pass (59 lines) | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst), `checks/tm2_spacing.py` |
 | top hold buffers | <= 10% of cell area | 0.89% (878 cells) | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst), `checks/hold_buffer_area.tcl` |
