@@ -43,4 +43,4 @@ top-trial-23-route,fec_top,"top-trial-23 detail-routed (route step of d5384e8, 8
 top-trial-23-eco1,fec_top,"one routed round that only resizes, in sign-off's view (eco_round.tcl and eco_size.tcl of 7596ff8; repair 4 threads, route 8) on top-trial-23-route","GDS; sign-off groups (--only)",-0.920 (sign-off),-298.4,-0.501 (sign-off; functional -0.477 fast),0,0 (flow),"62,622","4,826 nets routed again, 754 diodes, 39 antenna nets; 20 slew, 1 capacitance and 161 clock pins",top_trial_16.rst
 top-trial-23-guides,fec_top,"the route session of top-trial-23-eco1 again on its repair database, unchanged nets kept on their guides (eco_round.tcl of e91161d, 7 threads)","GDS; sign-off groups (--only)",-0.866 (sign-off),-285.0,+0.014 (sign-off; every hold passes),0,"0 (flow); sign-off drc clean","62,622","61 unchanged nets put back on their guides (9 clock nets); 18 slew, 0 capacitance and 162 clock pins; 25 antenna nets",top_trial_16.rst
 top-trial-24,fec_top,"e91161d from the floorplan (6 threads) on part-trial-7-eco3's views; sizing at global route (def5437's grt_size.tcl) in a session of its own on the step's database","global route; detailed route (def5437, 8 threads)",-0.989 (global-route estimate after the sizing; -1.794 as routed),-538,-0.138,0,"0 after 10 passes (flow)","62,622","791 placer buffers off the bank pins, 2,796 bank port cells moved; 1,058 gate copies; 68 cells resized at global route",top_trial_16.rst
-top-trial-24-eco1,fec_top,"one routed size round, guides kept (eco_round.tcl and eco_size.tcl of def5437; 8 threads) on top-trial-24","GDS; sign-off groups (--only, levels among them)",-1.066 (sign-off),-630.4,+0.042 (sign-off; every hold passes),0,"0 (flow); lvs and levels pass; drc not finished at this commit","62,622","no slew or capacitance pin; 7 clock pins over 150 ps; port skew core_clk 0.850 ns; 42 antenna nets",top_trial_16.rst
+top-trial-24-eco1,fec_top,"one routed size round, guides kept (eco_round.tcl and eco_size.tcl of def5437; 8 threads) on top-trial-24","GDS; sign-off groups (--only, levels among them)",-1.066 (sign-off),-630.4,+0.042 (sign-off; every hold passes),0,"0 (flow); lvs and levels pass; sign-off drc clean","62,622","no slew or capacitance pin; 7 clock pins over 150 ps; port skew core_clk 0.850 ns; 42 antenna nets",top_trial_16.rst

@@ -571,7 +571,8 @@ levels                              not run                      fec_part passes
 routing, ir, power, grid, equiv,    pass                         pass
 structure, placement, macros,
 corners, parasitics
-drc                                 clean                        not finished at this commit
+drc                                 clean                        clean (every item passes, 63 min
+                                                                 at 4 jobs, a run of its own)
 =================================== ============================ ============================
 
 The electrical, lvs and levels groups fail only on their pending rows (fec_top:electrical,

@@ -104,7 +104,7 @@ from the flow's own reports or the project's scripts.
 | top sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL: 20 groups pass, routing among them now; routing fails only on its stale pending row (removed) and record on the figures of top-route-4 (listed); size, antenna, drc, lvs, slack, clocks, electrical and levels open | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst), 50 minutes at 6 jobs |
 | top sign-off groups, top-trial-23 detail-routed on the signed-off partition's views, with one routed ECO round that only resizes | pass | structure, placement, macros, grid, parasitics, corners, equiv, power, routing and ir pass; setup -0.920 ns on 1,030 endpoints (-1.501 ns on 1,367 before the round); functional hold -0.338 ns slow and -0.477 ns fast (-0.429 and -0.178 before), shift hold -0.501 ns (-0.978); 20 slew and 1 capacitance pins; 161 clock pins over 150 ps (worst 1,879.7 ps on a rerouted context-clock leaf), port skew 1.080 ns core_clk; 39 antenna nets (585 before the round); lvs: no edge fault with the new LEF (11 of 12 items before and after the round; the open item needs the partition's own run on the same GDS); drc clean (every item passes after the round; make-signoff-1's M4.b marker at a partition's edge is gone) | top-trial-23 (route d5384e8; round 7596ff8; `signoff run signoff/fec_top.toml --only` from a clone of 48b9395; runs/top_trial_16.rst, runs/top_trial_23_eco_signoff.txt) |
 | top sign-off groups, top-trial-23's size round routed again with the unchanged nets kept on their guides | pass | hold passes in both modes at every corner (functional +0.034 ns fast, shift +0.014 ns fast); no pin over its capacitance limit; setup -0.866 ns on 1,013 endpoints; 18 slew pins (bank 6's SRAM mask inputs over their own 0.595 ns); 162 clock pins over 150 ps (worst 677.5 ps at a bank port register 2 mm from its bank), port skew 1.096 ns core_clk and 0.688 ns dmt_clk; 25 antenna nets; lvs 11 of 12 items (the open one inside fec_part); routing, ir, power, grid, equiv, structure, placement, macros, corners, parasitics pass; drc clean (every item passes, 60 min at 4 jobs) | top-trial-23-guides (eco_round.tcl of e91161d; `signoff run signoff/fec_top.toml --only` from a clone of def5437; runs/top_trial_16.rst, runs/top_trial_23_guides_signoff.txt) |
-| top sign-off groups, top-trial-24 (the top's flow of def5437 from its floorplan: bank port registers, gates split by cluster, sizing at global route, one size round with guides kept) | pass | hold passes in both modes at every corner (functional +0.048 ns fast, shift +0.042 ns fast); every electrical item passes (no slew or capacitance pin); lvs passes every item and levels passes (the partition's own passing run on the same GDS); setup -1.066 ns on 1,808 endpoints (open); 7 clock pins over 150 ps (worst 194.7 ps); port skew core_clk 0.850 ns slow (open), dmt_clk 0.130 ns; 42 antenna nets (open); routing, ir, power, grid, equiv, structure, placement, macros, corners, parasitics pass; drc started after the groups, not finished at this commit | top-trial-24-eco1 (def5437; `signoff run signoff/fec_top.toml --only` from a clone of def5437; runs/top_trial_16.rst, runs/top_trial_24_signoff.txt) |
+| top sign-off groups, top-trial-24 (the top's flow of def5437 from its floorplan: bank port registers, gates split by cluster, sizing at global route, one size round with guides kept) | pass | hold passes in both modes at every corner (functional +0.048 ns fast, shift +0.042 ns fast); every electrical item passes (no slew or capacitance pin); lvs passes every item and levels passes (the partition's own passing run on the same GDS); setup -1.066 ns on 1,808 endpoints (open); 7 clock pins over 150 ps (worst 194.7 ps); port skew core_clk 0.850 ns slow (open), dmt_clk 0.130 ns; 42 antenna nets (open); routing, ir, power, grid, equiv, structure, placement, macros, corners, parasitics pass; drc clean (every item passes, 63 min at 4 jobs) | top-trial-24-eco1 (def5437; `signoff run signoff/fec_top.toml --only` from a clone of def5437; runs/top_trial_16.rst, runs/top_trial_24_signoff.txt) |
 | top sign-off groups on the scripted trunk, detail-routed without a routed ECO (route-4 partition views) | pass | structure, placement, macros, grid, parasitics, corners pass; setup -2.915 ns on 1,704 endpoints and hold -1.167 ns (slack), 13 slew and 9 capacitance pins (electrical), 121 clock pins over 150 ps and port skew 1.162 ns (clocks), 610 antenna nets, 11 lvs faults at the partitions' south edges from route 4's old LEF (open); routing passes (run alone); drc stopped unfinished after 61 minutes, not known | top-trial-22 (6b8b695 tree, `signoff run ... --only`, runs/top_trial_16.rst) |
 | top setup and hold, sign-off | >= 0 | setup -4.668 ns on 2,401 endpoints; functional hold -0.521 ns (bank 5's SRAM inputs); shift output hold -2.944 ns (open) | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst) |
 | top detailed route | 0 violations | top-trial-24: 0 after 10 passes, 1 h 25 min at 8 threads (117,626 after the first), 16.53 m after the round; the round's reroute 0 after 6 passes and its antenna round 0 after 9; top-trial-23: 0 after 9 passes, 1 h 24 min (115,409 after the first), 16.55 m | top-trial-24, top-trial-23 (runs/top_trial_16.rst); top-trial-22 1 h 22 min; make-signoff-1 0 after 29 passes |
