@@ -263,3 +263,16 @@ codeword buffer) above.
      - the full repair takes out every chain of four rebuffer cells or more and repairs the rest without buffering, as the repair after placement and after the tree does (``flow/eco_round.tcl`` with ``flow/setup_repair.tcl``, 0eb963f)
      - the next routed round with the full repair (round 2 of the top's flow)
      - not yet run
+
+   * - B19
+     - the top's address generator, path table and bank scheduler clock their stage registers through clock gates placed at the trunk's taps, so a gate's registers capture on a branch no later than its neighbours' while their inputs come through the longest logic of the level: on top-trial-24-eco3, 134 w_context registers missed setup at D by up to 0.551 ns with 4.444 ns or more on every path from their Q, and the path table's derived gates missed their enable check by up to 0.347 ns with over 5 ns after their registers; the size round had no cell left to size on these paths
+     - medium
+     - ``flow/clock_offsets.tcl`` (gate_offsets): a routed round clocks such a gate later with delay cells ahead of its clock pin, by the miss plus 0.10 ns, leaving 0.20 ns after its registers, at most 1.2 ns, worst gate first and in two passes; gates above port registers or registers at macro pins are left alone; each offset goes to the round's report (specification, "Clock offsets at clock gates and port registers"); the top's fourth round (ECO_ROUND_4_GATE_OFFSETS = 1)
+     - top trial 27a and top trial 28 (runs/top_trial_16.rst)
+     - on top-trial-24-eco3's layout the round's own view (sign-off's functional view, the flow's extraction) went from -0.551 ns, TNS -43.8 ns, to -0.512 ns, TNS -10.8 ns, after 152 gates took delay cells, and to +0.037 ns after the size repair (top trial 27a, not routed); sign-off on the routed round not yet run
+   * - B20
+     - the port registers of core_clk sit outside sign-off's 0.5 ns band round their mean: the registers beside the clock port (out_merge's valid, in_port's ready) 0.6 to 0.8 ns before it, and the scan chain's last register (u_addr_gen/l_step[555], scan_out[18]) below two gated branches 0.848 ns after it (top-trial-24-eco3)
+     - low
+     - ``flow/clock_offsets.tcl`` (port_align): an early port register takes delay cells ahead of its own clock pin, within the slack after it; a late one below a gate gets a copy of that gate of its own, fed from the net above the gate's repeaters; the top's fourth round (ECO_ROUND_4_PORT_ALIGN = 1)
+     - top trial 28 (runs/top_trial_16.rst)
+     - in a session on top-trial-24-eco3's database (the flow's extraction), five early registers came to within 0.06 ns of the mean and l_step[555] from 0.828 to 0.193 ns after it (derated slow-corner arrivals); sign-off on the routed round not yet run

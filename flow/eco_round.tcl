@@ -195,6 +195,25 @@ if {$::env(FLOW_STEP) eq "repair"} {
         if {[hold_off_functional 0.0] > 0} { read_corners $out_dir }
     }
 
+    # Clock offsets at clock gates
+    # A round may clock a gate's branch later where its registers miss setup at their inputs and
+    # have slack to spare after them (ECO_ROUND_N_GATE_OFFSETS = 1, clock_offsets.tcl); the
+    # offsets are written to <round>_offsets.txt.
+    set gate_offsets_on [expr {[info exists ::env(ECO_ROUND_GATE_OFFSETS)] && $::env(ECO_ROUND_GATE_OFFSETS) eq "1"}]
+    if {$gate_offsets_on} {
+        source $::env(FEC_ROOT)/flow/clock_offsets.tcl
+        if {[gate_offsets $out_dir/${::round}_offsets.txt] > 0} { read_corners $out_dir }
+        report_worst_slack -max -digits 3
+        report_tns -digits 3
+    }
+    # Port registers toward their clock's mean arrival (ECO_ROUND_N_PORT_ALIGN = 1)
+    if {[info exists ::env(ECO_ROUND_PORT_ALIGN)] && $::env(ECO_ROUND_PORT_ALIGN) eq "1"} {
+        source $::env(FEC_ROOT)/flow/clock_offsets.tcl
+        if {[port_align $out_dir/${::round}_offsets.txt] > 0} { read_corners $out_dir }
+        report_worst_slack -max -digits 3
+        report_tns -digits 3
+    }
+
     # Slew, capacitance and fanout
     if {$repair_mode eq "full"} {
         repair_design -slew_margin 20 -cap_margin 20
@@ -231,6 +250,10 @@ if {$::env(FLOW_STEP) eq "repair"} {
         dict set resized [$inst getName] $larger
         puts "Clock driver [$inst getName] $master to $larger for [get_full_name $pin]"
     }
+
+    # A leaf whose driver is already the largest takes a buffer beside its registers (the same
+    # setting, clock_offsets.tcl)
+    if {$gate_offsets_on && [leaf_buffers $::env(ECO_CLOCK_SLEW)] > 0} { read_corners $out_dir }
 
     # Setup and hold
     set setup_margin $::env(SETUP_MARGIN)

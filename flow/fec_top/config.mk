@@ -223,7 +223,7 @@ export DRT_ANTENNA_ROUNDS = 0
 # 1 h 25 min at 8 threads (runs/top_trial_16.rst). That round ran before eco_size.tcl learnt the
 # SRAM inputs' own slew limit.
 export ECO_FULL = 0
-export ECO_ROUND = 3
+export ECO_ROUND = 4
 ECO_ROUND_1_REPAIR = size
 ECO_ROUND_1_VIEW = signoff
 ECO_ROUND_1_UNLOCK_RADIUS = 10
@@ -255,3 +255,20 @@ ECO_ROUND_3_BOX_DETOURS = 1
 ECO_ROUND_3_KEEP_GUIDES = 1
 ECO_ROUND_3_SCAN_LINKS = 1
 ECO_ROUND_3_ANTENNA_ROUNDS = 3
+# The fourth round clocks later the clock gates whose registers miss setup at their inputs with
+# slack to spare after them (clock_offsets.tcl, design review B19), gives a buffer of its own to a
+# clock leaf whose buf_16 stands far from its registers, then resizes as the third round does.
+# On top-trial-24-eco3's layout 152 gates took delay cells, and the round's own view went from
+# -0.551 ns (TNS -43.8 ns) to -0.512 ns (TNS -10.8 ns) after the offsets and +0.037 ns after the
+# sizing (top-trial-27a, runs/top_trial_16.rst).
+ECO_ROUND_4_REPAIR = size
+ECO_ROUND_4_VIEW = signoff
+ECO_ROUND_4_UNLOCK_RADIUS = 10
+ECO_ROUND_4_BOX_DETOURS = 1
+ECO_ROUND_4_KEEP_GUIDES = 1
+ECO_ROUND_4_SCAN_LINKS = 1
+ECO_ROUND_4_ANTENNA_ROUNDS = 3
+ECO_ROUND_4_GATE_OFFSETS = 1
+# It also brings the port registers toward their clock's mean arrival (the same script): on
+# top-trial-24-eco3 core_clk's port registers missed sign-off's 0.5 ns by 0.848 ns.
+ECO_ROUND_4_PORT_ALIGN = 1
