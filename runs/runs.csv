@@ -49,3 +49,6 @@ top-trial-24-eco3,fec_top,"third routed round: size only, shift delay cells off 
 top-trial-24-eco4,fec_top,"fourth routed round, full repair again, links fed from their first non-repeater driver (scan_links.tcl and eco_round.tcl of 6aa2c54; 8 threads) on top-trial-24-eco3, own build folder","GDS; sign-off groups (--only); no drc",-1.612 (sign-off),-30.5,+0.049 (sign-off; every hold passes),0,"0 (flow); drc not run","62,622","155 setup endpoints; 37 buf_1 rebuffer cells in series on the worst path; 0 antenna nets",top_trial_16.rst
 top-trial-26,fec_top,"trial 24's tree, then the repair after the tree, shift hold with the scan links split and global route of 310ebcc (6 threads)",global route,-0.953 (global-route estimate after the sizing),-337.8,-0.050,0,not routed,"62,622","590 scan links missing hold, 368 split; 751 hold buffers (821 in trial 24)",top_trial_16.rst
 top-trial-25,fec_top,"trial 24's flow with ABC's speed script (ABC_AREA = 0 in a copy of the configuration, not committed; 6 threads)",placement,-0.614 (placement repair; +0.018 in trial 24),-24.1,--,--,not routed,--,"104,381 synthesized cells against 129,535; stopped after placement",top_trial_16.rst
+top-trial-27a,fec_top,"fourth routed round: size repair with clock offsets at clock gates and a leaf buffer (clock_offsets.tcl of d356d74's first form; 6 threads) on top-trial-24-eco3, own build folder",repair (route session stopped),+0.037 (round's own view),--,--,--,not routed,"62,622","143 of 163 gates with a failing input took delay cells (0.12 to 0.73 ns); settings went into trial 28",top_trial_16.rst
+top-trial-27b,fec_top,"as 27a with the full repair (6 threads)",repair (route session stopped),-0.067 (round's own view),-0.176,+0.051,--,not routed,"62,622","75 buffers; stopped for 27a's size repair",top_trial_16.rst
+top-trial-28,fec_top,"fourth routed round: size repair, clock offsets at clock gates, port registers aligned, leaf buffer (clock_offsets.tcl and eco_round.tcl of d356d74; 6 and 7 threads) on top-trial-24-eco3, own build folder","GDS; sign-off groups (--only); no drc, lvs or levels",-0.666 (sign-off),-22.3,-0.028 (sign-off; shift fast),0,"0 (flow); drc not run","62,622","79 setup endpoints; core_clk port skew and clock-pin slew pass; scan_clk port skew 1.392 ns; fanout 9, 395 fF and one 2.618 ns slew from the round's scan links",top_trial_16.rst
