@@ -85,28 +85,15 @@ proc co_slacks {inst} {
     return [list $at_inputs $after]
 }
 
-# Registers on port paths, by the timer (functional view as loaded)
+# Registers on port paths of every clock and both modes, traced through the netlist
+# (pa_port_registers). Top trial 28's round used the timer's paths with one path to each output,
+# which missed the scan chain's last register behind scan_out[18], and took the functional view
+# only, which missed the chains' first registers; the gate above both took 0.308 ns, and the
+# shift mode's port skew read 1.392 ns against 1.2 at sign-off.
 proc co_port_registers {regs} {
     set ports [dict create]
-    set dpins {}
-    set cpins {}
-    foreach r $regs {
-        set d [get_pins -quiet [$r getName]/D]
-        if {$d ne ""} { lappend dpins $d }
-        set c [get_pins -quiet [$r getName]/CLK]
-        if {$c ne ""} { lappend cpins $c }
-    }
-    if {[llength $dpins] > 0} {
-        foreach path [find_timing_paths -from [all_inputs -no_clocks] -to $dpins -path_delay max \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-            dict set ports [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-        }
-    }
-    if {[llength $cpins] > 0} {
-        foreach path [find_timing_paths -from $cpins -to [all_outputs] -path_delay max \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-            dict set ports [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
-        }
+    foreach clock [lmap c [all_clocks] {get_full_name $c}] {
+        foreach {r kind} [pa_port_registers $clock] { dict set ports $r 1 }
     }
     return $ports
 }
@@ -129,6 +116,11 @@ proc co_insert_ahead {inst master_name index} {
     set feed [$clk getNet]
     set master [[ord::get_db] findMaster $master_name]
     set base "clock_offset_[string map {/ _ \\ {} [ _ ] _} [$inst getName]]_$index"
+    # Names stay unique across rounds
+    while {[$block findInst $base] ne "NULL" || [$block findNet ${base}_net] ne "NULL"} {
+        incr index
+        set base "clock_offset_[string map {/ _ \\ {} [ _ ] _} [$inst getName]]_$index"
+    }
     set cell [odb::dbInst_create $block $master $base]
     set net [odb::dbNet_create $block ${base}_net]
     $net setSigType CLOCK
@@ -344,7 +336,11 @@ proc pa_port_registers {clock} {
             if {![$it isInputSignal]} continue
             set inst [$it getInst]
             if {[pa_sequential $inst]} {
-                if {[[$it getMTerm] getName] eq "D"} { dict set regs [$inst getName] 1 }
+                # D pins, and SCD pins: the scan chains' first registers are port registers of
+                # the shift mode (top trial 28: l_step[554], 1.39 ns after the mean)
+                set pin_name [[$it getMTerm] getName]
+                if {$pin_name eq "D"} { dict set regs [$inst getName] data }
+                if {$pin_name eq "SCD" && ![dict exists $regs [$inst getName]]} { dict set regs [$inst getName] scan }
                 continue
             }
             foreach o [$inst getITerms] {
@@ -369,7 +365,7 @@ proc pa_port_registers {clock} {
             if {![$it isOutputSignal]} continue
             set inst [$it getInst]
             if {[pa_sequential $inst]} {
-                if {![[$inst getMaster] isBlock]} { dict set regs [$inst getName] 1 }
+                if {![[$inst getMaster] isBlock]} { dict set regs [$inst getName] data }
                 continue
             }
             foreach i [$inst getITerms] {
@@ -377,13 +373,14 @@ proc pa_port_registers {clock} {
             }
         }
     }
-    # Registers of this clock
+    # Registers of this clock, with their kind: data (a functional port path) or scan (a chain's
+    # first register only)
     set mine {}
-    foreach name [dict keys $regs] {
+    dict for {name kind} $regs {
         set ck [get_pins -quiet $name/CLK]
         if {$ck eq ""} continue
         if {[lsearch -exact [lmap c [get_property $ck clocks] {get_full_name $c}] $clock] < 0} continue
-        lappend mine $name
+        lappend mine $name $kind
     }
     return $mine
 }
@@ -400,13 +397,23 @@ proc port_align {report} {
     puts $out "# against the mean, change"
     set changed 0
     foreach clock [lmap c [all_clocks] {get_full_name $c}] {
-        set regs [pa_port_registers $clock]
+        set kinds [pa_port_registers $clock]
+        set regs [dict keys $kinds]
         if {[llength $regs] == 0} continue
+        # The mean of the functional port registers; a chain's first register is held to the shift
+        # mode's wider bar (1.2 ns at sign-off) by PORT_ALIGN_SHIFT_WINDOW (0.9 ns)
         set sum 0.0
-        foreach r $regs { set sum [expr {$sum + [pa_arrival $r]}] }
-        set mean [expr {$sum / [llength $regs]}]
-        puts $out [format "# %s: %d port registers, mean %.3f ns" $clock [llength $regs] $mean]
+        set n 0
         foreach r $regs {
+            if {[dict get $kinds $r] ne "data"} continue
+            set sum [expr {$sum + [pa_arrival $r]}]
+            incr n
+        }
+        if {$n == 0} continue
+        set mean [expr {$sum / $n}]
+        puts $out [format "# %s: %d port registers (%d functional), mean %.3f ns" $clock [llength $regs] $n $mean]
+        foreach r $regs {
+            set window [expr {[dict get $kinds $r] eq "data" ? [co_setting PORT_ALIGN_WINDOW 0.35] : [co_setting PORT_ALIGN_SHIFT_WINDOW 0.9]}]
             set a [pa_arrival $r]
             set inst [$block findInst $r]
             if {$inst eq "NULL"} continue
@@ -447,6 +454,10 @@ proc port_align {report} {
                     puts $out [format "%s %s %.3f left: no gate above it" $clock $r [expr {$a - $mean}]]
                     continue
                 }
+                if {[string match port_gate_* [$gate getName]]} {
+                    puts $out [format "%s %s %.3f left: on a gate copy of its own already" $clock $r [expr {$a - $mean}]]
+                    continue
+                }
                 # The net above the gate's repeaters
                 set feed [[$gate findITerm CLK] getNet]
                 for {set i 0} {$i < 8} {incr i} {
@@ -458,6 +469,11 @@ proc port_align {report} {
                     set feed [[$di findITerm A] getNet]
                 }
                 set base "port_gate_[string map {/ _ \\ {} [ _ ] _ $ _} $r]"
+                set suffix 1
+                while {[$block findInst $base] ne "NULL" || [$block findNet ${base}_net] ne "NULL"} {
+                    set base "port_gate_[string map {/ _ \\ {} [ _ ] _ $ _} $r]_$suffix"
+                    incr suffix
+                }
                 set copy [odb::dbInst_create $block [$gate getMaster] $base]
                 set gclk [odb::dbNet_create $block ${base}_net]
                 $gclk setSigType CLOCK

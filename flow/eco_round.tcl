@@ -193,6 +193,9 @@ if {$::env(FLOW_STEP) eq "repair"} {
         # The resizer stops with EST-0104 on the edited netlist (top trial 24's fourth round), so
         # the corners are read again.
         if {[hold_off_functional 0.0] > 0} { read_corners $out_dir }
+        # Link buffers of earlier rounds on nets over the fanout limit, or far from their delay cell
+        set fanout_limit [expr {[info exists ::env(SCAN_LINK_FANOUT)] ? $::env(SCAN_LINK_FANOUT) : 8}]
+        if {[scan_link_fanout $fanout_limit] + [scan_link_pull 50] > 0} { read_corners $out_dir }
     }
 
     # Clock offsets at clock gates

@@ -74,6 +74,12 @@ proc scan_link_split {margin prefix} {
             if {[[$load getMTerm] getName] ne "SCD"} { incr functional }
         }
         if {$functional == 0} continue
+        # A root at the fanout limit would take one more load; the link is then split on its own
+        # net, whose load count stays (top trial 28: u_addr_gen/base[16] at 9 against 8).
+        set fanout_limit [expr {[info exists ::env(SCAN_LINK_FANOUT)] ? $::env(SCAN_LINK_FANOUT) : 8}]
+        set root_loads [llength [$root getBTerms]]
+        foreach load [$root getITerms] { if {[$load isInputSignal]} { incr root_loads } }
+        if {$root ne $net && $root_loads >= $fanout_limit} { set root $net }
         set old_net $net
         set net $root
         set buffer [odb::dbInst_create $block $master ${prefix}_$split]
@@ -144,4 +150,70 @@ proc hold_off_functional {margin} {
     }
     puts "Delay cells ahead of scan and functional loads on setup misses: $removed taken off ($looked delay cells)"
     return $removed
+}
+
+# Scan-link buffers of earlier rounds
+# scan_link_fanout moves a link buffer off a net over the fanout limit onto the output of a repeater
+# of that net with room; scan_link_pull puts a link buffer whose driver is a delay cell beside that
+# cell, so that the buffer, which the size repair can resize, drives the wire to the SCD pin (top
+# trial 28: hold84360, a dlygate4sd3_1, drove 395 fF of wire to scan_link_5_7_eco_90, 2.618 ns of
+# slew at its input).
+proc scan_link_net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+    return $loads
+}
+
+proc scan_link_fanout {limit} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match scan_link_* [$inst getName]]} continue
+        set a [$inst findITerm A]
+        set net [$a getNet]
+        if {$net eq "NULL" || [scan_link_net_loads $net] <= $limit} continue
+        set target ""
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set other [$load getInst]
+            if {$other eq $inst || [string match scan_link_* [$other getName]]} continue
+            if {![regexp {^sg13g2_buf} [[$other getMaster] getName]]} continue
+            set out [$other getFirstOutput]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+            if {[scan_link_net_loads [$out getNet]] < $limit} { set target [$out getNet]; break }
+        }
+        if {$target eq ""} {
+            puts "Scan link [$inst getName] left on [$net getName] ([scan_link_net_loads $net] loads): no repeater with room"
+            continue
+        }
+        $a disconnect
+        $a connect $target
+        puts "Scan link [$inst getName] from [$net getName] to [$target getName]"
+        incr moved
+    }
+    return $moved
+}
+
+proc scan_link_pull {distance_um} {
+    set block [ord::get_db_block]
+    set pulled 0
+    foreach inst [$block getInsts] {
+        if {![string match scan_link_* [$inst getName]]} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} continue
+        set from [$driver getInst]
+        if {![string match sg13g2_dlygate* [[$from getMaster] getName]]} continue
+        if {[scan_link_net_loads $net] != 1} continue
+        lassign [$from getLocation] fx fy
+        lassign [$inst getLocation] x y
+        set d [expr {(abs($fx - $x) + abs($fy - $y)) / 1000.0}]
+        if {$d < $distance_um} continue
+        $inst setLocation $fx $fy
+        $inst setPlacementStatus PLACED
+        puts [format "Scan link %s beside its delay cell %s (%.0f um away)" [$inst getName] [$from getName] $d]
+        incr pulled
+    }
+    return $pulled
 }

@@ -223,7 +223,7 @@ export DRT_ANTENNA_ROUNDS = 0
 # 1 h 25 min at 8 threads (runs/top_trial_16.rst). That round ran before eco_size.tcl learnt the
 # SRAM inputs' own slew limit.
 export ECO_FULL = 0
-export ECO_ROUND = 4
+export ECO_ROUND = 5
 ECO_ROUND_1_REPAIR = size
 ECO_ROUND_1_VIEW = signoff
 ECO_ROUND_1_UNLOCK_RADIUS = 10
@@ -272,3 +272,16 @@ ECO_ROUND_4_GATE_OFFSETS = 1
 # It also brings the port registers toward their clock's mean arrival (the same script): on
 # top-trial-24-eco3 core_clk's port registers missed sign-off's 0.5 ns by 0.848 ns.
 ECO_ROUND_4_PORT_ALIGN = 1
+# The fifth round resizes again on the fourth's routed layout, brings the chains' first registers
+# toward the mean for the shift mode, and moves link buffers of earlier rounds off nets over the
+# fanout limit and beside their delay cells (scan_links.tcl). Top trial 28 after the fourth round
+# read at sign-off setup -0.666 ns on 79 endpoints, hold -0.008 / -0.028 ns (fast, functional /
+# shift), scan_clk port skew 1.392 ns, a fanout of 9 and a delay cell on 395 fF.
+ECO_ROUND_5_REPAIR = size
+ECO_ROUND_5_VIEW = signoff
+ECO_ROUND_5_UNLOCK_RADIUS = 10
+ECO_ROUND_5_BOX_DETOURS = 1
+ECO_ROUND_5_KEEP_GUIDES = 1
+ECO_ROUND_5_SCAN_LINKS = 1
+ECO_ROUND_5_ANTENNA_ROUNDS = 3
+ECO_ROUND_5_PORT_ALIGN = 1
