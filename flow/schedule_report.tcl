@@ -14,6 +14,7 @@ if {[setting REPORT_LEVEL ""] eq ""} {
     set out_file [file normalize [setting REPORT_OUT $root/build/handoff/skew_schedule.csv]]
     if {![file exists $schedule_file]} { fail_run "missing $schedule_file" }
     set measured {}
+    set measured_offsets {}
     set sources {}
     foreach level {fec_part fec_top} {
         set key [dict get {fec_part PART fec_top TOP} $level]
@@ -34,6 +35,11 @@ if {[setting REPORT_LEVEL ""] eq ""} {
                 fail_run "the $level $corner session ended early"
             }
             foreach line [split $output "\n"] {
+                if {[lindex $line 0] eq "OFFSET"} {
+                    lassign $line _ pin cells delay
+                    dict set measured_offsets $level $pin $corner [list $cells $delay]
+                    continue
+                }
                 if {[lindex $line 0] ne "ROW"} continue
                 lassign $line _ pin offset count spread hold
                 dict set measured $level $pin $corner [list $offset $count $spread $hold]
@@ -91,6 +97,26 @@ if {[setting REPORT_LEVEL ""] eq ""} {
     }
     close $stream
     puts "REPORT schedule_report [llength $rows] rows in $out_file"
+
+    # Offsets that the routed rounds set from slack (flow/clock_offsets.tcl)
+    set offsets_file [file join [file dirname $out_file] clock_offsets.csv]
+    set stream [open $offsets_file w]
+    puts $stream "# Clock offsets set by the routed rounds (flow/clock_offsets.tcl), written by flow/schedule_report.tcl"
+    puts $stream "# The delay of the cells ahead of each clock pin, nominal, on sign-off's parasitics."
+    puts $stream "level,clock_pin,cells,delay_slow_ns,delay_fast_ns"
+    set count 0
+    foreach level {fec_part fec_top} {
+        if {![dict exists $measured_offsets $level]} continue
+        dict for {pin corners} [dict get $measured_offsets $level] {
+            if {![dict exists $corners slow] || ![dict exists $corners fast]} { fail_run "offset at $pin not read at both corners" }
+            lassign [dict get $corners slow] cells slow
+            lassign [dict get $corners fast] _ fast
+            puts $stream [join [list $level [string map {\\ {}} $pin] $cells [format %.3f $slow] [format %.3f $fast]] ","]
+            incr count
+        }
+    }
+    close $stream
+    puts "REPORT schedule_report $count set offsets in $offsets_file"
     exit 0
 }
 
@@ -130,5 +156,29 @@ dict for {name row} $schedule {
     if {[llength $registers] == 0} { fail_run "no port registers found for $name" }
     lassign [sram_offset $pin $registers] offset mean spread count
     puts [format "ROW %s %.4f %d %.4f %.4f" $name $offset $count $spread [dict get $holds $name]]
+}
+# Clock pins behind the routed rounds' offset cells (flow/clock_offsets.tcl names them
+# clock_offset_*): the nominal delay from the chain's input to the pin
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set cells 0
+        set first ""
+        while {1} {
+            set driver ""
+            foreach it [$net getITerms] { if {[$it isOutputSignal]} { set driver $it } }
+            if {$driver eq "" || ![string match clock_offset_* [[$driver getInst] getName]]} break
+            set first [$driver getInst]
+            incr cells
+            set net [[$first findITerm A] getNet]
+        }
+        if {$cells == 0} continue
+        set pin_name "[$inst getName]/CLK"
+        set delay [expr {[get_property [get_pins $pin_name] arrival_max_rise]
+                         - [get_property [get_pins "[$first getName]/A"] arrival_max_rise]}]
+        puts [format "OFFSET {%s} %d %.4f" $pin_name $cells $delay]
+    }
 }
 puts "DONE $level $corner"
