@@ -269,10 +269,10 @@ codeword buffer) above.
      - medium
      - ``flow/clock_offsets.tcl`` (gate_offsets): a routed round clocks such a gate later with delay cells ahead of its clock pin, by the miss plus 0.10 ns, leaving 0.20 ns after its registers, at most 1.2 ns, worst gate first and in two passes; gates above port registers or registers at macro pins are left alone; each offset goes to the round's report (specification, "Clock offsets at clock gates and port registers"); the top's fourth round (ECO_ROUND_4_GATE_OFFSETS = 1)
      - top trial 27a and top trial 28 (runs/top_trial_16.rst)
-     - on top-trial-24-eco3's layout the round's own view (sign-off's functional view, the flow's extraction) went from -0.551 ns, TNS -43.8 ns, to -0.512 ns, TNS -10.8 ns, after 152 gates took delay cells, and to +0.037 ns after the size repair (top trial 27a, not routed); sign-off on the routed round not yet run
+     - on top-trial-24-eco3's layout the round's own view (sign-off's functional view, the flow's extraction) went from -0.551 ns, TNS -43.8 ns, to -0.512 ns, TNS -10.8 ns, after 152 gates took delay cells, and to +0.037 ns after the size repair (top trial 27a, not routed). Routed with the port registers aligned (top trial 28), sign-off reads setup -0.666 ns on 79 endpoints (22.3 ns in all) against -0.551 ns on 301 (43.8 ns) on eco3; the worst is a bank scheduler path that the round's view read as met. The round counted port registers with one timer path to each output and in the functional view only, so a gate above a scan chain's first register took 0.308 ns and the shift mode's port skew failed (1.392 ns against 1.2); port registers are now traced through the netlist in both modes (94893c8)
    * - B20
      - the port registers of core_clk sit outside sign-off's 0.5 ns band round their mean: the registers beside the clock port (out_merge's valid, in_port's ready) 0.6 to 0.8 ns before it, and the scan chain's last register (u_addr_gen/l_step[555], scan_out[18]) below two gated branches 0.848 ns after it (top-trial-24-eco3)
      - low
      - ``flow/clock_offsets.tcl`` (port_align): an early port register takes delay cells ahead of its own clock pin, within the slack after it; a late one below a gate gets a copy of that gate of its own, fed from the net above the gate's repeaters; the top's fourth round (ECO_ROUND_4_PORT_ALIGN = 1)
      - top trial 28 (runs/top_trial_16.rst)
-     - in a session on top-trial-24-eco3's database (the flow's extraction), five early registers came to within 0.06 ns of the mean and l_step[555] from 0.828 to 0.193 ns after it (derated slow-corner arrivals); sign-off on the routed round not yet run
+     - in a session on top-trial-24-eco3's database (the flow's extraction), five early registers came to within 0.06 ns of the mean and l_step[555] from 0.828 to 0.193 ns after it (derated slow-corner arrivals). On top trial 28's routed layout sign-off's core_clk port skew passes at every corner (0.848 ns on eco3), and the buffer beside the ring node's ring_clk registers takes the worst clock pin under 150 ps
