@@ -98,6 +98,15 @@ partition's buffer SRAM realizes -1.23 and -1.14 ns at the slow corner, and the 
 the fast corner. The schedule lies inside the block, so the chip sees it only through the
 block's port timing.
 
+The top's fourth and fifth routed rounds add offsets of their own from slack
+(``flow/clock_offsets.tcl``; specification, "Clock offsets at clock gates and port registers"):
+delay cells ahead of clock gates whose registers miss setup at their inputs, and ahead of port
+registers that sit before their clock's mean. They are named ``clock_offset_*`` in the netlist, and
+the hand-off writes each one's delay at the slow and fast corner to ``clock_offsets.csv`` beside
+the schedule. On top trial 28 there were 148 of them, 0.105 to 0.914 ns at the slow corner
+(nominal, sign-off's parasitics). Registers on port paths are never below an offset gate, so the
+port budgets keep their reference.
+
 Port budgets
 ------------
 
