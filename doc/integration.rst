@@ -104,8 +104,9 @@ delay cells ahead of clock gates whose registers miss setup at their inputs, and
 registers that sit before their clock's mean. They are named ``clock_offset_*`` in the netlist, and
 the hand-off writes each one's delay at the slow and fast corner to ``clock_offsets.csv`` beside
 the schedule. On top trial 28 there were 148 of them, 0.105 to 0.914 ns at the slow corner
-(nominal, sign-off's parasitics). Registers on port paths are never below an offset gate, so the
-port budgets keep their reference.
+(nominal, sign-off's parasitics). Since 94893c8 the rounds leave alone every gate above a register on a port
+path in either mode, so that the port budgets keep their reference; trial 28 still had one chain's first
+register below an offset gate.
 
 Port budgets
 ------------
