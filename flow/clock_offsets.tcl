@@ -385,6 +385,43 @@ proc pa_port_registers {clock} {
     return $mine
 }
 
+# The enable net for a gate copy: the gate's own, or the net ahead of its buffer when the gate's is
+# at the fanout limit (top trial 29: nine gates on one buf_8 against 8)
+proc pa_enable_net {net} {
+    set limit [co_setting PORT_ALIGN_FANOUT 8]
+    set loads [llength [$net getBTerms]]
+    foreach it [$net getITerms] { if {[$it isInputSignal]} { incr loads } }
+    if {$loads < $limit} { return $net }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} { return $net }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} { return $net }
+    set up [[$inst findITerm A] getNet]
+    if {$up eq "NULL"} { return $net }
+    return [pa_enable_net $up]
+}
+
+# Gate copies of earlier rounds on an enable net over the limit move ahead of its buffer
+proc pa_enable_fanout {} {
+    set block [ord::get_db_block]
+    set limit [co_setting PORT_ALIGN_FANOUT 8]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match port_gate_* [$inst getName]]} continue
+        set it [$inst findITerm GATE]
+        set net [$it getNet]
+        if {$net eq "NULL"} continue
+        set loads [llength [$net getBTerms]]
+        foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+        if {$loads <= $limit} continue
+        $it disconnect
+        set up [pa_enable_net $net]
+        $it connect $up
+        if {$up ne $net} { incr moved; puts "Gate copy [$inst getName] enable from [$net getName] to [$up getName]" }
+    }
+    return $moved
+}
+
 proc pa_arrival {reg} { return [get_property [get_pins $reg/CLK] arrival_max_rise] }
 
 proc port_align {report} {
@@ -395,7 +432,7 @@ proc port_align {report} {
     set out [open $report a]
     puts $out "# Port registers (flow/clock_offsets.tcl port_align): clock, register, arrival before and after"
     puts $out "# against the mean, change"
-    set changed 0
+    set changed [pa_enable_fanout]
     foreach clock [lmap c [all_clocks] {get_full_name $c}] {
         set kinds [pa_port_registers $clock]
         set regs [dict keys $kinds]
@@ -478,7 +515,7 @@ proc port_align {report} {
                 set gclk [odb::dbNet_create $block ${base}_net]
                 $gclk setSigType CLOCK
                 [$copy findITerm CLK] connect $feed
-                [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
+                [$copy findITerm GATE] connect [pa_enable_net [[$gate findITerm GATE] getNet]]
                 foreach pin {SCE} {
                     set it [$gate findITerm $pin]
                     if {$it ne "NULL" && [$it getNet] ne "NULL"} { [$copy findITerm $pin] connect [$it getNet] }

@@ -71,14 +71,16 @@ endif
 # left opens and shorts; route 5e's kept them but left its 46 new nets without a route, which the
 # round now makes again inside its incremental global route (route 5f, partition trial 7).
 ECO_ROUND ?= 0
-# Settings of round N (1 to 5): ECO_ROUND_N_REPAIR (full or size), ECO_ROUND_N_UNLOCK_RADIUS,
+# Settings of round N (1 to 6): ECO_ROUND_N_REPAIR (full or size), ECO_ROUND_N_UNLOCK_RADIUS,
 # ECO_ROUND_N_BOX_DETOURS, ECO_ROUND_N_VIEW, ECO_ROUND_N_KEEP_GUIDES, ECO_ROUND_N_ANTENNA_ROUNDS
 # (ECO_ROUND_ANTENNA_ROUNDS for rounds that set none; eco_round.tcl) and ECO_ROUND_N_SCAN_LINKS
-# (scan_links.tcl), ECO_ROUND_N_GATE_OFFSETS and ECO_ROUND_N_PORT_ALIGN (clock_offsets.tcl)
+# (scan_links.tcl; ECO_ROUND_N_SCAN_LINK_AT_DRIVER puts new link buffers beside their driver),
+# ECO_ROUND_N_GATE_OFFSETS and ECO_ROUND_N_PORT_ALIGN (clock_offsets.tcl)
 eco_round_env = ECO_ROUND_REPAIR=$(ECO_ROUND_$(1)_REPAIR) ECO_ROUND_UNLOCK_RADIUS=$(ECO_ROUND_$(1)_UNLOCK_RADIUS) \
     ECO_ROUND_BOX_DETOURS=$(ECO_ROUND_$(1)_BOX_DETOURS) ECO_ROUND_VIEW=$(ECO_ROUND_$(1)_VIEW) \
     ECO_ROUND_KEEP_GUIDES=$(ECO_ROUND_$(1)_KEEP_GUIDES) ECO_ROUND_SCAN_LINKS=$(ECO_ROUND_$(1)_SCAN_LINKS) \
     ECO_ROUND_GATE_OFFSETS=$(ECO_ROUND_$(1)_GATE_OFFSETS) ECO_ROUND_PORT_ALIGN=$(ECO_ROUND_$(1)_PORT_ALIGN) \
+    SCAN_LINK_AT_DRIVER=$(ECO_ROUND_$(1)_SCAN_LINK_AT_DRIVER) \
     $(if $(ECO_ROUND_$(1)_ANTENNA_ROUNDS),ECO_ROUND_ANTENNA_ROUNDS=$(ECO_ROUND_$(1)_ANTENNA_ROUNDS))
 ECO_SHIFT_SDC ?= $(wildcard $(FEC_ROOT)/constraints/$(LEVEL)_shift.sdc)
 export ECO_CLOCK_SLEW ?= 0.18
@@ -91,7 +93,7 @@ $(FLOW_OUT)/5_4_eco.odb: $(FLOW_OUT)/5_3_eco.odb $(FLOW_DIR)/eco_round.tcl $(FLO
 	FLOW_INPUT=$(FLOW_OUT)/5_4_eco_repair.odb FLOW_STEP=route $(call eco_round_env,1) $(if $(ECO_SHIFT_SDC),FLOW_SDC=$(ECO_SHIFT_SDC)) \
 	    $(OPENROAD) $(FLOW_DIR)/eco_round.tcl > $(FLOW_OUT)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_OUT)/5_4_eco.log; exit 1; }
 
-# Later rounds (ECO_ROUND = 2 to 5) repair what the round before left: its router reroutes nets
+# Later rounds (ECO_ROUND = 2 to 6) repair what the round before left: its router reroutes nets
 # beside the changed ones, some of which come out longer, and its own new nets take their
 # placement estimate until they are routed. A round repairs with the resizer unless the level
 # sets ECO_ROUND_N_REPAIR = size for it (eco_size.tcl: resizing only, no new net).
@@ -108,8 +110,9 @@ $(eval $(call eco_round_rule,5_4_eco,5_5_eco,2))
 $(eval $(call eco_round_rule,5_5_eco,5_6_eco,3))
 $(eval $(call eco_round_rule,5_6_eco,5_7_eco,4))
 $(eval $(call eco_round_rule,5_7_eco,5_8_eco,5))
+$(eval $(call eco_round_rule,5_8_eco,5_9_eco,6))
 
-ECO_LAST = $(word $(ECO_ROUND),5_4_eco 5_5_eco 5_6_eco 5_7_eco 5_8_eco)
+ECO_LAST = $(word $(ECO_ROUND),5_4_eco 5_5_eco 5_6_eco 5_7_eco 5_8_eco 5_9_eco)
 FINAL_INPUT = $(FLOW_OUT)/$(if $(filter 0,$(ECO_ROUND)),5_3_eco,$(ECO_LAST)).odb
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FINAL_INPUT) $(FLOW_DIR)/finish.tcl $(SHARED)
 	FLOW_INPUT=$< $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/6_final.log 2>&1 \

@@ -104,6 +104,11 @@ proc scan_link_split {margin prefix} {
             set old_net $up
         }
         lassign [$inst getLocation] x y
+        # Beside the root's driver, so that the driver's net takes a stub and the buffer the wire
+        set root_driver [$net getFirstOutput]
+        if {$root_driver ne "NULL" && $root_driver ne "" && [info exists ::env(SCAN_LINK_AT_DRIVER)] && $::env(SCAN_LINK_AT_DRIVER) eq "1"} {
+            lassign [[$root_driver getInst] getLocation] x y
+        }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         incr split
@@ -204,15 +209,26 @@ proc scan_link_pull {distance_um} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || $driver eq ""} continue
         set from [$driver getInst]
-        if {![string match sg13g2_dlygate* [[$from getMaster] getName]]} continue
-        if {[scan_link_net_loads $net] != 1} continue
+        set from_master [[$from getMaster] getName]
+        # Beside a delay cell that feeds it alone, or beside the register or gate that drives the
+        # link's net: a buffer at the SCD pin hangs its wire on that driver's net (top trial 29:
+        # two bank scheduler registers at 610 fF against 600 with a link buffer far off).
+        if {[string match sg13g2_dlygate* $from_master]} {
+            if {[scan_link_net_loads $net] != 1} continue
+        } elseif {[regexp {^sg13g2_(buf|inv)} $from_master]} {
+            continue
+        }
         lassign [$from getLocation] fx fy
         lassign [$inst getLocation] x y
         set d [expr {(abs($fx - $x) + abs($fy - $y)) / 1000.0}]
         if {$d < $distance_um} continue
         $inst setLocation $fx $fy
         $inst setPlacementStatus PLACED
-        puts [format "Scan link %s beside its delay cell %s (%.0f um away)" [$inst getName] [$from getName] $d]
+        # The buffer now drives the wire that the delay cell drove, and the round's sizing still
+        # reads that wire's old extraction, so it takes a buf_4 here (drive for about 0.6 pF).
+        set strong [[ord::get_db] findMaster sg13g2_buf_4]
+        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} { $inst swapMaster $strong }
+        puts [format "Scan link %s beside its driver %s (%.0f um away)" [$inst getName] [$from getName] $d]
         incr pulled
     }
     return $pulled

@@ -223,7 +223,7 @@ export DRT_ANTENNA_ROUNDS = 0
 # 1 h 25 min at 8 threads (runs/top_trial_16.rst). That round ran before eco_size.tcl learnt the
 # SRAM inputs' own slew limit.
 export ECO_FULL = 0
-export ECO_ROUND = 5
+export ECO_ROUND = 6
 ECO_ROUND_1_REPAIR = size
 ECO_ROUND_1_VIEW = signoff
 ECO_ROUND_1_UNLOCK_RADIUS = 10
@@ -285,3 +285,16 @@ ECO_ROUND_5_KEEP_GUIDES = 1
 ECO_ROUND_5_SCAN_LINKS = 1
 ECO_ROUND_5_ANTENNA_ROUNDS = 3
 ECO_ROUND_5_PORT_ALIGN = 1
+# The sixth round resizes once more and moves link buffers beside the registers that drive their
+# nets, and gate copies' enables ahead of a buffer at the fanout limit (top trial 29 after the
+# fifth round: setup -0.007 ns on one endpoint, every hold and clock item passing, two registers
+# at 610 fF against 600 and nine gates on one buf_8).
+ECO_ROUND_6_REPAIR = size
+ECO_ROUND_6_VIEW = signoff
+ECO_ROUND_6_UNLOCK_RADIUS = 10
+ECO_ROUND_6_BOX_DETOURS = 1
+ECO_ROUND_6_KEEP_GUIDES = 1
+ECO_ROUND_6_SCAN_LINKS = 1
+ECO_ROUND_6_SCAN_LINK_AT_DRIVER = 1
+ECO_ROUND_6_ANTENNA_ROUNDS = 3
+ECO_ROUND_6_PORT_ALIGN = 1
