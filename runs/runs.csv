@@ -52,3 +52,4 @@ top-trial-25,fec_top,"trial 24's flow with ABC's speed script (ABC_AREA = 0 in a
 top-trial-27a,fec_top,"fourth routed round: size repair with clock offsets at clock gates and a leaf buffer (clock_offsets.tcl of d356d74's first form; 6 threads) on top-trial-24-eco3, own build folder",repair (route session stopped),+0.037 (round's own view),--,--,--,not routed,"62,622","143 of 163 gates with a failing input took delay cells (0.12 to 0.73 ns); settings went into trial 28",top_trial_16.rst
 top-trial-27b,fec_top,"as 27a with the full repair (6 threads)",repair (route session stopped),-0.067 (round's own view),-0.176,+0.051,--,not routed,"62,622","75 buffers; stopped for 27a's size repair",top_trial_16.rst
 top-trial-28,fec_top,"fourth routed round: size repair, clock offsets at clock gates, port registers aligned, leaf buffer (clock_offsets.tcl and eco_round.tcl of d356d74; 6 and 7 threads) on top-trial-24-eco3, own build folder","GDS; sign-off groups (--only); no drc, lvs or levels",-0.666 (sign-off),-22.3,-0.028 (sign-off; shift fast),0,"0 (flow); drc not run","62,622","79 setup endpoints; core_clk port skew and clock-pin slew pass; scan_clk port skew 1.392 ns; fanout 9, 395 fF and one 2.618 ns slew from the round's scan links",top_trial_16.rst
+top-trial-29,fec_top,"fifth routed round: size repair, chains' first registers aligned, round 4's link buffers moved (eco_round.tcl, clock_offsets.tcl and scan_links.tcl of 94893c8 with unique names; 8 and 10 threads) on top-trial-28, own build folder","GDS; sign-off groups (--only); no drc, lvs or levels",-0.007 (sign-off),-0.007,+0.001 (sign-off; every hold passes),0,"0 (flow); drc not run","62,622","1 setup endpoint; every clock item passes; 2 registers at 610 fF against 600, a fanout of 9",top_trial_16.rst
