@@ -14,18 +14,18 @@ fec_part,setup_slack_ns,0.154032
 fec_part,synth_cells,35997
 fec_part,timed_endpoints,24576
 fec_part,wire_length_um,4.5926e+06
-fec_top,bench_cycles,38314
-fec_top,bench_top_bytes_per_kcycle,3301
-fec_top,cell_area_um2,1.6124e+06
+fec_top,bench_cycles,38305
+fec_top,bench_top_bytes_per_kcycle,3303
+fec_top,cell_area_um2,2.00313e+06
 fec_top,core_area_um2,1.72699e+07
 fec_top,die_area_um2,1.75226e+07
-fec_top,excepted_endpoints,12542
-fec_top,exceptions,14
-fec_top,hold_slack_ns,-3.15252
+fec_top,excepted_endpoints,12748
+fec_top,exceptions,16
+fec_top,hold_slack_ns,-0.087613
 fec_top,max_delays_ns,8.47
 fec_top,period_ns,8.47
-fec_top,power_mw,136.195
-fec_top,setup_slack_ns,-5.93191
+fec_top,power_mw,280.704
+fec_top,setup_slack_ns,0.094113
 fec_top,synth_cells,129535
-fec_top,timed_endpoints,38961
-fec_top,wire_length_um,1.77049e+07
+fec_top,timed_endpoints,41092
+fec_top,wire_length_um,1.65909e+07
