@@ -44,7 +44,14 @@ size round that takes the shift mode's delay cells off the functional side of th
 item and drc still passing (lvs and levels pass once the partition is signed off again from the sign-off clone's own build folder). Setup (the address generator's base-to-write paths across
 clock gates on different taps) and core_clk port skew (0.848 ns against 0.5) stay open, so the
 top is not closed; a fourth round with the full repair strung 37 rebuffer cells in series on one
-path (-1.612 ns, design review B18) and is not kept. The table below gives each target
+path (-1.612 ns, design review B18) and is not kept. Three more rounds on that layout (design
+review B19 and B20: clock offsets at 143 clock gates from slack, port registers brought to their
+clock's mean, then two size rounds that also move scan-link buffers; top-trial-30) bring the top to
+its best sign-off so far, a full `signoff run signoff/fec_top.toml --record` (d6558a1,
+runs/top_trial_30_signoff.txt): SIGNOFF FAIL with 26 groups passing, setup +0.094 ns, every
+functional hold, electrical and clock item, lvs and levels passing; open are shift-mode hold on 4
+scan links (-0.088 ns), the gate-level test_mode runs and one TopMetal1 spacing fault. These rounds
+ran on one layout across flow versions, not from the floorplan in one go. The table below gives each target
 against what has been measured, with the commit and run behind each figure; `signoff/pending`
 lists every open item with its reason.
 
@@ -61,7 +68,7 @@ and fill are not drawn). The routed top of make-signoff-1 is in `runs/fec_top_ma
 make-signoff-1 reproduced, 1,412 x 1,002 um, the buffer SRAM at the north edge) in
 `runs/fec_part_route4.png`. The partition of the staged buffer's RTL, routed in part-trial-7, is in
 `runs/fec_part_trial_7.png`, and the routed top of top-trial-24-eco3 (macros, trunk and the core
-rows, which fill covers) in `runs/fec_top_trial_24_eco3.png`.
+rows, which fill covers) in `runs/fec_top_trial_24_eco3.png`, and of top-trial-30 in `runs/fec_top_trial_30.png`.
 
 ## Status
 
@@ -114,6 +121,7 @@ from the flow's own reports or the project's scripts.
 | top sign-off groups, top-trial-24 (the top's flow of def5437 from its floorplan: bank port registers, gates split by cluster, sizing at global route, one size round with guides kept) | pass | hold passes in both modes at every corner (functional +0.048 ns fast, shift +0.042 ns fast); every electrical item passes (no slew or capacitance pin); lvs passes every item and levels passes (the partition's own passing run on the same GDS); setup -1.066 ns on 1,808 endpoints (open); 7 clock pins over 150 ps (worst 194.7 ps); port skew core_clk 0.850 ns slow (open), dmt_clk 0.130 ns; 42 antenna nets (open); routing, ir, power, grid, equiv, structure, placement, macros, corners, parasitics pass; drc clean (every item passes, 63 min at 4 jobs) | top-trial-24-eco1 (def5437; `signoff run signoff/fec_top.toml --only` from a clone of def5437; runs/top_trial_16.rst, runs/top_trial_24_signoff.txt) |
 | top sign-off groups, top-trial-24-eco3 (trial 24 after a second routed round with the full repair and a third that only resizes, takes the shift mode's delay cells off the functional side of the scan links and gives those links a buffer of their own) | pass | setup -0.551 ns on 301 endpoints, 43.8 ns in all (open; -1.066 ns on 1,808 after the first round); every hold check passes (+0.050 ns, shift fast); every electrical item passes; no antenna net (42 after the first round); 7 clock pins over 150 ps (194.7 ps); port skew core_clk 0.848 ns slow (open); routing, ir, power, grid, equiv, structure, placement, macros, corners, parasitics pass; lvs (11 of 11 items) and levels pass in a run of their own after the partition's run from the clone's own build folder (SIGNOFF PASS, 30 groups); drc clean (every item passes, 60 min at 4 jobs). A fourth round (top-trial-24-eco4, full repair again) read -1.612 ns on 155 endpoints, a chain of 37 rebuffer cells on its worst path, and is not kept | top-trial-24-eco3 (rounds of def5437, 310ebcc and 92ba641; `signoff run signoff/fec_top.toml --only` from a clone of 92ba641; runs/top_trial_16.rst, runs/top_trial_24_eco3_signoff.txt) |
 | top sign-off groups on the scripted trunk, detail-routed without a routed ECO (route-4 partition views) | pass | structure, placement, macros, grid, parasitics, corners pass; setup -2.915 ns on 1,704 endpoints and hold -1.167 ns (slack), 13 slew and 9 capacitance pins (electrical), 121 clock pins over 150 ps and port skew 1.162 ns (clocks), 610 antenna nets, 11 lvs faults at the partitions' south edges from route 4's old LEF (open); routing passes (run alone); drc stopped unfinished after 61 minutes, not known | top-trial-22 (6b8b695 tree, `signoff run ... --only`, runs/top_trial_16.rst) |
+| top full sign-off run, top-trial-30 (rounds 4 to 6 on top-trial-24-eco3) | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass (setup +0.094 ns, functional hold, electrical, clocks incl. port skew and clock-pin slew, lvs, levels, equiv, antenna, ir); open: shift hold -0.088 ns on 4 links, gate-level test_mode and test_mode_traffic, one TM1.b spacing fault | d6558a1, `signoff run signoff/fec_top.toml --record` (runs/top_trial_30_signoff.txt) |
 | top setup and hold, sign-off | >= 0 | setup -4.668 ns on 2,401 endpoints; functional hold -0.521 ns (bank 5's SRAM inputs); shift output hold -2.944 ns (open) | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst) |
 | top detailed route | 0 violations | top-trial-24: 0 after 10 passes, 1 h 25 min at 8 threads (117,626 after the first), 16.53 m after the round; the round's reroute 0 after 6 passes and its antenna round 0 after 9; top-trial-23: 0 after 9 passes, 1 h 24 min (115,409 after the first), 16.55 m | top-trial-24, top-trial-23 (runs/top_trial_16.rst); top-trial-22 1 h 22 min; make-signoff-1 0 after 29 passes |
 | flat timing across the hierarchy | >= 0 | boundary setup -1.787 ns (scan input into a partition's ring node), hold -0.492 ns; overall setup -4.668 ns, hold -3.211 ns (open) | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst), `checks/flat_timing.tcl` |
