@@ -148,8 +148,8 @@ clock after the pin rises, so the clock must run at release. ``ring_clk`` must a
 ``core_rst_n`` is low, because the core reset is four ring cycles long so that the ring side's
 synchronizer sees it. No order between the three resets is required: each may come alone, in
 traffic, or together with the others, with the outcome that the interface description gives.
-While ``core_rst_n`` is low and for the two release cycles, ``in_ready`` and ``out_valid`` are 0.
-With ``test_mode`` = 1 the reset synchronizers are bypassed.
+While ``core_rst_n`` is low and for three cycles after it rises, ``in_ready`` and ``out_valid``
+are 0. With ``test_mode`` = 1 the reset synchronizers are bypassed.
 
 Scan and test
 -------------
@@ -171,8 +171,8 @@ all 20 chains       36,563       make-signoff-1, ``checks/scan_shift.sh``
 =================== ============ =========================================
 
 Every scan flop's scan enable traces back to ``scan_en`` (``checks/scan_enable.py``). Clock
-gates take ``scan_en | test_mode`` as their test enable, so in test mode every gate is open and
-capture does not exercise the gates' enables (``test_mode_traffic`` in the list below).
+gates take ``scan_en`` alone as their test enable, so with ``test_mode`` = 1 and ``scan_en`` = 0
+the gates follow their functional enables and capture exercises them.
 
 Power
 -----
@@ -241,29 +241,54 @@ rests on a typical-only model. These figures rest on abstract models and are est
 Listed misses and known limits
 ------------------------------
 
-``signoff/pending`` holds every open item with its figure. These matter to the chip team:
+``signoff/pending`` holds every open item with its figure and cause, and each is listed here.
 
 ================================== ===============================================================
 Item                               Figure, run
 ================================== ===============================================================
 Region size (design review R10)    the row layout takes D x ceil((I-1)/2) bytes a path, (I-1)/2
-                                   more than the requirement's (I-1)(D-1)/2 for odd I; 16 paths at
-                                   I = 254, D = 25 need 50,608 bytes and do not fit
+                                   more than the requirement's (I-1)(D-1)/2 for odd I, so 16 paths
+                                   at I = 254, D = 25 need 50,608 bytes and do not fit
 Region growth (design review R11)  a path grows only into free space right after its region, and
                                    nothing compacts regions, so some legal mixes cannot change
                                    depth in traffic
-Partition rate                     956 bytes per kilocycle for one path alone at N = 255,
-                                   R = 16, and 999 for four aligned paths at R = 2, against 1,000
-Test mode traffic                  every clock gate is open in test mode
-Setup, top                         -4.668 ns on 2,401 endpoints (make-signoff-1)
-Hold, top                          -0.521 ns at bank 5's SRAM inputs; shift-mode output hold
-                                   -2.944 ns on ``tone_out`` (make-signoff-1)
-Setup and shift hold, partition    -0.468 ns and -0.082 ns (make-signoff-1, as route-4)
-Clock tree                         far outside the budget, see Clocks (make-signoff-1)
-Flat timing                        boundary setup -1.787 ns on ``scan_in`` into each ring node's
-                                   first chain flop, a ``core_clk`` to ``ring_clk`` link bounded
-                                   at 8.47 ns; boundary hold -0.492 ns (make-signoff-1)
-Antenna, top                       2,780 nets over the ratio (make-signoff-1)
-LVS and DRC at the partitions'     8 LVS faults and one Metal4 marker where top wiring meets a
-edges                              partition's metal inside the LEF's margin (make-signoff-1)
+Partition burst rate               880 bytes per kilocycle against 1,000 in case ``p_stall`` of
+                                   the partition bench, where paths 0 to 2 end N = 20, R = 16
+                                   codewords together and one-byte beats of paths 0 and 3 (N = 6,
+                                   R = 2) follow, so the four-entry syndrome queue fills. Full
+                                   rate there needs about 12 queue entries and 16 result slots
+Partition run time                 the partition routes at its frozen outline with no violation,
+                                   but its detailed route takes 4 h 15 min, and its part of
+                                   ``make signoff`` (about 7 h) has not run end to end (partition
+                                   trial 7)
+Mutant survivors                   both bars pass at both levels (fec_part 30 of 30 and 18 of 20,
+                                   fec_top 29 of 30 and 19 of 20), with two survivors at each
+                                   level that no legal input shows at the ports
+SRAM clock offsets                 buffer SRAM -1.193 and -1.221 ns (within plan), but its port
+                                   registers spread 0.159 and 0.166 ns against 0.10 (partition
+                                   trial 7 after three rounds). Banks -0.470 to -1.883 ns, 3 of 12
+                                   within plan, and bank 5's inputs miss hold by 0.480 ns at the
+                                   fast corner (make-signoff-1)
+Global route, top                  530 tracks of overflow in make-signoff-1, none from top trial
+                                   16 on
+Clock tree, top                    top flops 4.448 to 5.870 ns against 2.30 to 2.85 ns and
+                                   partition pins 2.295 to 3.635 ns against 1.00 +-0.03 ns
+                                   (make-signoff-1). At global route, registers at 2.52, 2.74 and
+                                   3.11 ns (p10, p50, p90), latest 3.66 ns, and partition pins at
+                                   1.828 to 1.844 ns, estimates (top trial 24)
+Clock tree, partition              flops 1.567 to 2.104 ns, skew 0.538 ns, against the budget's
+                                   1.80 ns and 0.45 ns (partition trial 7 after three rounds)
+Flat timing                        setup -4.668 ns and hold -3.211 ns overall. Boundary setup
+                                   down to -1.787 ns on ``scan_in`` into each ring node's first
+                                   chain flop, a ``core_clk`` to ``ring_clk`` link bounded at
+                                   8.47 ns, and boundary hold -0.492 ns (make-signoff-1)
+Routed ECO rounds                  the rounds of both levels ran stage by stage across flow
+                                   versions, not in one ``make signoff``, and a third partition
+                                   round with the full repair crashes inside the resizer
+Shift hold, top                    -0.088 ns on 4 scan links at the fast corner (top trial 30)
+Gate-level test mode runs, top     ``test_mode`` and ``test_mode_traffic`` fail on both netlists
+                                   and pass on the RTL, cause not found (top trial 30)
+TopMetal1 spacing, top             one TM1.b marker, and two spacing violations in the routing
+                                   check, between ``VDD`` and a scan link net at (2532.9, 1006.2)
+                                   um (top trial 30)
 ================================== ===============================================================

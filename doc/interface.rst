@@ -22,10 +22,11 @@ dmt_rst_n      in    async      active low; clears the tone pipeline
 ring_rst_n     in    async      active low; clears the ring side of every ring node
 ============== ===== ========== ==================================================================
 
-Each reset is asserted asynchronously in its own domain and released two edges of that
-domain's clock after the pin rises. Minimum assertion lengths are given in the specification,
-section "Resets". While ``core_rst_n`` is low (and for the two release cycles) ``in_ready`` is 0,
-``out_valid`` is 0 and no partition takes a ``dl_`` beat.
+Each reset is asserted asynchronously in its own domain and released two edges of that domain's
+clock after the pin rises. Minimum assertion lengths are given in the specification, section
+"Resets". ``in_ready`` is 0 while ``core_rst_n`` is low and for three cycles after it rises, so
+the first beat is taken at the fourth ``core_clk`` edge after the rise at the earliest. Over the
+same time ``out_valid`` is 0 and no partition takes a ``dl_`` beat.
 
 Input stream (west edge, core_clk)
 ----------------------------------
@@ -64,8 +65,11 @@ Beats are always full. A path's bytes are packed across codeword boundaries, so 
 the end of one codeword and the start of the next; at most one codeword ends in a beat because
 N-R is at least 4. While ``out_ready`` is 0 the beat and its status are held. When all four
 partitions offer a beat, ``out_merge`` takes them in turn, one partition per cycle, so the
-output runs without bubbles. Back-pressure reaches the input through the partitions' credits
-only; a stalled output never drops a byte.
+output runs without bubbles. After a stall, the beats that ``out_merge`` holds when
+``out_ready`` rises (at most two) leave first, and the turn goes on after the partition of the
+last of them. For example, with only partition 2 offering while ``out_ready`` is 0 and then all
+four, the port gives partitions 2, 2, 3, 0, 1, and so on after the release. Back-pressure
+reaches the input through the partitions' credits only; a stalled output never drops a byte.
 
 Tone bus (dmt_clk)
 ------------------
@@ -107,8 +111,8 @@ write the packet leaves with its data unchanged. For a read the packet leaves wi
 the previous accepted read of that node (0 after a ring reset), so a host reads a register by
 sending the read twice and taking the second answer. A transfer takes at most 8 ``ring_clk``
 cycles; the node is busy until it ends. A read of address 0xFF is answered at once from the
-ring side with ``NODE_STAT`` and starts no transfer; a write to 0xFF is acknowledged and
-ignored.
+ring side with ``NODE_STAT``, starts no transfer and leaves the read data that the next read
+returns unchanged. A write to 0xFF is acknowledged and ignored.
 
 Reset of a ring node
 ~~~~~~~~~~~~~~~~~~~~
@@ -178,46 +182,60 @@ Top registers (node 0)
 
 Path p (0 to 15) has its registers at 8p + k.
 
-======= ============ ====== ============================================================================
-k       Name         Access Fields
-======= ============ ====== ============================================================================
-0       PATH_CFG     RW     [7:0] I (1 to 255), [16:8] D (1 to 511), [31:24] DINV with D x DINV = 1 mod I
-1       PATH_BASE    RW     [15:0] first byte address of the path's region (0 to 49,151)
-2       PATH_CTRL    RW     [0] EN; a rise of EN restarts the path with empty delay lines
-3       PATH_STAT    R      [15:0] input block counter, [16] reconfiguration armed for this path,
-                            [17] draining
-======= ============ ====== ============================================================================
+======= ============ ====== ========== =================================================================
+k       Name         Access Reset      Fields
+======= ============ ====== ========== =================================================================
+0       PATH_CFG     RW     0x00000101 [7:0] I (1 to 255), [16:8] D (1 to 511), [31:24] DINV, the
+                                       inverse of D modulo I (0 to I-1)
+1       PATH_BASE    RW     0x00000000 [15:0] first byte address of the path's region (0 to 49,151)
+2       PATH_CTRL    RW     0x00000000 [0] EN; a rise of EN restarts the path with empty delay lines
+3       PATH_STAT    R      0x00000000 [15:0] input block counter, from 0 again at the path's first beat
+                                       after EN rises, [16] reconfiguration armed for this path from the
+                                       arm until the drain starts, [17] draining from then until the
+                                       restart
+======= ============ ====== ========== =================================================================
 
-======= ============ ====== ============================================================================
-Address Name         Access Fields
-======= ============ ====== ============================================================================
-0x80    RCFG_CFG     RW     [3:0] path, [16:8] new D, [31:24] new DINV
-0x81    RCFG_ARM     RW     write: [15:0] block number K, arms the change; read: [15:0] K, [16] armed
-0xFF    NODE_STAT    R      [0] DROPPED, cleared by the read
-======= ============ ====== ============================================================================
+======= ============ ====== ========== =================================================================
+Address Name         Access Reset      Fields
+======= ============ ====== ========== =================================================================
+0x80    RCFG_CFG     RW     0x00000100 [3:0] path, [16:8] new D, [31:24] new DINV (as in ``PATH_CFG``)
+0x81    RCFG_ARM     RW     0x00000000 write: [15:0] block number K, arms the change; read: [15:0] K,
+                                       [16] armed from the arm until the restart
+0xFF    NODE_STAT    R      0x00000001 [0] DROPPED, cleared by the read
+======= ============ ====== ========== =================================================================
 
-The region of path p is ``D x ceil((I-1)/2)`` bytes from ``PATH_BASE`` (none when D = 1). The
-host must keep the regions of enabled paths apart and below 49,152. ``PATH_CFG`` and
-``PATH_BASE`` must not be written while the path's EN is 1; such a write takes effect at once
-and leaves that path's data undefined, and, if it moves the region onto another path's, that
-path's data too. A depth change during traffic goes through ``RCFG_CFG`` and ``RCFG_ARM``.
+Reset values are taken on ``core_rst_n``, except that of ``NODE_STAT``, which is taken on
+``ring_rst_n``. The region of path p is ``D x ceil((I-1)/2)`` bytes from ``PATH_BASE`` (none when
+D = 1). The host must keep the regions of enabled paths apart and below 49,152. ``PATH_CFG`` and
+``PATH_BASE`` must not be written while the path's EN is 1. A ``PATH_BASE`` write takes effect at
+once and leaves that path's data undefined, and, if it moves the region onto another path's,
+that path's data too. A ``PATH_CFG`` write takes effect at once and leaves undefined that path's
+data and every byte that the other paths hold while it stays enabled. A depth change during
+traffic goes through ``RCFG_CFG`` and ``RCFG_ARM``, and it writes its new D and DINV into
+``PATH_CFG`` at the restart.
 
 Partition registers (node p+1)
 ------------------------------
 
 Local path q (0 to 3) has its registers at 8q + k.
 
-======= ============ ====== ============================================================================
-k       Name         Access Fields
-======= ============ ====== ============================================================================
-0       CW_CFG       RW     [7:0] N (R+4 to 255), [12:8] R (0, 2, ..., 16), [16] EN
-1       CW_COUNT     R      codewords decoded, 16 bits, saturating
-2       ERR_COUNT    R      errors located (sum of ``cw_status[3:0]``), 16 bits, saturating
-3       FAIL_COUNT   R      uncorrectable codewords, 16 bits, saturating
-======= ============ ====== ============================================================================
+======= ============ ====== ========== =================================================================
+k       Name         Access Reset      Fields
+======= ============ ====== ========== =================================================================
+0       CW_CFG       RW     0x00000000 [7:0] N (R+4 to 255), [12:8] R (0, 2, ..., 16), [16] EN
+1       CW_COUNT     R      0x00000000 codewords that ended, R = 0 included, 16 bits, saturating
+2       ERR_COUNT    R      0x00000000 errors located (sum of ``cw_status[3:0]``), 16 bits, saturating
+3       FAIL_COUNT   R      0x00000000 uncorrectable codewords, 16 bits, saturating
+======= ============ ====== ========== =================================================================
 
 ``NODE_STAT`` is at 0xFF as at the top. The counters clear on core reset and when EN rises.
-``CW_CFG`` must not change while EN is 1.
+While EN is 1, ``CW_CFG`` may only be written to clear EN, with N and R unchanged. When EN falls
+inside a codeword, that codeword ends there, and its data bytes so far leave as one codeword
+whose bytes and status are undefined. A path's output stays one packed byte stream across
+changes of EN. For example, with N = 68 and R = 12, if EN falls after 47 bytes of the fourth
+codeword, the first beat after the next rise holds the cut codeword's last three bytes
+(``out_last`` bit 2) and then the new stream's first byte. Bytes for a path whose EN is 0 are
+dropped, and their beats still return credits.
 
 Where requests meet
 -------------------
@@ -226,14 +244,14 @@ Where requests meet
 Case                                             Outcome
 ================================================ ==================================================================
 Two reads of one beat in one 64-bit word         merged into one access, no stall
-Reads of one beat in different words of one bank one extra cycle for each extra word, ``in_ready`` 0 meanwhile
+Reads of one beat in different words of one bank one read cycle for each word in the bank with the most words
 Read and write of one location in one byte slot  the read returns the old byte, then the write lands
 Read of a location written earlier in the beat   the byte comes from that write (forwarding), not from the bank
   or in a beat still in flight
 Read of a location whose write is queued         the byte comes from the youngest matching queue entry, which
                                                  the read frees
-Write queue of a bank full                       ``in_ready`` 0 until an entry drains in a cycle without a read
-                                                 on that bank
+Write queue of a bank full                       the beat waits until an entry drains in a cycle without a read
+                                                 on that bank, and its writes enter in the next cycle
 No credit for the tag's partition                ``in_ready`` 0; the beat is taken once a credit returns
 ``out_ready`` 0                                  beat and status held; the partitions fill their buffers and stop
                                                  returning credits; nothing is dropped
