@@ -14,7 +14,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 .PHONY: ci test-model test-checks cases model bench bench-part bench-top mutants mutants-part \
         mutants-top flow handoff handoff-views signoff clean
 
-ci: test-model test-checks bench mutants flow
+ci: test-model test-checks bench bench-unit mutants flow
 
 # Reference model
 test-model:
@@ -39,6 +39,17 @@ bench-part:
 
 bench-top:
 	signoff run signoff/fec_top.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/fec_top.bench
+
+# Unit bench of the ring node, in Icarus
+UNIT_OUT ?= build/unit
+.PHONY: bench-unit
+bench-unit:
+	mkdir -p $(UNIT_OUT)
+	iverilog -g2012 -o $(UNIT_OUT)/ring_node_tb.vvp -s ring_node_tb tb/unit/ring_node_tb.sv rtl/ring_node.sv \
+	    rtl/sync_2ff.sv rtl/rst_sync.sv
+	timeout 600 vvp -n $(UNIT_OUT)/ring_node_tb.vvp > $(UNIT_OUT)/ring_node_tb.log; status=$$?; \
+	    cat $(UNIT_OUT)/ring_node_tb.log; \
+	    [ $$status = 0 ] && grep -qx 'PASS ring_node_tb' $(UNIT_OUT)/ring_node_tb.log
 
 # Mutants, from the first landing whose benches pass
 mutants: mutants-part mutants-top
@@ -81,7 +92,7 @@ PART_OUT = $(FLOW_BUILD)/fec_part
 TOP_OUT = $(FLOW_BUILD)/fec_top
 SIGNOFF_STEPS = signoff_fec_part signoff_fec_top clock_tree_fec_part clock_tree_fec_top \
     hold_buffer_area_fec_part hold_buffer_area_fec_top tm2_spacing_fec_top ir_sum flat_timing \
-    bank_read_latency four_state_reset scan_shift_fec_part scan_shift_fec_top \
+    bank_read_latency burst_rate four_state_reset scan_shift_fec_part scan_shift_fec_top \
     scan_enable_fec_part scan_enable_fec_top skew_schedule hold_buffers
 
 define step
@@ -116,6 +127,7 @@ signoff: handoff
 	    CHECK_PART_NETLIST=$(SIGNOFF_OUT)/fec_part/layout/final.v CHECK_TOP_SPEF_DIR=$(SIGNOFF_OUT)/fec_top/parasitics \
 	    CHECK_PART_SPEF_DIR=$(SIGNOFF_OUT)/fec_part/parasitics CHECK_THREADS=$(THREADS) sta -no_splash -exit checks/flat_timing.tcl)
 	$(call step,bank_read_latency,CHECK_OUT=$(CHECKS_OUT)/bank_read_latency checks/bank_read_latency.sh)
+	$(call step,burst_rate,CHECK_OUT=$(CHECKS_OUT)/burst_rate checks/burst_rate.sh)
 	$(call step,four_state_reset,CHECK_OUT=$(CHECKS_OUT)/four_state checks/four_state_reset.sh fec_part fec_top)
 	$(call step,scan_shift_fec_part,CHECK_OUT=$(CHECKS_OUT)/scan_shift checks/scan_shift.sh fec_part $(PART_OUT)/6_final.v)
 	$(call step,scan_shift_fec_top,CHECK_OUT=$(CHECKS_OUT)/scan_shift checks/scan_shift.sh fec_top $(TOP_OUT)/6_final.v \

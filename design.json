@@ -86,11 +86,12 @@
       "tests/cases/t_aligned",
       "tests/cases/t_saturate",
       "tests/cases/t_full_reconfig",
-      "tests/cases/t_workload"
+      "tests/cases/t_workload",
+      "tests/cases/t_change_again"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=depths",
+      "+test=depth_changes",
       "+test=aligned",
       "+test=test_mode",
       "+test=test_mode_traffic",

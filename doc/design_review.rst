@@ -31,7 +31,7 @@ eight result slots shared by the paths (specification, "Buffer and rate").
      - I=3, D=2: the region is one location; three reads of it and one write in one beat; with reads merged the beat leaves two wrong bytes
      - high
      - ``addr_gen`` and ``bank_sched`` forward from earlier slots of the same beat and from writes in flight or queued; a forwarded read frees its queue entry
-     - ``fec_top_tb +test=depths`` (D = 2 to 5 at I = 3, 17, 255), byte for byte against the reference model; Murphi ``bank_pipe``
+     - ``fec_top_tb +test=depth_changes`` (D = 2 to 5 at I = 3, 17, 255), byte for byte against the reference model; Murphi ``bank_pipe``
      - passes (fec_top_tb depths, whose last four paths also read bytes still in the write queues; Murphi bank_pipe at seven (I, D) pairs)
    * - R2
      - four paths at N=255, R=16 complete together and nothing leaves during the array's latency, so input stalls
@@ -55,7 +55,7 @@ eight result slots shared by the paths (specification, "Buffer and rate").
      - I=3, D=2: bytes with j = I-1 and forwarded bytes have no path to the partitions
      - medium
      - 32-bit bypass lane delayed to edge 3 as the crossbar's thirteenth source
-     - ``fec_top_tb +test=depths``; bank-read latency script (not built yet)
+     - ``fec_top_tb +test=depth_changes``; bank-read latency script (not built yet)
      - passes; bank read 5 cycles in checks/bank_read_latency.sh
    * - R6
      - BM_PE=9 folds by 3, so R=16 holds the array 48 cycles while N=32 codewords arrive every 32 cycles
@@ -85,7 +85,7 @@ eight result slots shared by the paths (specification, "Buffer and rate").
      - in-place triangular addressing changes a location's byte index in an order set by powers of D modulo I, so each path needs a stored start address per byte index (about 49 kbit), which the top does not have
      - high
      - rows of D bytes that pair branch j with branch I-2-j, each a rotating circular buffer, so every address is a counter sum and no table is needed
-     - reference model layout check over all coprime (I, D) tested; ``+test=depths``
+     - reference model layout check over all coprime (I, D) tested; ``+test=depth_changes``
      - open: (I-1)/2 bytes a path above the requirement (signoff/pending)
    * - R11
      - two extents per path cannot place every legal depth change once holes lie between live regions

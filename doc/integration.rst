@@ -287,8 +287,17 @@ Routed ECO rounds                  the rounds of both levels ran stage by stage 
                                    round with the full repair crashes inside the resizer
 Shift hold, top                    -0.088 ns on 4 scan links at the fast corner (top trial 30)
 Gate-level test mode runs, top     ``test_mode`` and ``test_mode_traffic`` fail on both netlists
-                                   and pass on the RTL, cause not found (top trial 30)
+                                   of top trial 30, which carry the synthesis of make-signoff-1,
+                                   whose clock gates were open in test mode. A synthesis of the
+                                   current RTL passes them
 TopMetal1 spacing, top             one TM1.b marker, and two spacing violations in the routing
                                    check, between ``VDD`` and a scan link net at (2532.9, 1006.2)
                                    um (top trial 30)
+Clock-gate offsets, top            the top closes setup only with 148 offsets at clock gates
+                                   (0.105 to 0.914 ns, top trial 28) that are not in the planned
+                                   schedule, so their registers count as unscheduled. The clock
+                                   tree check has not run on top trial 30
+Partition burst runs               829 bytes per kilocycle when each path takes 16 beats in a
+                                   row after its codeword ends (N = 255, R = 2), and 997 with 8
+                                   beats at R = 6 (``checks/burst_rate.sh``)
 ================================== ===============================================================

@@ -40,7 +40,11 @@ in_data    in    32    four consecutive line bytes of one path, the earliest in 
 in_tag     in    4     latency path 0 to 15; paths 4p to 4p+3 are decoded by partition p
 ========== ===== ===== ==========================================================================
 
-A beat for a path whose ``PATH_CTRL.EN`` is 0 is taken and dropped. ``in_ready`` is 0 in a
+``PATH_CTRL.EN`` acts on a beat in the cycle in which ``in_ready`` takes it. A beat taken while
+EN is 0 is dropped whatever EN is later, and a beat taken while EN is 1 is processed even if EN
+falls before it moves on, unless its path's ``PATH_CFG`` or ``PATH_BASE`` is written first, in
+which case it is dropped (a beat taken in the cycle of that write counts as taken before it). The
+restart that a rise of EN starts begins with the path's first beat taken after the rise. ``in_ready`` is 0 in a
 cycle in which any of these holds: core reset, the previous beat still has reads waiting on a
 bank collision, a write queue that the beat needs is full, or the partition of the tag has no
 credit left for the beat's output. ``in_ready`` may depend on ``in_tag`` (the credit check), so
@@ -125,7 +129,9 @@ reset also clears the ring side's record of the transfer, ``DROPPED`` leaves eve
 set to 1, and the first read of ``NODE_STAT`` after a ring reset returns 1. A settings register
 that a dropped write did not reach keeps its value, because ``ring_rst_n`` does not clear
 core-domain settings. For up to three ring cycles after ``core_rst_n`` falls a node can still
-take a packet (ack 1); that transfer is then dropped with ``DROPPED`` set.
+take a packet (ack 1); that transfer is then dropped with ``DROPPED`` set. A node takes nothing
+from ``ring_in`` while ``ring_rst_n`` is low, and a transfer in flight at a ring reset reaches the
+core with the address and data it was taken with, or not at all.
 
 Scan and test
 -------------
@@ -188,7 +194,9 @@ k       Name         Access Reset      Fields
 0       PATH_CFG     RW     0x00000101 [7:0] I (1 to 255), [16:8] D (1 to 511), [31:24] DINV, the
                                        inverse of D modulo I (0 to I-1)
 1       PATH_BASE    RW     0x00000000 [15:0] first byte address of the path's region (0 to 49,151)
-2       PATH_CTRL    RW     0x00000000 [0] EN; a rise of EN restarts the path with empty delay lines
+2       PATH_CTRL    RW     0x00000000 [0] EN; a rise of EN restarts the path with empty delay lines,
+                                       and a fall of EN cancels a depth change armed or draining for the
+                                       path
 3       PATH_STAT    R      0x00000000 [15:0] input block counter, from 0 again at the path's first beat
                                        after EN rises, [16] reconfiguration armed for this path from the
                                        arm until the drain starts, [17] draining from then until the
@@ -199,7 +207,8 @@ k       Name         Access Reset      Fields
 Address Name         Access Reset      Fields
 ======= ============ ====== ========== =================================================================
 0x80    RCFG_CFG     RW     0x00000100 [3:0] path, [16:8] new D, [31:24] new DINV (as in ``PATH_CFG``)
-0x81    RCFG_ARM     RW     0x00000000 write: [15:0] block number K, arms the change; read: [15:0] K,
+0x81    RCFG_ARM     RW     0x00000000 write: [15:0] block number K, arms the change with the path's I
+                                       and D at the arm; read: [15:0] K,
                                        [16] armed from the arm until the restart
 0xFF    NODE_STAT    R      0x00000001 [0] DROPPED, cleared by the read
 ======= ============ ====== ========== =================================================================
@@ -261,6 +270,9 @@ Depth change during traffic                      armed for input block K of the 
                                                  as the specification, section "Depth change", defines; other
                                                  paths are not touched
 Second ``RCFG_ARM`` while one change is armed    ignored; ``RCFG_ARM`` reads back the armed K
+``PATH_CTRL.EN`` of the changing path falls      the change is cancelled: ``RCFG_ARM[16]`` and ``PATH_STAT[17:16]``
+while its change is armed or draining            read 0, ``RCFG_CFG`` keeps its value, and the next rise of EN
+                                                 restarts the path at the depth that ``PATH_CFG`` holds
 ``RCFG_ARM`` with no ``RCFG_CFG`` write since    ignored, so an arm that a core reset cut cannot act on cleared
 the last core reset                              settings
 Ring packet to a busy node                       passed on with ack 0; the host retries

@@ -246,6 +246,35 @@ def burst_beats(rng, streams, length, lead, burst, path=1):
     return beats
 
 
+def turn_beats(streams, length, burst):
+    """Full beats with the paths in turn, except that a path whose beat holds the last byte of
+    a codeword takes the next burst beats in a row. Every path can do this."""
+    offsets = [0] * 4
+    beats = []
+    turn = 0
+    running = None
+    left = 0
+    while any(offset < len(data) for offset, data in zip(offsets, streams)):
+        if left and offsets[running] < len(streams[running]):
+            number = running
+            left -= 1
+        else:
+            left = 0
+            while offsets[turn] >= len(streams[turn]):
+                turn = (turn + 1) % 4
+            number = turn
+            turn = (turn + 1) % 4
+        size = min(4, len(streams[number]) - offsets[number])
+        chunk = streams[number][offsets[number]:offsets[number] + size]
+        before = offsets[number]
+        offsets[number] += size
+        beats.append((number, (1 << size) - 1, sum(byte << (8 * lane) for lane, byte in enumerate(chunk))))
+        if not left and before // length != offsets[number] // length:
+            running = number
+            left = burst
+    return beats
+
+
 def rate_cases(root):
     """Workloads that must run at one byte per cycle."""
     log = []
@@ -280,6 +309,14 @@ def rate_cases(root):
         parked = dl_beats(rng, [[]] + streams[1:], "round")
         fast = dl_beats(rng, [streams[0], [], [], []], "round")
         log.append(write_partition_case(root, f"p_parked_r{check_bytes}", settings, streams, parked + fast))
+
+    # every path takes beats in a row right after each of its codeword ends
+    for check_bytes, burst in ((2, 16), (6, 8)):
+        rng = random.Random(170 + check_bytes)
+        settings = [(255, check_bytes)] * 4
+        streams = [stream(rng, 255, check_bytes, 13, lambda index: 0) for _ in range(4)]
+        log.append(write_partition_case(root, f"p_burst{burst}_r{check_bytes}", settings, streams,
+                                        turn_beats(streams, 255, burst)))
     return log
 
 
@@ -433,7 +470,7 @@ def packet_word(packet):
     return (write << 44) | (node << 40) | (address << 32) | data
 
 
-def write_top_case(root, name, paths, order, events=(), rates=False):
+def write_top_case(root, name, paths, order, events=(), rates=False, first=()):
     by_tag = {path.tag: path for path in paths}
     spans = sorted((path.base, path.base + path.region) for path in paths)
     if any(end > start for (_, end), (start, _) in zip(spans, spans[1:])):
@@ -448,7 +485,7 @@ def write_top_case(root, name, paths, order, events=(), rates=False):
     if any(taken[tag] != len(by_tag[tag].words) for tag in by_tag):
         raise ValueError(f"{name}: order does not match the beat counts")
 
-    packets = setup_packets(paths)
+    packets = list(first) + setup_packets(paths)
     block = run(packets, beats, events)
 
     # events act with margin and one at a time
@@ -562,6 +599,8 @@ def top_cases(root):
              for tag, (i, d, n, r) in enumerate(settings)]
     place(paths, start=64, gap=512)
     log.append(write_top_case(root, "t_workload", paths, single_phase(rng, paths)))
+
+    log.append(change_again(root))
     return log
 
 
@@ -628,6 +667,58 @@ def full_reconfig(root):
         events.append((index, (1, 0, RCFG_CFG, rcfg_cfg(path.tag, new_depth, path.interleaving))))
         events.append((index, (1, 0, RCFG_ARM, block)))
     return write_top_case(root, "t_full_reconfig", ordered, order, events)
+
+
+def change_again(root):
+    """Path 5 gets D=11 after RCFG_CFG has named it at D=2, and an arm alone changes it to D=5.
+    Path 3 changes from D=2 to D=5, and a later arm alone changes it again at D=5."""
+    rng = random.Random(206)
+    later = TopPath(5, 21, 11, 21, 4, changes=[(5, 0)])
+    again = TopPath(3, 21, 2, 21, 4, changes=[(5, 0), (5, 0)])
+    place([again, later], start=3000, gap=500)
+    first = [(1, 0, 8 * later.tag + PATH_CFG, path_cfg(21, 2)), (1, 0, RCFG_CFG, rcfg_cfg(later.tag, 5, 21))]
+
+    # the two paths beat for beat, then path 3 alone
+    together = 700
+    alone = 2200
+    order = merge([{later.tag: together, again.tag: together}, {again.tag: alone}])
+
+    def position(tag, index):
+        return 4 * order[:index].count(tag)
+
+    def beat_of(tag, line_position):
+        return [index for index, value in enumerate(order) if value == tag][line_position // 4]
+
+    def change_block(tag, index, start=0):
+        return -(-(position(tag, index + EVENT_MARGIN) - start) // 21)
+
+    # line bytes of each interleaver up to its restart: K*I + (D-1)*I - D + 1
+    event_later = 100
+    block_later = change_block(later.tag, event_later)
+    later_line = 21 * block_later + 10 * 21 - 11 + 1
+    event_first = beat_of(later.tag, later_line) + 100
+    block_first = change_block(again.tag, event_first)
+    first_line = 21 * block_first + 21 - 2 + 1
+    event_again = beat_of(again.tag, first_line) + 100
+    block_again = change_block(again.tag, event_again, first_line)
+    again_line = 21 * block_again + 4 * 21 - 5 + 1
+
+    # N = I, so every data block is a codeword
+    later.changes = [(5, block_later)]
+    later.codewords = block_later + (4 * together - later_line - 4 * 20) // 21
+    again.changes = [(5, block_first), (5, block_again)]
+    again.codewords = block_first + block_again + (4 * (together + alone) - first_line - again_line - 4 * 20) // 21
+    totals = {later.tag: together, again.tag: together + alone}
+    for path in (later, again):
+        path.build(rng, minimum_beats=totals[path.tag], noisy_fill=True)
+        if len(path.words) != totals[path.tag]:
+            raise ValueError(f"t_change_again: path {path.tag} has {len(path.words)} beats")
+
+    events = [(event_later, (1, 0, RCFG_ARM, block_later)),
+              (event_first, (1, 0, RCFG_CFG, rcfg_cfg(again.tag, 5, 21))),
+              (event_first, (1, 0, RCFG_ARM, block_first)),
+              (event_again, (1, 0, RCFG_ARM, block_again))]
+    return write_top_case(root, "t_change_again", [again, later], order, events, first=first)
 
 
 def main():

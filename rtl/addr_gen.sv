@@ -878,8 +878,12 @@ module addr_gen (
       .gclk        (context_clk)
     );
 
-    always_ff @(posedge context_clk) begin
-      context_q <= w_context;
+    always_ff @(posedge context_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        context_q <= '0;
+      end else begin
+        context_q <= w_context;
+      end
     end
 
     assign context_mem[p] = context_q;

@@ -77,11 +77,14 @@ module fec_top (
   logic        restart_clear;
   logic [3:0]  restart_clear_tag;
   logic [15:0] path_enable;
+  logic        settings_write;
+  logic [15:0] path_written;
   logic [3:0]  stat_tag;
   logic [15:0] stat_block;
 
   logic        rcfg_cfg_write;
   logic        rcfg_arm_write;
+  logic        rcfg_cancel;
   logic [3:0]  rcfg_path;
   logic        rcfg_armed;
   logic        rcfg_draining;
@@ -120,6 +123,7 @@ module fec_top (
   logic        beat_valid;
   logic [3:0]  beat_tag;
   logic [31:0] beat_data;
+  logic        beat_restart;
   logic        beat_take;
 
   logic [3:0]  credit_ok;
@@ -244,6 +248,7 @@ module fec_top (
     .stat_block        (stat_block),
     .rcfg_cfg_write    (rcfg_cfg_write),
     .rcfg_arm_write    (rcfg_arm_write),
+    .rcfg_cancel       (rcfg_cancel),
     .rcfg_path         (rcfg_path),
     .rcfg_new_d        (new_d),
     .rcfg_new_dinv     (new_dinv),
@@ -290,6 +295,7 @@ module fec_top (
     .derive_old_dr       (derive_old_dr),
     .commit              (commit),
     .drain_set           (drain_set),
+    .cancel              (rcfg_cancel),
     .rcfg_path           (rcfg_path),
     .rcfg_armed          (rcfg_armed),
     .rcfg_draining       (rcfg_draining),
@@ -314,19 +320,26 @@ module fec_top (
     .new_md1             (new_md1)
   );
 
+  // PATH_CFG or PATH_BASE written, one strobe a path
+  assign settings_write = reg_valid & reg_write & ~reg_addr[7] & (reg_addr[2:1] == 2'd0);
+  assign path_written   = {15'd0, settings_write} << reg_addr[6:3];
+
   // deinterleaver datapath
   in_port u_in_port (
-    .core_clk    (core_clk_int),
-    .core_rst_n  (core_rst_sync_n),
-    .in_valid    (in_valid),
-    .in_ready    (in_ready),
-    .in_data     (in_data),
-    .in_tag      (in_tag),
-    .path_enable (path_enable),
-    .beat_valid  (beat_valid),
-    .beat_tag    (beat_tag),
-    .beat_data   (beat_data),
-    .beat_take   (beat_take)
+    .core_clk     (core_clk_int),
+    .core_rst_n   (core_rst_sync_n),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .in_data      (in_data),
+    .in_tag       (in_tag),
+    .path_enable  (path_enable),
+    .path_restart (cfg_restart),
+    .path_written (path_written),
+    .beat_valid   (beat_valid),
+    .beat_tag     (beat_tag),
+    .beat_data    (beat_data),
+    .beat_restart (beat_restart),
+    .beat_take    (beat_take)
   );
 
   addr_gen u_addr_gen (
@@ -347,7 +360,7 @@ module fec_top (
     .cfg_dr              (cfg_dr),
     .cfg_id              (cfg_id),
     .cfg_ddi             (cfg_ddi),
-    .cfg_restart         (cfg_restart),
+    .cfg_restart         (beat_restart),
     .restart_clear       (restart_clear),
     .restart_clear_tag   (restart_clear_tag),
     .rcfg_path           (rcfg_path),

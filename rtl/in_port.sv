@@ -1,4 +1,4 @@
-// Input stream register with skid buffer; beats of disabled paths are dropped
+// Input stream register with skid buffer; beats of disabled paths are dropped as they are taken
 module in_port (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -9,36 +9,51 @@ module in_port (
   input  logic [3:0]  in_tag,
 
   input  logic [15:0] path_enable,
+  input  logic        path_restart,
+  input  logic [15:0] path_written,
 
   output logic        beat_valid,
   output logic [3:0]  beat_tag,
   output logic [31:0] beat_data,
+  output logic        beat_restart,
   input  logic        beat_take
 );
 
   logic        main_valid;
   logic [3:0]  main_tag;
   logic [31:0] main_data;
+  logic        main_off;
+  logic        main_stale;
   logic        skid_valid;
   logic [3:0]  skid_tag;
   logic [31:0] skid_data;
+  logic        skid_off;
+  logic        skid_stale;
   logic        accept;
+  logic        keep;
   logic        main_free;
   logic        skid_valid_next;
 
   assign accept = in_valid & in_ready;
+  assign keep   = accept & path_enable[in_tag];
 
-  // The enable is applied behind the register so that the input pins see only a flop.
-  assign beat_valid = main_valid & path_enable[main_tag];
+  // A beat whose path had PATH_CFG or PATH_BASE written while it waited here is dropped as it
+  // leaves, because it would fetch the new settings but walk the old context. A beat taken in
+  // the cycle of the write counts as taken before it.
+  assign beat_valid = main_valid & ~main_stale;
   assign beat_tag   = main_tag;
   assign beat_data  = main_data;
-  assign main_free  = ~main_valid | beat_take | ~path_enable[main_tag];
+  assign main_free  = ~main_valid | beat_take | main_stale;
+
+  // A beat that saw its path's EN at 0 while it waited here, and sees it at 1 now, was taken
+  // before the rise, so the restart is left for the first beat taken after it.
+  assign beat_restart = path_restart & ~(main_off & path_enable[main_tag]);
 
   always_comb begin
     skid_valid_next = skid_valid;
     if (main_free) begin
       skid_valid_next = 1'b0;
-    end else if (accept) begin
+    end else if (keep) begin
       skid_valid_next = 1'b1;
     end
   end
@@ -50,7 +65,7 @@ module in_port (
       in_ready   <= 1'b0;
     end else begin
       if (main_free) begin
-        main_valid <= skid_valid | accept;
+        main_valid <= skid_valid | keep;
       end
       skid_valid <= skid_valid_next;
       in_ready   <= ~skid_valid_next;
@@ -59,12 +74,22 @@ module in_port (
 
   always_ff @(posedge core_clk) begin
     if (main_free) begin
-      main_tag  <= skid_valid ? skid_tag : in_tag;
-      main_data <= skid_valid ? skid_data : in_data;
+      main_tag   <= skid_valid ? skid_tag : in_tag;
+      main_data  <= skid_valid ? skid_data : in_data;
+      main_off   <= skid_valid & (skid_off | ~path_enable[skid_tag]);
+      main_stale <= skid_valid ? skid_stale | path_written[skid_tag] : path_written[in_tag];
+    end else begin
+      main_off   <= main_off | ~path_enable[main_tag];
+      main_stale <= main_stale | path_written[main_tag];
     end
-    if (!main_free && accept) begin
-      skid_tag  <= in_tag;
-      skid_data <= in_data;
+    if (!main_free && keep) begin
+      skid_tag   <= in_tag;
+      skid_data  <= in_data;
+      skid_off   <= 1'b0;
+      skid_stale <= path_written[in_tag];
+    end else begin
+      skid_off   <= skid_off | ~path_enable[skid_tag];
+      skid_stale <= skid_stale | path_written[skid_tag];
     end
   end
 

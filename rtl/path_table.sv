@@ -2,7 +2,8 @@
 // After each write of PATH_CFG (or RCFG_CFG) a shift-and-add engine derives the constants
 // that the address walk steps by: I*D, D*DINV, e = floor(D*DINV/I), (D+1) div I and
 // (D+1) mod I. It runs MSB first over ten bits of D and D+1 and takes ten cycles, well under
-// the spacing of ring transfers, so the address generator's read port is a plain mux.
+// the spacing of ring transfers, so the address generator's read port is a plain mux. A
+// PATH_CFG write of the path that RCFG_CFG names derives the depth change again as well.
 module path_table (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -36,6 +37,7 @@ module path_table (
   // reconfiguration
   output logic        rcfg_cfg_write,
   output logic        rcfg_arm_write,
+  output logic        rcfg_cancel,
   input  logic [3:0]  rcfg_path,
   input  logic [8:0]  rcfg_new_d,
   input  logic [7:0]  rcfg_new_dinv,
@@ -131,6 +133,9 @@ module path_table (
   assign write_ctrl = reg_valid & reg_write & ~reg_addr[7] & (reg_field == 3'd2);
   assign rcfg_cfg_write = reg_valid & reg_write & (reg_addr == 8'h80);
   assign rcfg_arm_write = reg_valid & reg_write & (reg_addr == 8'h81);
+
+  // a fall of EN on the changing path
+  assign rcfg_cancel = write_ctrl & (reg_path == rcfg_path) & ~reg_wdata[0] & enable[reg_path];
 
   // The register interface owns the slow port in its strobe cycle, and the engine
   // waits a cycle before it starts.
@@ -347,7 +352,8 @@ module path_table (
       count  <= 4'd0;
     end else begin
       for (int r = 0; r < 17; r++) begin
-        if ((r < 16 && write_cfg && reg_path == 4'(r)) || (r == 16 && rcfg_cfg_write)) begin
+        if ((r < 16 && write_cfg && reg_path == 4'(r)) ||
+            (r == 16 && (rcfg_cfg_write || (write_cfg && reg_path == rcfg_path)))) begin
           need[r] <= 1'b1;
         end else if (start && pick == 5'(r)) begin
           need[r] <= 1'b0;

@@ -151,6 +151,8 @@ module ring_node (
   end
 
   // Mailbox without reset so that a ring reset cannot change it under a core access in flight.
+  // Every term of accept resets to its closed value, so that no ring_clk edge loads the mailbox
+  // while the reset is still spreading through its flops.
   always_ff @(posedge ring_clk) begin
     if (accept) begin
       mbox_write_q <= ring_in_write;
@@ -159,10 +161,10 @@ module ring_node (
     end
   end
 
-  // transfer state
+  // Transfer state. busy_q comes out of reset set and the cut clears it after the release.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      busy_q       <= 1'b0;
+      busy_q       <= 1'b1;
       req_toggle_q <= 1'b0;
     end else begin
       if (accept) begin
@@ -183,12 +185,14 @@ module ring_node (
     end
   end
 
-  // DROPPED comes out of reset set, because a ring reset may have cut a transfer in flight.
+  // DROPPED comes out of reset set, because a ring reset may have cut a transfer in flight. The
+  // cut of the busy_q that the reset left set (core_hold_q still clear) is that same drop, so it
+  // must not set DROPPED again under a NODE_STAT read in the first cycle after the release.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       dropped_q <= 1'b1;
     end else begin
-      dropped_q <= (dropped_q & ~stat_read) | cut;
+      dropped_q <= (dropped_q & ~stat_read) | (cut & core_hold_q[1]);
     end
   end
 

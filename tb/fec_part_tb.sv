@@ -289,6 +289,7 @@ module fec_part_tb;
   longint window_start = 0;
   longint window_end = 0;
   longint window_bytes = 0;
+  int window_beats = 0;
 
   always @(posedge core_clk) begin
     int available;
@@ -654,7 +655,7 @@ module fec_part_tb;
     poll_seen = '{default: '0};
     dl_next = 0;
     window_first = dl_total / 8;
-    window_last = dl_total * 7 / 8;
+    window_last = window_beats > 0 ? window_first + window_beats : dl_total * 7 / 8;
     window_bytes = 0;
     last_progress = cycle;
     feeding = 1'b1;
@@ -1072,6 +1073,13 @@ module fec_part_tb;
                                               "p_four_r0", "p_burst_r4", "p_burst_r6", "p_parked_r16",
                                               "p_parked_r2"};
 
+  task automatic check_full_rate();
+    print_rate(1'b0);
+    $display("rate %s: %0d bytes per kcycle", case_name, window_rate());
+    if (window_rate() < 1000)
+      fail($sformatf("%s runs at %0d bytes per kcycle, below one byte per cycle", case_name, window_rate()));
+  endtask
+
   task automatic test_rates();
     power_on();
     read_reset_values(1'b0);
@@ -1081,10 +1089,27 @@ module fec_part_tb;
       else
         next_case(RATE_CASE[index]);
       run_case();
-      print_rate(1'b0);
-      $display("rate %s: %0d bytes per kcycle", case_name, window_rate());
-      if (window_rate() < 1000)
-        fail($sformatf("%s runs at %0d bytes per kcycle, below one byte per cycle", case_name, window_rate()));
+      check_full_rate();
+    end
+  endtask
+
+  // Every path takes a run of beats right after each of its codeword ends (16 beats at R = 2,
+  // 8 at R = 6). The rate is taken over 2,500 beats after a warm-up of an eighth of the case.
+  localparam int BURST_CASES = 2;
+  localparam string BURST_CASE [BURST_CASES] = '{"p_burst16_r2", "p_burst8_r6"};
+  localparam int BURST_WINDOW = 2500;
+
+  task automatic test_bursts();
+    power_on();
+    read_reset_values(1'b0);
+    window_beats = BURST_WINDOW;
+    for (int index = 0; index < BURST_CASES; index++) begin
+      if (index == 0)
+        configure_paths();
+      else
+        next_case(BURST_CASE[index]);
+      run_case();
+      check_full_rate();
     end
   endtask
 
@@ -1245,6 +1270,7 @@ module fec_part_tb;
       case (test_name)
         "workload": case_name = "p_workload";
         "rates": case_name = "p_r2";
+        "bursts": case_name = "p_burst16_r2";
         "edges": case_name = "p_edge";
         "mixed", "backpressure": case_name = "p_mixed";
         default: case_name = "p_basic";
@@ -1265,6 +1291,7 @@ module fec_part_tb;
       "reset_ring": test_reset_ring();
       "reset_all": test_reset_all();
       "rates": test_rates();
+      "bursts": test_bursts();
       "edges": test_edges();
       default: fail({"unknown test ", test_name});
     endcase

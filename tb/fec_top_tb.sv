@@ -299,6 +299,12 @@ module fec_top_tb;
     int file;
     logic [47:0] packet;
     int path;
+    // forget the settings of a case loaded earlier in the run
+    tag_beats = '{default: 0};
+    interleaving = '{default: 0};
+    path_on = '{default: 1'b0};
+    codeword_on = '{default: 1'b0};
+    degree_path = -1;
     if (!$value$plusargs("case_dir=%s", folder))
       folder = {"tests/cases/", case_name};
     file = $fopen({folder, "/count.hex"}, "r");
@@ -429,6 +435,7 @@ module fec_top_tb;
 
   // out_ready patterns
   bit ready_random = 1'b0;
+  bit ready_hold = 1'b0;
   int ready_duty = 100;
 
   // Merge order. The saturate run stops out_ready for MERGE_STALL_CYCLES once its rate window
@@ -445,7 +452,7 @@ module fec_top_tb;
   always @(posedge core_clk) begin
     if (ready_random && cycle % 300 == 0)
       ready_duty = random_below(4) == 0 ? 0 : 10 + random_below(91);
-    out_ready <= (!ready_random || random_below(100) < ready_duty) && merge_stall == 0;
+    out_ready <= (!ready_random || random_below(100) < ready_duty) && merge_stall == 0 && !ready_hold;
     if (merge_stall > 0) begin
       merge_stall--;
       merge_released = merge_stall == 0;
@@ -835,6 +842,16 @@ module fec_top_tb;
         if (value[16] !== 1'b0)
           fail($sformatf("path %0d CW_CFG.EN set after a core reset", path));
       end
+    end
+  endtask
+
+  // A core reset clears the block counter and change flags of every path, at power-on too.
+  task automatic check_status_cleared();
+    logic [31:0] value;
+    for (int path = 0; path < 16; path++) begin
+      ring_read(3'd0, 8'(8 * path + 3), value);
+      if (value[17:0] !== 18'd0)
+        fail($sformatf("path %0d PATH_STAT %08h after a core reset", path, value));
     end
   endtask
 
@@ -1349,6 +1366,255 @@ module fec_top_tb;
     $display("path %0d decoded again after EN was cleared in mid-codeword", close_tag);
   endtask
 
+  // PATH_CTRL.EN acts on a beat as in_ready takes it. With out_ready held at 0, a path of
+  // partition 2 (fill) uses up its partition's credits while a path of partition 1 (turn)
+  // sends in turn with it, so the last beats taken wait in the input register and its skid
+  // entry while the host writes EN of the turn path. Both pass straight through and send the
+  // DEGREE_IN codewords over and over. The turn path's block counter then shows which beat
+  // took the restart.
+  localparam int HOLD_TURNS = 2000;
+  localparam int STILL_CYCLES = 200;
+
+  int fill_tag = -1;
+  int turn_tag = -1;
+  int fill_sent = 0;
+  int turn_sent = 0;
+  int fill_end = 0;
+  int turn_end = 0;
+  int turn_rise = 0;
+
+  task automatic send_degree_beat(input int tag, inout int sent);
+    logic [31:0] word [DEGREE_IN_BEATS];
+    word[0] = DEGREE_IN[sent % DEGREE_IN_BEATS];
+    send_beats(tag, 1, word);
+    sent++;
+  endtask
+
+  task automatic expect_degree(input int tag, input int pairs);
+    if (out_total + pairs * DEGREE_OUT_BEATS > MAX_OUT_BEATS) begin
+      fail("more out beats than the bench holds");
+      finish_run();
+    end
+    for (int index = 0; index < pairs * DEGREE_OUT_BEATS; index++)
+      out_beats[out_total + index] = {4'(tag), DEGREE_OUT[index % DEGREE_OUT_BEATS]};
+    out_base[tag] = out_total;
+    out_count[tag] = pairs * DEGREE_OUT_BEATS;
+    out_index[tag] = 0;
+    out_total += pairs * DEGREE_OUT_BEATS;
+  endtask
+
+  // The two paths send in turn until in_ready stays low. While the turn path's EN is 0 it
+  // sends random words, which must all be dropped.
+  task automatic hold_input(input bit turn_enabled);
+    logic [31:0] junk [DEGREE_IN_BEATS];
+    bit still;
+    ready_hold = 1'b1;
+    still = 1'b0;
+    for (int turn = 0; !still; turn++) begin
+      if (turn == HOLD_TURNS) begin
+        fail("the input never stood still behind the held output");
+        finish_run();
+      end
+      if (turn % 2 == 0) begin
+        send_degree_beat(fill_tag, fill_sent);
+      end else if (turn_enabled) begin
+        send_degree_beat(turn_tag, turn_sent);
+      end else begin
+        junk[0] = random_word();
+        send_beats(turn_tag, 1, junk);
+      end
+      repeat (2) @(posedge core_clk);
+      for (int wait_cycle = 0; wait_cycle < STILL_CYCLES && !in_ready; wait_cycle++)
+        @(posedge core_clk);
+      still = !in_ready;
+    end
+  endtask
+
+  // Both paths will complete their codeword pairs, the turn path with at least one beat
+  // more, and the out beats are expected before the output runs again.
+  task automatic expect_pairs();
+    int fill_first;
+    int turn_first;
+    fill_first = fill_end;
+    turn_first = turn_end;
+    fill_end = (fill_sent + DEGREE_IN_BEATS - 1) / DEGREE_IN_BEATS * DEGREE_IN_BEATS;
+    turn_end = (turn_sent / DEGREE_IN_BEATS + 1) * DEGREE_IN_BEATS;
+    expect_degree(fill_tag, (fill_end - fill_first) / DEGREE_IN_BEATS);
+    expect_degree(turn_tag, (turn_end - turn_first) / DEGREE_IN_BEATS);
+  endtask
+
+  task automatic write_turn_enable(input bit enable);
+    ring_write(3'd0, 8'(8 * turn_tag + 2), {31'd0, enable});
+    turn_rise = turn_sent;
+  endtask
+
+  task automatic finish_pairs(input string round);
+    logic [31:0] value;
+    ready_hold = 1'b0;
+    while (fill_sent < fill_end)
+      send_degree_beat(fill_tag, fill_sent);
+    while (turn_sent < turn_end)
+      send_degree_beat(turn_tag, turn_sent);
+    last_progress = cycle;
+    wait_traffic(in_total);
+    ring_read(3'd0, 8'(8 * turn_tag + 3), value);
+    if (value[17:0] !== 18'(4 * (turn_end - turn_rise)))
+      fail($sformatf("%s: path %0d PATH_STAT %08h, %0d beats taken since EN rose", round, turn_tag, value,
+                     turn_end - turn_rise));
+  endtask
+
+  // Region move. The turn path runs at I=5, D=7 with its decoder path off and sends random
+  // words, and a path of partition 3 (neighbour) holds DEGREE_IN data at the same I and D in
+  // its delay lines. A turn beat taken while EN is 1 waits in in_port while the host clears EN
+  // and points PATH_BASE at the neighbour's region, and it must be dropped there.
+  localparam int MOVE_I = 5;
+  localparam int MOVE_D = 7;
+  localparam int MOVE_DINV = 3;
+  localparam logic [31:0] MOVE_CFG = {8'(MOVE_DINV), 7'd0, 9'(MOVE_D), 8'(MOVE_I)};
+  localparam int MOVE_DELAY_BEATS = (MOVE_D - 1) * (MOVE_I - 1) / 4;
+  localparam logic [31:0] TURN_BASE = 32'd6000;
+  localparam logic [31:0] NEIGHBOUR_BASE = 32'd6100;
+
+  // four line bytes of the DEGREE_IN data interleaved at MOVE_I and MOVE_D, fill as 0
+  function automatic logic [31:0] interleaved_word(input int position);
+    logic [31:0] word;
+    int branch;
+    int index;
+    word = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      branch = MOVE_DINV * ((position + lane) % MOVE_I) % MOVE_I;
+      if (position + lane >= MOVE_D * branch) begin
+        index = (position + lane - MOVE_D * branch) / MOVE_I * MOVE_I + branch;
+        index = index % (4 * DEGREE_IN_BEATS);
+        word[8 * lane +: 8] = DEGREE_IN[index / 4][8 * (index % 4) +: 8];
+      end
+    end
+    return word;
+  endfunction
+
+  // Beats up to stop, after which the pairs that end below stop - MOVE_DELAY_BEATS are out
+  task automatic send_interleaved(input int tag, inout int sent, input int stop);
+    logic [31:0] word [DEGREE_IN_BEATS];
+    for (; sent < stop; sent++) begin
+      word[0] = interleaved_word(4 * sent);
+      send_beats(tag, 1, word);
+    end
+  endtask
+
+  task automatic check_region_move();
+    int neighbour_tag;
+    int neighbour_sent;
+    int turn_line;
+    int fill_first;
+    logic [2:0] turn_node;
+    logic [7:0] turn_local;
+    neighbour_tag = -1;
+    for (int tag = 12; tag < 16; tag++)
+      if (!path_on[tag] && interleaving[tag] == 0 && !codeword_on[tag] && tag_beats[tag] == 0
+          && out_count[tag] == 0)
+        neighbour_tag = tag;
+    if (neighbour_tag < 0) begin
+      fail($sformatf("case %s leaves no path free in partition 3", case_name));
+      return;
+    end
+
+    // turn path at its own region with its decoder path off
+    turn_node = 3'(turn_tag / 4 + 1);
+    turn_local = 8'(8 * (turn_tag % 4));
+    ring_write(turn_node, turn_local, 32'h0000_020a);
+    write_turn_enable(1'b0);
+    ring_write(3'd0, 8'(8 * turn_tag), MOVE_CFG);
+    ring_write(3'd0, 8'(8 * turn_tag + 1), TURN_BASE);
+    write_turn_enable(1'b1);
+
+    // neighbour two pairs in
+    ring_write(3'd0, 8'(8 * neighbour_tag), MOVE_CFG);
+    ring_write(3'd0, 8'(8 * neighbour_tag + 1), NEIGHBOUR_BASE);
+    ring_write(3'(neighbour_tag / 4 + 1), 8'(8 * (neighbour_tag % 4)), 32'h0001_020a);
+    ring_write(3'd0, 8'(8 * neighbour_tag + 2), 32'h1);
+    neighbour_sent = 0;
+    expect_degree(neighbour_tag, 2);
+    send_interleaved(neighbour_tag, neighbour_sent, 2 * DEGREE_IN_BEATS + MOVE_DELAY_BEATS);
+    last_progress = cycle;
+    wait_traffic(in_total);
+
+    // the move while a turn beat waits
+    hold_input(1'b0);
+    fill_first = fill_end;
+    fill_end = (fill_sent + DEGREE_IN_BEATS - 1) / DEGREE_IN_BEATS * DEGREE_IN_BEATS;
+    expect_degree(fill_tag, (fill_end - fill_first) / DEGREE_IN_BEATS);
+    write_turn_enable(1'b0);
+    ring_write(3'd0, 8'(8 * turn_tag + 1), NEIGHBOUR_BASE);
+    ready_hold = 1'b0;
+    repeat (STILL_CYCLES) @(posedge core_clk);
+
+    // back to its own region, and a fresh stream on both paths
+    ring_write(3'd0, 8'(8 * turn_tag + 1), TURN_BASE);
+    ring_write(turn_node, turn_local, 32'h0001_020a);
+    write_turn_enable(1'b1);
+    turn_line = 0;
+    expect_degree(turn_tag, 2);
+    send_interleaved(turn_tag, turn_line, 2 * DEGREE_IN_BEATS + MOVE_DELAY_BEATS);
+    expect_degree(neighbour_tag, 2);
+    send_interleaved(neighbour_tag, neighbour_sent, 4 * DEGREE_IN_BEATS + MOVE_DELAY_BEATS);
+    while (fill_sent < fill_end)
+      send_degree_beat(fill_tag, fill_sent);
+    last_progress = cycle;
+    wait_traffic(in_total);
+    $display("path %0d moved onto the region of path %0d with a beat waiting", turn_tag, neighbour_tag);
+  endtask
+
+  task automatic check_enable_take();
+    for (int tag = 4; tag < 12; tag++)
+      if (tag != close_tag && !path_on[tag] && interleaving[tag] == 0 && !codeword_on[tag] && tag_beats[tag] == 0
+          && out_count[tag] == 0) begin
+        if (tag < 8)
+          turn_tag = tag;
+        else
+          fill_tag = tag;
+      end
+    if (turn_tag < 0 || fill_tag < 0) begin
+      fail($sformatf("case %s leaves no path free in partitions 1 and 2", case_name));
+      return;
+    end
+    for (int which = 0; which < 2; which++) begin
+      int tag;
+      tag = which == 0 ? fill_tag : turn_tag;
+      ring_write(3'd0, 8'(8 * tag), 32'h0000_0101);
+      ring_write(3'd0, 8'(8 * tag + 1), 32'h0);
+      ring_write(3'(tag / 4 + 1), 8'(8 * (tag % 4)), 32'h0001_020a);
+    end
+    ring_write(3'd0, 8'(8 * fill_tag + 2), 32'h1);
+
+    // taken while EN is 0 and still waiting when EN rises: dropped
+    hold_input(1'b0);
+    expect_pairs();
+    write_turn_enable(1'b1);
+    finish_pairs("beat taken while EN was 0");
+
+    // taken while EN is 1 and leaving while EN is 0: decoded
+    hold_input(1'b1);
+    expect_pairs();
+    write_turn_enable(1'b0);
+    ready_hold = 1'b0;
+    repeat (STILL_CYCLES) @(posedge core_clk);
+    write_turn_enable(1'b1);
+    finish_pairs("beat taken before EN fell");
+
+    // taken while EN is 1 and still waiting when EN falls and rises: decoded, and the restart
+    // waits for the first beat taken after the rise
+    hold_input(1'b1);
+    expect_pairs();
+    write_turn_enable(1'b0);
+    write_turn_enable(1'b1);
+    finish_pairs("beat taken before EN fell and rose");
+
+    // taken while EN is 1 and still waiting when PATH_BASE moves the path: dropped
+    check_region_move();
+    $display("paths %0d and %0d: EN applied as beats are taken (%0d and %0d beats)", turn_tag, fill_tag,
+             turn_sent, fill_sent);
+  endtask
+
   // Test mode. Every tree runs on scan_clk and every reset synchronizer passes its raw
   // reset, while the functional clocks keep their own waveforms. We check the outputs that
   // no clock gate feeds (ring stages, tone stages, in_ready and the reset values) against a
@@ -1444,7 +1710,9 @@ module fec_top_tb;
   end
 
   // Compare after every scan_clk rising edge. The traffic at the end is checked by its own
-  // tasks, and only the tone stages and scan_out are compared meanwhile.
+  // tasks, and only the ring, tone and handshake outputs are compared meanwhile. On a stitched
+  // netlist scan_out carries the chains' last flops, so only the steps in which it changes are
+  // judged (below).
   always @(negedge scan_clk) begin
     if (scan_clock_run && scan_judged) begin
       scan_compared++;
@@ -1461,8 +1729,6 @@ module fec_top_tb;
                        core_release_edges, in_ready, scan_in_ready));
       if (!scan_host && out_valid !== 1'b0)
         fail($sformatf("out_valid %b in test mode with no beat sent", out_valid));
-      if (scan_out !== '0)
-        fail($sformatf("scan_out %05h before stitching", scan_out));
     end
   end
 
@@ -1677,12 +1943,15 @@ module fec_top_tb;
       fail("merge order never checked");
     if (test_name == "aligned" || test_name == "test_mode_traffic")
       check_close();
+    if (test_name == "aligned")
+      check_enable_take();
     check_no_dropped();
   endtask
 
   task automatic test_reset_core();
     power_on();
     read_reset_values(1'b0);
+    check_status_cleared();
     check_arm_rules();
     configure();
 
@@ -1692,6 +1961,7 @@ module fec_top_tb;
     traffic_reset(1'b1, 1'b0, 1'b0);
     read_reset_values(1'b1);
     check_disabled();
+    check_status_cleared();
 
     // in each cycle of a transfer
     sweep(1'b1, 1'b0, 1'b0);
@@ -1739,6 +2009,7 @@ module fec_top_tb;
     #(100.0 + random_below(2000));
     power_on();
     read_reset_values(1'b0);
+    check_status_cleared();
 
     for (int round = 0; round < 2; round++) begin
       configure();
@@ -1746,6 +2017,7 @@ module fec_top_tb;
       wait_traffic(in_total * (1 + random_below(6)) / 8);
       traffic_reset(1'b1, 1'b1, 1'b1);
       read_reset_values(1'b1);
+      check_status_cleared();
     end
 
     for (int step = 0; step < 6; step++)
@@ -1754,13 +2026,156 @@ module fec_top_tb;
     run_case();
   endtask
 
+  // EN of a path falls while its depth change is armed, and after a restart again while it
+  // drains. Each fall must cancel the change, and each time the path then restarts its stream
+  // from the first beat while the other paths run on. Path 7 of t_depths (I=17, D=5, N=204,
+  // R=12) has whole codewords out at both cuts: 4*67-64 = 204 bytes after 67 beats and 612
+  // after 169, with the change armed for block 38 (line bytes 646 to 709 drain).
+  localparam int CHANGE_PATH = 7;
+  localparam int CHANGE_BLOCK = 38;
+  localparam logic [31:0] CHANGE_CFG = {8'd9, 7'd0, 9'd2, 4'd0, 4'(CHANGE_PATH)};
+  localparam int CHANGE_CUTS = 2;
+  localparam int CUT_BEATS [CHANGE_CUTS] = '{67, 169};
+  localparam int CUT_CODEWORDS [CHANGE_CUTS] = '{1, 3};
+  localparam logic [1:0] CUT_STATE [CHANGE_CUTS] = '{2'b01, 2'b10};
+
+  // Input beats with the path's stream begun again after each cut, and the input index at
+  // which each cut stops the feed
+  task automatic repeat_path_stream(output int stop [CHANGE_CUTS]);
+    logic [31:0] stream [$];
+    int slot;
+    int offset;
+    int cut;
+    for (int index = 0; index < in_total; index++)
+      if (int'(in_beats[index][35:32]) == CHANGE_PATH)
+        stream.push_back(in_beats[index][31:0]);
+    slot = 0;
+    offset = 0;
+    cut = 0;
+    for (int index = 0; index < in_total; index++) begin
+      if (int'(in_beats[index][35:32]) != CHANGE_PATH)
+        continue;
+      in_beats[index][31:0] = stream[slot - offset];
+      slot++;
+      if (cut < CHANGE_CUTS && slot - offset == CUT_BEATS[cut]) begin
+        stop[cut] = index + 1;
+        offset = slot;
+        cut++;
+      end
+    end
+    for (int index = stream.size() - offset; index < stream.size(); index++) begin
+      in_beats[in_total] = {4'(CHANGE_PATH), stream[index]};
+      in_total++;
+    end
+  endtask
+
+  // out beats of the path's first codewords
+  function automatic int codeword_beats(input int codewords);
+    int seen;
+    seen = 0;
+    for (int index = 0; index < out_count[CHANGE_PATH]; index++)
+      if (out_beats[out_base[CHANGE_PATH] + index][43:40] != 0) begin
+        seen++;
+        if (seen == codewords)
+          return index + 1;
+      end
+    return -1;
+  endfunction
+
+  // The feed stops at the cut and stays stopped until the path is enabled again.
+  task automatic cut_in_change(input int cut, input int stop);
+    logic [31:0] value;
+    logic [47:0] packet;
+    logic [31:0] codeword_cfg;
+    logic [2:0] node;
+    logic [7:0] address;
+    int beats;
+    string round;
+    round = cut == 0 ? "armed" : "draining";
+    in_stop = stop;
+    wait_traffic(stop);
+    ring_read(3'd0, 8'(8 * CHANGE_PATH + 3), value);
+    if (value[17:0] !== {CUT_STATE[cut], 16'(4 * CUT_BEATS[cut] / interleaving[CHANGE_PATH])})
+      fail($sformatf("%s: path %0d PATH_STAT %08h before EN falls", round, CHANGE_PATH, value));
+
+    ring_write(3'd0, 8'(8 * CHANGE_PATH + 2), 32'h0);
+    ring_read(3'd0, 8'(8 * CHANGE_PATH + 3), value);
+    if (value[17:16] !== 2'b00)
+      fail($sformatf("%s: path %0d PATH_STAT %08h after EN fell", round, CHANGE_PATH, value));
+    ring_read(3'd0, RCFG_ARM_ADDR, value);
+    if (value[16:0] !== {1'b0, 16'(CHANGE_BLOCK)})
+      fail($sformatf("%s: RCFG_ARM %08h after EN of path %0d fell", round, value, CHANGE_PATH));
+
+    // The cut falls between codewords, so the decoder path is cleared without a cut
+    // codeword, once the codewords before the cut are out. Its counters start again.
+    beats = codeword_beats(CUT_CODEWORDS[cut]);
+    if (beats < 0 || out_beats[out_base[CHANGE_PATH] + beats - 1][43:40] != 4'b1000)
+      fail($sformatf("%s: %0d codewords of path %0d do not end a beat", round, CUT_CODEWORDS[cut], CHANGE_PATH));
+    last_progress = cycle;
+    while (out_index[CHANGE_PATH] < beats && cycle - last_progress < STALL_CYCLES)
+      @(posedge core_clk);
+    if (out_index[CHANGE_PATH] != beats)
+      fail($sformatf("%s: path %0d gave %0d beats before the restart, expected %0d", round, CHANGE_PATH,
+                     out_index[CHANGE_PATH], beats));
+    node = 3'(CHANGE_PATH / 4 + 1);
+    address = 8'(8 * (CHANGE_PATH % 4));
+    codeword_cfg = 32'h0;
+    for (int index = 0; index < packet_total; index++) begin
+      packet = ring_packets[index];
+      if (packet[47:44] == 4'h1 && packet[42:40] == node && packet[39:32] == address)
+        codeword_cfg = packet[31:0];
+    end
+    ring_write(node, address, codeword_cfg & ~32'h0001_0000);
+    ring_write(node, address, codeword_cfg);
+    out_index[CHANGE_PATH] = 0;
+    for (int register = 1; register <= 3; register++)
+      poll_seen[4 * CHANGE_PATH + register] = '0;
+    ring_write(3'd0, 8'(8 * CHANGE_PATH + 2), 32'h1);
+    last_progress = cycle;
+  endtask
+
+  task automatic test_change_disable();
+    int stop [CHANGE_CUTS];
+    power_on();
+    read_reset_values(1'b0);
+    clear_dropped();
+    configure();
+    if (interleaving[CHANGE_PATH] != 17 || !path_on[CHANGE_PATH])
+      fail($sformatf("case %s does not run path %0d at I=17", case_name, CHANGE_PATH));
+    repeat_path_stream(stop);
+    for (int cut = 0; cut < CHANGE_CUTS; cut++) begin
+      ring_write(3'd0, RCFG_CFG_ADDR, CHANGE_CFG);
+      ring_write(3'd0, RCFG_ARM_ADDR, 32'(CHANGE_BLOCK));
+      if (cut == 0)
+        restart_traffic();
+      cut_in_change(cut, stop[cut]);
+    end
+    in_stop = in_total;
+    finish_traffic();
+    check_no_dropped();
+  endtask
+
+  // Both depth change runs in one, the second after a core reset. It takes the place of the
+  // depths run in design.json, since it runs all of t_depths as well.
+  task automatic test_depth_changes();
+    test_change_disable();
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    wait_core_live();
+    case_name = "t_change_again";
+    load_case();
+    configure();
+    run_case();
+    check_no_dropped();
+  endtask
+
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("case=%s", case_name))
       case (test_name)
-        "depths": case_name = "t_depths";
+        "depths", "change_disable", "depth_changes": case_name = "t_depths";
+        "change_again": case_name = "t_change_again";
         "saturate": case_name = "t_saturate";
         "full_reconfig": case_name = "t_full_reconfig";
         "workload": case_name = "t_workload";
@@ -1780,7 +2195,10 @@ module fec_top_tb;
     end
 
     case (test_name)
-      "depths", "aligned", "test_mode_traffic", "saturate", "full_reconfig", "workload", "backpressure": test_plain();
+      "depths", "aligned", "test_mode_traffic", "saturate", "full_reconfig", "workload", "backpressure",
+        "change_again": test_plain();
+      "change_disable": test_change_disable();
+      "depth_changes": test_depth_changes();
       "test_mode": test_scan_clocking();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();

@@ -79,6 +79,7 @@ var
   drop_owed: boolean;
   busy_edges: 0..TRANSFER_MAX;
   just_done: boolean;
+  busy_reset: boolean;
 
 -- ring_rst_n falls: ring side cleared, mailbox kept
 procedure ring_reset();
@@ -90,7 +91,8 @@ begin
     req_moved := true;
   end;
   req_toggle := false;
-  busy := false;
+  busy := true;
+  busy_reset := true;
   undefine busy_edges;
   dropped := true;
   drop_owed := true;
@@ -137,6 +139,7 @@ var
   accept: boolean;
   done: boolean;
   cut: boolean;
+  reset_cut: boolean;
   stat_read: boolean;
 begin
   core_edges := 0;
@@ -168,6 +171,7 @@ begin
   accept := (offer = WRITE | offer = READ) & !busy & core_ready;
   done := busy & ack_edge & core_ready;
   cut := busy & !core_ready;
+  reset_cut := cut & !core_hold[1];
   stat_read := offer = STATUS;
 
   -- cases that must be reached
@@ -188,6 +192,9 @@ begin
     just_done := true;
   end;
   if cut then
+    assert reset_cut = busy_reset "cut taken for the wrong kind";
+  end;
+  if cut & !reset_cut then
     assert mbox_doomed "transfer cut without a core reset";
     drop_owed := true;
   end;
@@ -208,6 +215,7 @@ begin
   -- transfer state and mailbox
   if accept then
     busy := true;
+    busy_reset := false;
     busy_edges := 0;
     req_toggle := !req_toggle;
     req_moved := true;
@@ -225,10 +233,10 @@ begin
     assert busy_edges < TRANSFER_MAX "transfer longer than eight ring cycles";
   end;
 
-  if stat_read & !cut then
+  if stat_read & !(cut & !reset_cut) then
     dropped := false;
     drop_owed := false;
-  elsif cut then
+  elsif cut & !reset_cut then
     dropped := true;
   end;
 

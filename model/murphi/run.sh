@@ -87,7 +87,7 @@ check ring_handshake_ratio_2_12 ring_handshake.m pass "s/^  CORE_MIN: .*/  CORE_
 # ring node variants that must be caught
 check ring_handshake_no_request_stage ring_handshake.m "transfer applied twice" "s/^  MUTANT: .*/  MUTANT: 1;/"
 check ring_handshake_no_acknowledge_stage ring_handshake.m "acknowledge of a transfer never applied" "s/^  MUTANT: .*/  MUTANT: 2;/"
-check ring_handshake_no_ready_hold ring_handshake.m "transfer applied after a core reset" "s/^  MUTANT: .*/  MUTANT: 3;/"
+check ring_handshake_no_ready_hold ring_handshake.m "cut taken for the wrong kind" "s/^  MUTANT: .*/  MUTANT: 3;/"
 check ring_handshake_short_core_reset ring_handshake.m "transfer applied after a core reset" "s/^  CORE_RESET_MIN: .*/  CORE_RESET_MIN: 3;/"
 
 if [ "$failures" -ne 0 ]; then

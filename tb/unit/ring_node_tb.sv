@@ -257,9 +257,9 @@ module ring_node_tb;
     end
   end
 
-  // longest busy period of the ring side
+  // longest busy period of the ring side, which holds busy_q set through a ring reset
   always @(posedge ring_clk) begin
-    if (u_dut.busy_q) begin
+    if (u_dut.busy_q && ring_rst_n) begin
       busy_run++;
       if (busy_run > busy_max && !xfer_cut_possible) begin
         busy_max = busy_run;
@@ -490,6 +490,129 @@ module ring_node_tb;
     iterations++;
   endtask
 
+  // Ring reset with skew in the reset tree. The flops that late selects (bit 0 busy_q, bit 1 the
+  // core reset synchronizer's output, bit 2 core_hold_q) stand for those that the reset reaches
+  // last, so they are forced to their values from before the reset for its first two ring cycles,
+  // while a write for the node waits on ring_in.
+  logic        skew_active = 1'b0;
+  logic        skew_check_strobes = 1'b0;
+  logic        skew_write;
+  logic [7:0]  skew_addr;
+  logic [31:0] skew_data;
+  int          skew_strobes;
+  logic        forced_busy;
+  logic        forced_up;
+  logic [1:0]  forced_hold;
+  logic        mbox_write_held;
+  logic [7:0]  mbox_addr_held;
+  logic [31:0] mbox_data_held;
+
+  always @(posedge ring_clk) begin
+    if (skew_active) begin
+      #0.1;
+      if ({u_dut.mbox_write_q, u_dut.mbox_addr_q, u_dut.mbox_data_q} !==
+          {mbox_write_held, mbox_addr_held, mbox_data_held}) begin
+        fail($sformatf("mailbox changed during the ring reset: write %0d addr %02x data %08x", u_dut.mbox_write_q,
+                       u_dut.mbox_addr_q, u_dut.mbox_data_q));
+        mbox_write_held = u_dut.mbox_write_q;
+        mbox_addr_held  = u_dut.mbox_addr_q;
+        mbox_data_held  = u_dut.mbox_data_q;
+      end
+    end
+  end
+
+  // Only the transfer in flight may still reach the core, whole and once.
+  always @(posedge core_clk) begin
+    if (skew_check_strobes && reg_valid) begin
+      skew_strobes++;
+      if (reg_write !== skew_write || reg_addr !== skew_addr || (reg_write && reg_wdata !== skew_data)) begin
+        fail($sformatf("core access after the ring reset: write %0d addr %02x data %08x", reg_write, reg_addr,
+                       reg_wdata));
+      end
+      if (skew_strobes > 1) begin
+        fail("transfer in flight applied twice");
+      end
+      if (ring_rst_n) begin
+        fail("core access after the ring reset ended");
+      end
+    end
+  end
+
+  task automatic skew_reset(input logic [2:0] late, input logic flight_write, input real delay);
+    logic        lost;
+    logic        ack;
+    logic        dropped;
+    logic [31:0] answer;
+    real         fall;
+    string       kind;
+    kind      = flight_write ? "write" : "read";
+    case_name = $sformatf("ring reset with skew, late %03b, %s in flight, reset %0.1f ns after the falling edge",
+                          late, kind, delay);
+    wait_ready();
+
+    // transfer in flight
+    skew_write = flight_write;
+    skew_addr  = 8'h20 + random_value() % 16;
+    skew_data  = random_value();
+    send(flight_write, 3'd0, skew_addr, skew_data, lost, ack, answer);
+    if (!ack || lost) begin
+      fail("transfer ahead of the reset not accepted");
+    end
+
+    // a write for the node on ring_in through the reset
+    in_valid = 1'b1;
+    in_write = 1'b1;
+    in_ack   = 1'b0;
+    in_node  = 3'd0;
+    in_addr  = 8'h30 + random_value() % 16;
+    in_data  = random_value();
+    #(delay);
+    if (!(u_dut.busy_q && u_dut.core_ready)) begin
+      fail("no transfer in flight when the reset asserts");
+    end
+
+    // reset with the late flops held
+    forced_busy     = u_dut.busy_q;
+    forced_up       = u_dut.u_core_up_sync.stage2_q;
+    forced_hold     = u_dut.core_hold_q;
+    mbox_write_held = u_dut.mbox_write_q;
+    mbox_addr_held  = u_dut.mbox_addr_q;
+    mbox_data_held  = u_dut.mbox_data_q;
+    skew_strobes       = 0;
+    skew_check_strobes = 1'b1;
+    fall = $realtime;
+    ring_rst_pin_n = 1'b0;
+    if (late[0]) begin
+      force u_dut.busy_q = forced_busy;
+    end
+    if (late[1]) begin
+      force u_dut.u_core_up_sync.stage2_q = forced_up;
+    end
+    if (late[2]) begin
+      force u_dut.core_hold_q = forced_hold;
+    end
+    skew_active = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    #1.0;
+    release u_dut.busy_q;
+    release u_dut.u_core_up_sync.stage2_q;
+    release u_dut.core_hold_q;
+    #(fall + ring_reset_length - $realtime);
+    ring_rst_pin_n = 1'b1;
+    in_valid = 1'b0;
+
+    // NODE_STAT in the first ring cycle after the release reads 1, and the next read 0
+    @(posedge ring_rst_n);
+    @(negedge ring_clk);
+    read_stat(dropped);
+    read_stat(dropped);
+    skew_active = 1'b0;
+
+    idle(BUSY_LIMIT + 2);
+    skew_check_strobes = 1'b0;
+    iterations++;
+  endtask
+
   int          dropped_count;
   int          ring_cases;
   int          core_cases;
@@ -598,6 +721,11 @@ module ring_node_tb;
       if (!dropped) begin
         fail("DROPPED clear after both resets");
       end
+    end
+
+    // ring reset with skew, each set of late flops
+    for (int i = 0; i < 48; i++) begin
+      skew_reset(i % 8, (i / 8) % 2, 1.0 + (random_value() % 1800) / 100.0);
     end
 
     $display("reset cases: %0d, strobes %0d, accepts %0d", iterations, strobes, accepts);
