@@ -54,3 +54,5 @@ top-trial-27b,fec_top,"as 27a with the full repair (6 threads)",repair (route se
 top-trial-28,fec_top,"fourth routed round: size repair, clock offsets at clock gates, port registers aligned, leaf buffer (clock_offsets.tcl and eco_round.tcl of d356d74; 6 and 7 threads) on top-trial-24-eco3, own build folder","GDS; sign-off groups (--only); no drc, lvs or levels",-0.666 (sign-off),-22.3,-0.028 (sign-off; shift fast),0,"0 (flow); drc not run","62,622","79 setup endpoints; core_clk port skew and clock-pin slew pass; scan_clk port skew 1.392 ns; fanout 9, 395 fF and one 2.618 ns slew from the round's scan links",top_trial_16.rst
 top-trial-29,fec_top,"fifth routed round: size repair, chains' first registers aligned, round 4's link buffers moved (eco_round.tcl, clock_offsets.tcl and scan_links.tcl of 94893c8 with unique names; 8 and 10 threads) on top-trial-28, own build folder","GDS; sign-off groups (--only); no drc, lvs or levels",-0.007 (sign-off),-0.007,+0.001 (sign-off; every hold passes),0,"0 (flow); drc not run","62,622","1 setup endpoint; every clock item passes; 2 registers at 610 fF against 600, a fanout of 9",top_trial_16.rst
 top-trial-30,fec_top,"sixth routed round: size repair, link buffers beside their drivers, gate-copy enables off full nets (scripts of ae867bc; 8 and 10 threads) on top-trial-29, own build folder","GDS; full sign-off run with --record (d6558a1)",+0.094 (sign-off),0,-0.088 (sign-off; shift fast; functional hold passes),0,"1 TM1.b marker (sign-off drc)","62,622","SIGNOFF FAIL, 26 groups pass; open: shift hold on 4 links, gate-level test_mode runs, one TopMetal1 spacing fault",top_trial_16.rst
+top-trial-31,fec_top,"dfc8515's RTL from synthesis, the top's flow as committed (6 threads), on partition trial 8's placed views",global route (stopped there by design),-1.472 (flow),-207.7,-0.290 (flow),0,not routed,"131,690 synthesized","53% placed, 55% after the tree; 364 antenna nets before 487 diodes",top_trial_31.rst
+part-trial-8,fec_part,"dfc8515's partition from synthesis, the flow as committed (8 threads; detailed route again at 12)","global route; detailed route stopped twice (session end in its antenna round, then for issue 30)",+0.070 (flow; global route),--,+0.071 (flow; after the tree),0,"0 after about 4 h 40 min at 8 threads, before the antenna round (no database kept)","36,052 synthesized","72% at global route, 5.30 m",part_trial_8.rst

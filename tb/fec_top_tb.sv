@@ -1564,6 +1564,87 @@ module fec_top_tb;
     $display("path %0d moved onto the region of path %0d with a beat waiting", turn_tag, neighbour_tag);
   endtask
 
+  // Every path in turn as the turn path, at I=1, D=1 with its decoder path off. Its last junk
+  // beat waits behind a fill beat while the host clears EN and writes PATH_BASE again, so it
+  // must be dropped and PATH_STAT counts only the beats before it.
+  task automatic check_path_writes();
+    logic [31:0] value;
+    int keep_tag;
+    int fill_first;
+    int taken;
+    keep_tag = turn_tag;
+    for (int tag = 0; tag < 16; tag++) begin
+      if (tag == fill_tag)
+        continue;
+      turn_tag = tag;
+      write_turn_enable(1'b0);
+      ring_write(3'd0, 8'(8 * tag), 32'h0000_0101);
+      ring_write(3'd0, 8'(8 * tag + 1), 32'h0);
+      ring_write(3'(tag / 4 + 1), 8'(8 * (tag % 4)), 32'h0000_020a);
+      write_turn_enable(1'b1);
+
+      taken = tag_beats[tag];
+      hold_input(1'b0);
+      taken = tag_beats[tag] - taken;
+      fill_first = fill_end;
+      fill_end = (fill_sent + DEGREE_IN_BEATS - 1) / DEGREE_IN_BEATS * DEGREE_IN_BEATS;
+      expect_degree(fill_tag, (fill_end - fill_first) / DEGREE_IN_BEATS);
+      write_turn_enable(1'b0);
+      ring_write(3'd0, 8'(8 * tag + 1), 32'h0);
+      ready_hold = 1'b0;
+      while (fill_sent < fill_end)
+        send_degree_beat(fill_tag, fill_sent);
+      last_progress = cycle;
+      wait_traffic(in_total);
+
+      ring_read(3'd0, 8'(8 * tag + 3), value);
+      if (value[15:0] !== 16'(4 * (taken - 1)))
+        fail($sformatf("path %0d: PATH_STAT %08h after PATH_BASE was written with a beat waiting, %0d beats taken",
+                       tag, value, taken));
+    end
+    turn_tag = keep_tag;
+    $display("PATH_BASE written with a beat waiting on every path but %0d", fill_tag);
+  endtask
+
+  // Results pile up in partition 0. After the case, its DEGREE_IN path (I = 1, D = 1, N = 10,
+  // R = 2, a pair of codewords a time) sends the pair over and over while the output is held,
+  // until the input stands still, so that its decoder results wait in several of the
+  // partition's result slots at once. Once the output runs again, each load must free only its
+  // own slot while later results take the free ones, and every pair must come out as
+  // DEGREE_OUT.
+  task automatic check_result_pileup();
+    int sent;
+    int stop;
+    bit still;
+    if (degree_path < 0) begin
+      fail($sformatf("case %s leaves no path free in partition 0", case_name));
+      return;
+    end
+    sent = 0;
+    ready_hold = 1'b1;
+    still = 1'b0;
+    for (int turn = 0; !still; turn++) begin
+      if (turn == HOLD_TURNS) begin
+        fail("the input never stood still behind the held output");
+        finish_run();
+      end
+      send_degree_beat(degree_path, sent);
+      repeat (2) @(posedge core_clk);
+      for (int wait_cycle = 0; wait_cycle < STILL_CYCLES && !in_ready; wait_cycle++)
+        @(posedge core_clk);
+      still = !in_ready;
+    end
+    stop = (sent + DEGREE_IN_BEATS - 1) / DEGREE_IN_BEATS * DEGREE_IN_BEATS;
+    expect_degree(degree_path, stop / DEGREE_IN_BEATS);
+    ready_hold = 1'b0;
+    while (sent < stop)
+      send_degree_beat(degree_path, sent);
+    last_progress = cycle;
+    wait_traffic(in_total);
+    $display("path %0d: %0d pairs decoded after the output was held with the input standing still",
+             degree_path, stop / DEGREE_IN_BEATS);
+  endtask
+
   task automatic check_enable_take();
     for (int tag = 4; tag < 12; tag++)
       if (tag != close_tag && !path_on[tag] && interleaving[tag] == 0 && !codeword_on[tag] && tag_beats[tag] == 0
@@ -1611,6 +1692,7 @@ module fec_top_tb;
 
     // taken while EN is 1 and still waiting when PATH_BASE moves the path: dropped
     check_region_move();
+    check_path_writes();
     $display("paths %0d and %0d: EN applied as beats are taken (%0d and %0d beats)", turn_tag, fill_tag,
              turn_sent, fill_sent);
   endtask
@@ -1945,6 +2027,8 @@ module fec_top_tb;
       check_close();
     if (test_name == "aligned")
       check_enable_take();
+    if (test_name == "backpressure")
+      check_result_pileup();
     check_no_dropped();
   endtask
 

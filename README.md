@@ -6,20 +6,34 @@ card in IHP SG13G2. The top level `fec_top` deinterleaves 16 latency paths throu
 (RS over GF(256), up to 255 bytes with up to 16 check bytes) and return corrected bytes on one
 32-bit stream. It is built for 118 MHz (8.47 ns) with a planned clock skew schedule.
 
-The design is not signed off. The RTL is frozen at commit c5ae4d3 (the specification's "RTL
+The design is not signed off. The RTL was frozen at commit c5ae4d3 (the specification's "RTL
 freeze": 706516d, then the two closure changes of 9202997 and db1d043, each for a listed failing
-run). `make signoff` has run once end to end from a clean clone (make-signoff-1, commit
+run) and has since changed once more, for the five faults of issue 27 (dfc8515, runs/rtl_fixes_27.rst): a fall of a
+path's EN now cancels its depth change, a depth change drains from the path's I and D at the
+arm, `PATH_CTRL.EN` acts on a beat when `in_ready` takes it (and a beat still waiting when its
+path's settings are written is dropped), a core reset clears `PATH_STAT`, and a ring reset can
+no longer load a node's mailbox. Each has a test that fails on c5ae4d3. Neither level of that RTL
+is laid out or signed off yet. Every layout and sign-off figure below is of c5ae4d3's partition
+and of a top netlist synthesized at aa4ea00 for make-signoff-1, from before 9202997's clock-gate
+test enable, on which the top trials from 14 to 30 were built (runs/top_gatesim_test_mode.rst);
+those databases are no longer on this machine. Two more RTL changes are due before the
+layout (issue 30: the input's restart decision at the handshake, and a codeword buffer that
+carries long runs of beats after a codeword end), so the new RTL is not laid out yet. Partition
+trial 8 (runs/part_trial_8.rst) of dfc8515 reached global route with no overflow and was stopped
+in detailed routing, and top trial 31 (runs/top_trial_31.rst) reached global route on trial 8's
+placed views with no overflow and a flow setup of -1.472 ns. Neither has a sign-off run.
+`make signoff` has run once end to end from a clean clone (make-signoff-1, commit
 aa4ea00, runs/make_signoff_1.rst): it built both levels to GDS at their frozen outlines, ran the
 full sign-off in both modes at each level and every own target script, in 5 h 28 min. The
 partition came out byte for byte as route-4 (runs/part_route_4.rst) and is SIGNOFF OPEN with 27
 groups passing; setup, shift hold, clock-pin slew and capacitance are open. The top routed to
 zero detailed-route violations and passed 20 groups, but was far from closed in timing,
 electrical limits, antennas and the clock tree, with one drc marker and 8 lvs faults where its
-wires meet the partitions' edges. That run is still the last sign-off of either level.
+wires meet the partitions' edges. That run is still the only `make signoff` of either level.
 
 Since then the closure work has changed the RTL twice for listed failing runs (the clock gates'
 test enable, and the partition's codeword buffer, which now runs the workloads of the closure issue
-at one byte per cycle, a new burst case of short codewords aside), written a clock budget into the
+at one byte per cycle except runs of beats after a codeword end longer than 3 beats, which miss it), written a clock budget into the
 specification, and rebuilt the top's clock as a scripted trunk with its placement guide, fanout
 trees and sign-off-view repair. The partition of the staged buffer's RTL routes at its frozen
 outline (part-trial-7) and, after three incremental routed ECO rounds, the last of them resizing
@@ -33,8 +47,8 @@ only resizes: sign-off setup -0.920 ns on 1,030 endpoints (-1.501 ns before the 
 -0.477 ns at the fast corner, 39 antenna nets (585 before), 161 clock pins over 150 ps, no lvs
 fault at the partitions' edges and a clean drc. With the round's route session keeping unchanged
 nets on their guides (top-trial-23-guides) every hold check of the top passes and setup reads
--0.866 ns on 1,013 endpoints. Top-trial-24, built by the top's flow as it now stands from its
-floorplan (bank port registers found through the placer's repeaters, clock gates split by
+-0.866 ns on 1,013 endpoints. Top-trial-24, built by the top's flow of def5437 from
+make-signoff-1's floorplan and netlist (bank port registers found through the placer's repeaters, clock gates split by
 cluster, sizing at global route, one size round with guides kept), passes hold, every electrical
 limit, lvs (the partitions taken as clean from the partition's own passing run on the same GDS)
 and levels, with 7 clock pins over 150 ps. Two more routed rounds on it, a full repair and then a
@@ -51,7 +65,8 @@ its best sign-off so far, a full `signoff run signoff/fec_top.toml --record` (d6
 runs/top_trial_30_signoff.txt): SIGNOFF FAIL with 26 groups passing, setup +0.094 ns, every
 functional hold, electrical and clock item, lvs and levels passing; open are shift-mode hold on 4
 scan links (-0.088 ns), the gate-level test_mode runs and one TopMetal1 spacing fault. These rounds
-ran on one layout across flow versions, not from the floorplan in one go. The table below gives each target
+ran on one layout across flow versions, not from the floorplan in one go, and on make-signoff-1's
+netlist, whose clock gates are open in test mode. The table below gives each target
 against what has been measured, with the commit and run behind each figure; `signoff/pending`
 lists every open item with its reason.
 
@@ -82,12 +97,14 @@ from the flow's own reports or the project's scripts.
 | partition sustained rate (`bench_bytes_per_kcycle`, four aligned paths N=255 R=16) | >= 1000 | 1000 | 3ed3649, `make ci` (bench group) |
 | partition rate, four aligned paths N=255 R=2 and R=0 | 1000 | 1000, 1000 | db1d043, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage`, `test=rates` |
 | partition rate, one path alone at N=255 R=16, R=2, R=0 | 1000 | 1000, 1000, 1000 | db1d043, `test=rates` |
-| partition rate, burst beat orders (R=4, R=6) and one fast path beside three parked ones (R=16, R=2) | 1000 | 1000 each | db1d043, `test=rates` |
-| partition bench (12 runs, `rates`, `edges` and `test_mode` among them) | pass | pass (16 of 16 items) | c5ae4d3, `make ci` from a clean clone (4 threads, 23 min) |
-| top bench (12 runs, `test_mode` and `test_mode_traffic` among them) | pass | pass, `top_bytes_per_kcycle` 3301; counters exact against the reference model; saturate run 3,685 bytes per kcycle in and 3,421 out against 3,679 and 3,426 predicted (within 1%) | e445ae5, `signoff run signoff/fec_top.toml --only lock,design,bench,coverage` |
+| partition rate, one fast path beside three parked ones (R=16, R=2) | 1000 | 1000 each | db1d043, `test=rates` |
+| partition rate, a path taking a run of beats after each codeword end (every mix at one byte per cycle) | 1000 | miss: 829 with 16-beat runs (N=255 R=2) and 997 with 8-beat runs (R=6); 1000 only with 3-beat runs (12 bytes, R=4 and R=6, db1d043 `test=rates`); fixed 64-word regions cannot carry the longer runs (specification "Peak occupancy and the staging depth"), and the mend is open (issue 30) | dfc8515, `checks/burst_rate.sh` (the partition bench's `bursts` run) |
+| partition bench (12 runs, `rates`, `edges` and `test_mode` among them) | pass | pass (16 of 16 items) | dfc8515, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage` (`make bench`) |
+| top bench (12 runs: `depth_changes` with the cancel and arm-again cases, `aligned` with EN at the handshake and the region move, `reset_core` and `reset_all` reading PATH_STAT, `test_mode` and `test_mode_traffic` among them) | pass | pass (18 of 18 items), `top_bytes_per_kcycle` 3303; each new check fails on c5ae4d3 | dfc8515, `signoff run signoff/fec_top.toml --only lock,design,bench,coverage` (`make bench`); runs/rtl_fixes_27.rst |
+| ring node under reset skew (unit bench, the flops that a ring reset reaches last forced) | no mailbox load, no write after the reset | pass (48 cases; 14 errors on c5ae4d3) | dfc8515, `make bench-unit` |
 | mutants, fec_part | 26 of 30, 14 of 20 | pass, 30 of 30 and 18 of 20 (two survivors listed) | 8385f4a, `--only mutants` (runs/partition_buffer.rst) |
 | mutants, fec_top | 26 of 30, 14 of 20 | pass, 29 of 30 and 19 of 20; two survivors that no legal input can show (signoff/pending) | e445ae5, `--only mutants` |
-| coverage, lines and branches | 90%, 90% | fec_part 99.9%, 98.4%; fec_top 99.8%, 98.4% | fec_part 8385f4a, fec_top e445ae5, `--only coverage` |
+| coverage, lines and branches | 90%, 90% | fec_part 99.9%, 98.4%; fec_top 99.8%, 98.5% | dfc8515, `make bench` (`--only lock,design,bench,coverage`) |
 | partition logic cells | plan 29,000, at most 58,000 | 30,771 (35,998 synthesized) with the staged buffer, under the ceiling | 35dcd20, `make part-synth` (runs/partition_buffer.rst) |
 | partition global route with the staged buffer and the new tree | 0 overflow | 0 tracks after 3 rounds at 71% utilization after the tree (634 in part-trial-6 at 77%); gated-branch buffers downsized, vertical derating 0.05 and none | part-trial-7 (f92843f and 2735236, runs/part_trial_7.rst) |
 | partition routed with the staged buffer (no routed ECO), sign-off groups | SIGNOFF PASS | drc, lvs, routing, antenna, ir, power, grid, equiv, clocks (latency 1.823 ns, skew 0.581 ns, clock pins 141.4 ps) pass; setup -0.414 ns on 90 endpoints, 23 slew and 12 capacitance pins (open); every hold passes (shift fast +0.004 ns); detailed route took 4 h 15 min | part-trial-7 (2735236 flow, `signoff run ... --only` without the bench groups, runs/part_trial_7.rst, runs/part_trial_7_signoff.txt) |
@@ -107,6 +124,7 @@ from the flow's own reports or the project's scripts.
 | SRAM clock offset against the -1.2 ns plan | within 0.15 ns at the slow corner, hold at its inputs at the fast one | partition -1.185 ns slow (pass), -0.500 ns fast with input hold +0.174 ns (route-5e); top banks -0.576 to -2.061 ns slow, -0.169 to -0.809 ns fast, bank 5's inputs missing hold (make-signoff-1, 4 of 12 within 0.15 ns) | route-5e (runs/part_route_5.rst) and make-signoff-1, `checks/clock_tree.tcl` |
 | partition hold buffers | <= 10% of cell area | 0.52% (258 cells) | route-4 and make-signoff-1, `checks/hold_buffer_area.tcl` |
 | top clock tree: insertion, level skew | <= 3.0 ns, <= 0.8 ns | 6.163 ns, 2.797 ns slow; 2.719 ns, 1.281 ns fast (open); partition flops up to 6.423 ns against 5.1 | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst), `checks/clock_tree.tcl` with sign-off parasitics |
+| top scheduled offsets only at SRAM pins and loop registers | offsets planned, within 0.15 ns, with their reasons | open: top-trial-30's setup (+0.094 ns) rests on 148 offsets ahead of clock gates (0.105 to 0.914 ns slow on top-trial-28) that the routed rounds set from slack and the plan does not hold, so their registers count as unscheduled; `checks/clock_tree.tcl` has not run on top-trial-30 (its insertion and level skew are not measured; the figures in the row above are make-signoff-1's) | top-trial-28 and top-trial-30 (runs/top_trial_16.rst); `top_clock_gate_offsets` in signoff/pending |
 | top clock trunk at global route (estimate, no derates) | budget: partition pins 1.00 +-0.03 ns, registers 2.30 to 2.85 ns | top-trial-24 (gates split by cluster): partition pins 1.828 to 1.844 ns; registers 2.52 / 2.74 / 3.11 ns (p10 / p50 / p90), latest 3.66 ns (open); top-trial-23: partition pins 1.681 to 1.694 ns; registers 2.51 / 2.81 / 3.50 ns, latest 4.73 ns; no clock driver copies (trial 20 had nine, the dmt_clk mux's among them) | top-trial-24 (e91161d), top-trial-23 (6b8b695); runs/top_trial_16.rst, global-route parasitics |
 | top global route overflow | 0 | 0 tracks (top-trials 16 to 23; 530 in make-signoff-1) | top-trial-23 (6b8b695, runs/top_trial_16.rst) |
 | top setup at global route (estimate, sign-off's functional view) | >= 0 | top-trial-26 (trial 24's tree, scan links split before the shift-mode hold repair): -0.953 ns, TNS -337.8 ns, worst hold -0.050 ns (open); top-trial-24: -0.989 ns, TNS -538 ns after the sizing at global route (-1.794 ns, TNS -847 ns as routed), worst hold -0.138 ns (open); top-trial-23: -1.099 ns, TNS -210 ns, worst hold -0.686 ns (open; -1.725 / -620 / -0.531 ns in top-trial-22 on route-4 views, -1.334 / -731 / -1.244 ns in top-trial-20) | top-trial-26 (310ebcc), top-trial-24 (e91161d, def5437), top-trial-23 (6b8b695); runs/top_trial_16.rst |
@@ -118,7 +136,7 @@ from the flow's own reports or the project's scripts.
 | top sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL: 20 groups pass, routing among them now; routing fails only on its stale pending row (removed) and record on the figures of top-route-4 (listed); size, antenna, drc, lvs, slack, clocks, electrical and levels open | make-signoff-1 (aa4ea00, runs/make_signoff_1.rst), 50 minutes at 6 jobs |
 | top sign-off groups, top-trial-23 detail-routed on the signed-off partition's views, with one routed ECO round that only resizes | pass | structure, placement, macros, grid, parasitics, corners, equiv, power, routing and ir pass; setup -0.920 ns on 1,030 endpoints (-1.501 ns on 1,367 before the round); functional hold -0.338 ns slow and -0.477 ns fast (-0.429 and -0.178 before), shift hold -0.501 ns (-0.978); 20 slew and 1 capacitance pins; 161 clock pins over 150 ps (worst 1,879.7 ps on a rerouted context-clock leaf), port skew 1.080 ns core_clk; 39 antenna nets (585 before the round); lvs: no edge fault with the new LEF (11 of 12 items before and after the round; the open item needs the partition's own run on the same GDS); drc clean (every item passes after the round; make-signoff-1's M4.b marker at a partition's edge is gone) | top-trial-23 (route d5384e8; round 7596ff8; `signoff run signoff/fec_top.toml --only` from a clone of 48b9395; runs/top_trial_16.rst, runs/top_trial_23_eco_signoff.txt) |
 | top sign-off groups, top-trial-23's size round routed again with the unchanged nets kept on their guides | pass | hold passes in both modes at every corner (functional +0.034 ns fast, shift +0.014 ns fast); no pin over its capacitance limit; setup -0.866 ns on 1,013 endpoints; 18 slew pins (bank 6's SRAM mask inputs over their own 0.595 ns); 162 clock pins over 150 ps (worst 677.5 ps at a bank port register 2 mm from its bank), port skew 1.096 ns core_clk and 0.688 ns dmt_clk; 25 antenna nets; lvs 11 of 12 items (the open one inside fec_part); routing, ir, power, grid, equiv, structure, placement, macros, corners, parasitics pass; drc clean (every item passes, 60 min at 4 jobs) | top-trial-23-guides (eco_round.tcl of e91161d; `signoff run signoff/fec_top.toml --only` from a clone of def5437; runs/top_trial_16.rst, runs/top_trial_23_guides_signoff.txt) |
-| top sign-off groups, top-trial-24 (the top's flow of def5437 from its floorplan: bank port registers, gates split by cluster, sizing at global route, one size round with guides kept) | pass | hold passes in both modes at every corner (functional +0.048 ns fast, shift +0.042 ns fast); every electrical item passes (no slew or capacitance pin); lvs passes every item and levels passes (the partition's own passing run on the same GDS); setup -1.066 ns on 1,808 endpoints (open); 7 clock pins over 150 ps (worst 194.7 ps); port skew core_clk 0.850 ns slow (open), dmt_clk 0.130 ns; 42 antenna nets (open); routing, ir, power, grid, equiv, structure, placement, macros, corners, parasitics pass; drc clean (every item passes, 63 min at 4 jobs) | top-trial-24-eco1 (def5437; `signoff run signoff/fec_top.toml --only` from a clone of def5437; runs/top_trial_16.rst, runs/top_trial_24_signoff.txt) |
+| top sign-off groups, top-trial-24 (the top's flow of def5437 from make-signoff-1's floorplan and netlist: bank port registers, gates split by cluster, sizing at global route, one size round with guides kept) | pass | hold passes in both modes at every corner (functional +0.048 ns fast, shift +0.042 ns fast); every electrical item passes (no slew or capacitance pin); lvs passes every item and levels passes (the partition's own passing run on the same GDS); setup -1.066 ns on 1,808 endpoints (open); 7 clock pins over 150 ps (worst 194.7 ps); port skew core_clk 0.850 ns slow (open), dmt_clk 0.130 ns; 42 antenna nets (open); routing, ir, power, grid, equiv, structure, placement, macros, corners, parasitics pass; drc clean (every item passes, 63 min at 4 jobs) | top-trial-24-eco1 (def5437; `signoff run signoff/fec_top.toml --only` from a clone of def5437; runs/top_trial_16.rst, runs/top_trial_24_signoff.txt) |
 | top sign-off groups, top-trial-24-eco3 (trial 24 after a second routed round with the full repair and a third that only resizes, takes the shift mode's delay cells off the functional side of the scan links and gives those links a buffer of their own) | pass | setup -0.551 ns on 301 endpoints, 43.8 ns in all (open; -1.066 ns on 1,808 after the first round); every hold check passes (+0.050 ns, shift fast); every electrical item passes; no antenna net (42 after the first round); 7 clock pins over 150 ps (194.7 ps); port skew core_clk 0.848 ns slow (open); routing, ir, power, grid, equiv, structure, placement, macros, corners, parasitics pass; lvs (11 of 11 items) and levels pass in a run of their own after the partition's run from the clone's own build folder (SIGNOFF PASS, 30 groups); drc clean (every item passes, 60 min at 4 jobs). A fourth round (top-trial-24-eco4, full repair again) read -1.612 ns on 155 endpoints, a chain of 37 rebuffer cells on its worst path, and is not kept | top-trial-24-eco3 (rounds of def5437, 310ebcc and 92ba641; `signoff run signoff/fec_top.toml --only` from a clone of 92ba641; runs/top_trial_16.rst, runs/top_trial_24_eco3_signoff.txt) |
 | top sign-off groups on the scripted trunk, detail-routed without a routed ECO (route-4 partition views) | pass | structure, placement, macros, grid, parasitics, corners pass; setup -2.915 ns on 1,704 endpoints and hold -1.167 ns (slack), 13 slew and 9 capacitance pins (electrical), 121 clock pins over 150 ps and port skew 1.162 ns (clocks), 610 antenna nets, 11 lvs faults at the partitions' south edges from route 4's old LEF (open); routing passes (run alone); drc stopped unfinished after 61 minutes, not known | top-trial-22 (6b8b695 tree, `signoff run ... --only`, runs/top_trial_16.rst) |
 | top full sign-off run, top-trial-30 (rounds 4 to 6 on top-trial-24-eco3) | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass (setup +0.094 ns, functional hold, electrical, clocks incl. port skew and clock-pin slew, lvs, levels, equiv, antenna, ir); open: shift hold -0.088 ns on 4 links, gate-level test_mode and test_mode_traffic, one TM1.b spacing fault | d6558a1, `signoff run signoff/fec_top.toml --record` (runs/top_trial_30_signoff.txt) |
@@ -148,7 +166,8 @@ from the flow's own reports or the project's scripts.
 
 The test command is `make ci`. It runs the model's unit tests, the check scripts' bad-input
 tests, the sign-off command's `lock`, `design`, `bench` and `coverage` groups and the mutants at
-both levels, the flow of `fec_part` through global placement with the floorplan check, and the
+both levels, the ring node's unit bench in Icarus Verilog (`make bench-unit`, which forces the
+flops that a ring reset reaches last), the flow of `fec_part` through global placement with the floorplan check, and the
 early sign-off at both levels. `.ci/run` installs what these use and calls it. `make signoff`
 rebuilds every level to GDS and runs the full sign-off and the project's own target scripts;
 its one run so far took 5 h 28 min at 13 flow threads (`make signoff THREADS=6
