@@ -27,8 +27,6 @@ module addr_gen (
   input  logic [16:0]       cfg_id,
   input  logic [15:0]       cfg_ddi,
   input  logic              cfg_restart,
-  output logic              restart_clear,
-  output logic [3:0]        restart_clear_tag,
 
   input  logic [3:0]        rcfg_path,
   input  logic              rcfg_armed,
@@ -478,8 +476,6 @@ module addr_gen (
   assign l_load    = l_free & ~(f1_valid & same_path);
   assign f1_free   = ~f1_valid | l_load;
   assign beat_take = f1_free;
-  assign restart_clear     = f1_free & beat_valid & cfg_restart;
-  assign restart_clear_tag = beat_tag;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

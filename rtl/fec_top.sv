@@ -73,7 +73,7 @@ module fec_top (
   logic [7:0]  cfg_dr;
   logic [16:0] cfg_id;
   logic [15:0] cfg_ddi;
-  logic        cfg_restart;
+  logic [15:0] path_restart;
   logic        restart_clear;
   logic [3:0]  restart_clear_tag;
   logic [15:0] path_enable;
@@ -240,7 +240,7 @@ module fec_top (
     .cfg_dr            (cfg_dr),
     .cfg_id            (cfg_id),
     .cfg_ddi           (cfg_ddi),
-    .cfg_restart       (cfg_restart),
+    .path_restart      (path_restart),
     .restart_clear     (restart_clear),
     .restart_clear_tag (restart_clear_tag),
     .path_enable       (path_enable),
@@ -326,20 +326,22 @@ module fec_top (
 
   // deinterleaver datapath
   in_port u_in_port (
-    .core_clk     (core_clk_int),
-    .core_rst_n   (core_rst_sync_n),
-    .in_valid     (in_valid),
-    .in_ready     (in_ready),
-    .in_data      (in_data),
-    .in_tag       (in_tag),
-    .path_enable  (path_enable),
-    .path_restart (cfg_restart),
-    .path_written (path_written),
-    .beat_valid   (beat_valid),
-    .beat_tag     (beat_tag),
-    .beat_data    (beat_data),
-    .beat_restart (beat_restart),
-    .beat_take    (beat_take)
+    .core_clk          (core_clk_int),
+    .core_rst_n        (core_rst_sync_n),
+    .in_valid          (in_valid),
+    .in_ready          (in_ready),
+    .in_data           (in_data),
+    .in_tag            (in_tag),
+    .path_enable       (path_enable),
+    .path_restart      (path_restart),
+    .path_written      (path_written),
+    .restart_clear     (restart_clear),
+    .restart_clear_tag (restart_clear_tag),
+    .beat_valid        (beat_valid),
+    .beat_tag          (beat_tag),
+    .beat_data         (beat_data),
+    .beat_restart      (beat_restart),
+    .beat_take         (beat_take)
   );
 
   addr_gen u_addr_gen (
@@ -361,8 +363,6 @@ module fec_top (
     .cfg_id              (cfg_id),
     .cfg_ddi             (cfg_ddi),
     .cfg_restart         (beat_restart),
-    .restart_clear       (restart_clear),
-    .restart_clear_tag   (restart_clear_tag),
     .rcfg_path           (rcfg_path),
     .rcfg_armed          (rcfg_armed),
     .rcfg_draining       (rcfg_draining),

@@ -1,4 +1,6 @@
-// Input stream register with skid buffer; beats of disabled paths are dropped as they are taken
+// Input stream register with skid buffer. Each beat's treatment is fixed as in_ready takes it:
+// a beat of a disabled path is dropped there, and the first beat taken after a rise of its
+// path's EN carries the restart, which the path table then clears.
 module in_port (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -9,8 +11,10 @@ module in_port (
   input  logic [3:0]  in_tag,
 
   input  logic [15:0] path_enable,
-  input  logic        path_restart,
+  input  logic [15:0] path_restart,
   input  logic [15:0] path_written,
+  output logic        restart_clear,
+  output logic [3:0]  restart_clear_tag,
 
   output logic        beat_valid,
   output logic [3:0]  beat_tag,
@@ -22,12 +26,12 @@ module in_port (
   logic        main_valid;
   logic [3:0]  main_tag;
   logic [31:0] main_data;
-  logic        main_off;
+  logic        main_restart;
   logic        main_stale;
   logic        skid_valid;
   logic [3:0]  skid_tag;
   logic [31:0] skid_data;
-  logic        skid_off;
+  logic        skid_restart;
   logic        skid_stale;
   logic        accept;
   logic        keep;
@@ -37,6 +41,9 @@ module in_port (
   assign accept = in_valid & in_ready;
   assign keep   = accept & path_enable[in_tag];
 
+  assign restart_clear     = keep;
+  assign restart_clear_tag = in_tag;
+
   // A beat whose path had PATH_CFG or PATH_BASE written while it waited here is dropped as it
   // leaves, because it would fetch the new settings but walk the old context. A beat taken in
   // the cycle of the write counts as taken before it.
@@ -45,9 +52,7 @@ module in_port (
   assign beat_data  = main_data;
   assign main_free  = ~main_valid | beat_take | main_stale;
 
-  // A beat that saw its path's EN at 0 while it waited here, and sees it at 1 now, was taken
-  // before the rise, so the restart is left for the first beat taken after it.
-  assign beat_restart = path_restart & ~(main_off & path_enable[main_tag]);
+  assign beat_restart = main_restart;
 
   always_comb begin
     skid_valid_next = skid_valid;
@@ -76,19 +81,17 @@ module in_port (
     if (main_free) begin
       main_tag   <= skid_valid ? skid_tag : in_tag;
       main_data  <= skid_valid ? skid_data : in_data;
-      main_off   <= skid_valid & (skid_off | ~path_enable[skid_tag]);
+      main_restart <= skid_valid ? skid_restart : path_restart[in_tag];
       main_stale <= skid_valid ? skid_stale | path_written[skid_tag] : path_written[in_tag];
     end else begin
-      main_off   <= main_off | ~path_enable[main_tag];
       main_stale <= main_stale | path_written[main_tag];
     end
     if (!main_free && keep) begin
       skid_tag   <= in_tag;
       skid_data  <= in_data;
-      skid_off   <= 1'b0;
+      skid_restart <= path_restart[in_tag];
       skid_stale <= path_written[in_tag];
     end else begin
-      skid_off   <= skid_off | ~path_enable[skid_tag];
       skid_stale <= skid_stale | path_written[skid_tag];
     end
   end

@@ -26,7 +26,7 @@ module path_table (
   output logic [7:0]  cfg_dr,
   output logic [16:0] cfg_id,
   output logic [15:0] cfg_ddi,
-  output logic        cfg_restart,
+  output logic [15:0] path_restart,
   input  logic        restart_clear,
   input  logic [3:0]  restart_clear_tag,
   output logic [15:0] path_enable,
@@ -182,7 +182,7 @@ module path_table (
   assign cfg_dr      = path_dr[cfg_tag];
   assign cfg_id      = path_id[cfg_tag];
   assign cfg_ddi     = path_ddi[cfg_tag];
-  assign cfg_restart = restart[cfg_tag];
+  assign path_restart = restart;
   assign path_enable = enable;
 
   // A commit and an engine result share one write bus. The engine result waits while a

@@ -1612,15 +1612,9 @@ module fec_top_tb;
   // partition's result slots at once. Once the output runs again, each load must free only its
   // own slot while later results take the free ones, and every pair must come out as
   // DEGREE_OUT.
-  task automatic check_result_pileup();
-    int sent;
-    int stop;
+  // One path sends until the input stands still behind the held output
+  task automatic hold_one_path(input int tag, inout int sent);
     bit still;
-    if (degree_path < 0) begin
-      fail($sformatf("case %s leaves no path free in partition 0", case_name));
-      return;
-    end
-    sent = 0;
     ready_hold = 1'b1;
     still = 1'b0;
     for (int turn = 0; !still; turn++) begin
@@ -1628,12 +1622,23 @@ module fec_top_tb;
         fail("the input never stood still behind the held output");
         finish_run();
       end
-      send_degree_beat(degree_path, sent);
+      send_degree_beat(tag, sent);
       repeat (2) @(posedge core_clk);
       for (int wait_cycle = 0; wait_cycle < STILL_CYCLES && !in_ready; wait_cycle++)
         @(posedge core_clk);
       still = !in_ready;
     end
+  endtask
+
+  task automatic check_result_pileup();
+    int sent;
+    int stop;
+    if (degree_path < 0) begin
+      fail($sformatf("case %s leaves no path free in partition 0", case_name));
+      return;
+    end
+    sent = 0;
+    hold_one_path(degree_path, sent);
     stop = (sent + DEGREE_IN_BEATS - 1) / DEGREE_IN_BEATS * DEGREE_IN_BEATS;
     expect_degree(degree_path, stop / DEGREE_IN_BEATS);
     ready_hold = 1'b0;
@@ -1643,6 +1648,122 @@ module fec_top_tb;
     wait_traffic(in_total);
     $display("path %0d: %0d pairs decoded after the output was held with the input standing still",
              degree_path, stop / DEGREE_IN_BEATS);
+  endtask
+
+  // Restart of a beat that waits while EN changes twice. The turn path runs the DEGREE_IN data
+  // interleaved at MOVE_I and MOVE_D with its decoder on. The fill path, now at N = 4 and R = 0
+  // so that each of its beats is one codeword and one out beat, stops the input behind the held
+  // output. One cycle of out_ready then frees room for one fill beat, the turn beat is taken
+  // behind it, and it waits while the host writes EN. Each turn stream sends 6 + 5k beats, so
+  // that its delivered bytes end on a pair, and the transmitter starts a fresh interleaver at
+  // each restart.
+  localparam int WAIT_STREAM_BEATS = 2 * DEGREE_IN_BEATS + MOVE_DELAY_BEATS;
+
+  int short_sent = 0;
+
+  function automatic logic [31:0] short_word(input int index);
+    return 32'h5a00_0000 | 32'(index);
+  endfunction
+
+  task automatic hold_short_path();
+    logic [31:0] word [DEGREE_IN_BEATS];
+    int first;
+    bit still;
+    first = short_sent;
+    ready_hold = 1'b1;
+    still = 1'b0;
+    for (int turn = 0; !still; turn++) begin
+      if (turn == HOLD_TURNS) begin
+        fail("the input never stood still behind the held output");
+        finish_run();
+      end
+      word[0] = short_word(short_sent);
+      send_beats(fill_tag, 1, word);
+      short_sent++;
+      repeat (2) @(posedge core_clk);
+      for (int wait_cycle = 0; wait_cycle < STILL_CYCLES && !in_ready; wait_cycle++)
+        @(posedge core_clk);
+      still = !in_ready;
+    end
+    if (out_total + short_sent - first > MAX_OUT_BEATS) begin
+      fail("more out beats than the bench holds");
+      finish_run();
+    end
+    for (int index = first; index < short_sent; index++)
+      out_beats[out_total + index - first] = {4'(fill_tag), 4'h8, 8'h00, short_word(index)};
+    out_base[fill_tag] = out_total;
+    out_count[fill_tag] = short_sent - first;
+    out_index[fill_tag] = 0;
+    out_total += short_sent - first;
+  endtask
+
+  task automatic let_one_beat_in(input int tag, inout int line);
+    logic [31:0] word [DEGREE_IN_BEATS];
+    hold_short_path();
+    ready_hold = 1'b0;
+    @(posedge core_clk);
+    ready_hold = 1'b1;
+    for (int wait_cycle = 0; !in_ready; wait_cycle++) begin
+      if (wait_cycle == STILL_CYCLES) begin
+        fail("in_ready stayed low after one cycle of out_ready");
+        finish_run();
+      end
+      @(posedge core_clk);
+    end
+    word[0] = interleaved_word(4 * line);
+    send_beats(tag, 1, word);
+    line++;
+    repeat (4) @(posedge core_clk);
+    if (in_ready)
+      fail("the turn beat did not wait behind a fill beat after one cycle of out_ready");
+  endtask
+
+  task automatic check_restart_waits();
+    int line;
+    logic [2:0] turn_node;
+    logic [7:0] turn_local;
+    ring_write(3'(fill_tag / 4 + 1), 8'(8 * (fill_tag % 4)), 32'h0000_020a);
+    ring_write(3'(fill_tag / 4 + 1), 8'(8 * (fill_tag % 4)), 32'h0001_0004);
+    turn_node = 3'(turn_tag / 4 + 1);
+    turn_local = 8'(8 * (turn_tag % 4));
+    write_turn_enable(1'b0);
+    ring_write(3'd0, 8'(8 * turn_tag), MOVE_CFG);
+    ring_write(3'd0, 8'(8 * turn_tag + 1), TURN_BASE);
+    ring_write(turn_node, turn_local, 32'h0001_020a);
+    write_turn_enable(1'b1);
+
+    // EN falls, rises and falls while a beat of the running stream waits
+    expect_degree(turn_tag, 4);
+    line = 0;
+    send_interleaved(turn_tag, line, WAIT_STREAM_BEATS - 1);
+    repeat (STILL_CYCLES) @(posedge core_clk);
+    let_one_beat_in(turn_tag, line);
+    write_turn_enable(1'b0);
+    write_turn_enable(1'b1);
+    write_turn_enable(1'b0);
+    ready_hold = 1'b0;
+    repeat (STILL_CYCLES) @(posedge core_clk);
+    write_turn_enable(1'b1);
+    line = 0;
+    send_interleaved(turn_tag, line, WAIT_STREAM_BEATS);
+    last_progress = cycle;
+    wait_traffic(in_total);
+    $display("path %0d: a beat taken before EN fell, rose and fell kept its stream", turn_tag);
+
+    // the first beat after a rise waits while EN falls and rises again
+    write_turn_enable(1'b0);
+    write_turn_enable(1'b1);
+    expect_degree(turn_tag, 2);
+    line = 0;
+    let_one_beat_in(turn_tag, line);
+    write_turn_enable(1'b0);
+    write_turn_enable(1'b1);
+    ready_hold = 1'b0;
+    line = 0;
+    send_interleaved(turn_tag, line, WAIT_STREAM_BEATS);
+    last_progress = cycle;
+    wait_traffic(in_total);
+    $display("path %0d: the first beat after a rise restarted once more after a second rise", turn_tag);
   endtask
 
   task automatic check_enable_take();
@@ -1693,6 +1814,7 @@ module fec_top_tb;
     // taken while EN is 1 and still waiting when PATH_BASE moves the path: dropped
     check_region_move();
     check_path_writes();
+    check_restart_waits();
     $display("paths %0d and %0d: EN applied as beats are taken (%0d and %0d beats)", turn_tag, fill_tag,
              turn_sent, fill_sent);
   endtask

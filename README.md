@@ -16,9 +16,10 @@ no longer load a node's mailbox. Each has a test that fails on c5ae4d3. Neither 
 is laid out or signed off yet. Every layout and sign-off figure below is of c5ae4d3's partition
 and of a top netlist synthesized at aa4ea00 for make-signoff-1, from before 9202997's clock-gate
 test enable, on which the top trials from 14 to 30 were built (runs/top_gatesim_test_mode.rst);
-those databases are no longer on this machine. Two more RTL changes are due before the
-layout (issue 30: the input's restart decision at the handshake, and a codeword buffer that
-carries long runs of beats after a codeword end), so the new RTL is not laid out yet. Partition
+those databases are no longer on this machine. Issue 30 then moved the input's restart decision
+to the handshake (runs/rtl_fixes_30.rst), and asks for a codeword buffer that carries long runs
+of beats after a codeword end, which is planned and under review (runs/buffer_plan_30.rst) but not
+built, so the RTL is not laid out yet. Partition
 trial 8 (runs/part_trial_8.rst) of dfc8515 reached global route with no overflow and was stopped
 in detailed routing, and top trial 31 (runs/top_trial_31.rst) reached global route on trial 8's
 placed views with no overflow and a flow setup of -1.472 ns. Neither has a sign-off run.
@@ -100,11 +101,11 @@ from the flow's own reports or the project's scripts.
 | partition rate, one fast path beside three parked ones (R=16, R=2) | 1000 | 1000 each | db1d043, `test=rates` |
 | partition rate, a path taking a run of beats after each codeword end (every mix at one byte per cycle) | 1000 | miss: 829 with 16-beat runs (N=255 R=2) and 997 with 8-beat runs (R=6); 1000 only with 3-beat runs (12 bytes, R=4 and R=6, db1d043 `test=rates`); fixed 64-word regions cannot carry the longer runs (specification "Peak occupancy and the staging depth"), and the mend is open (issue 30) | dfc8515, `checks/burst_rate.sh` (the partition bench's `bursts` run) |
 | partition bench (12 runs, `rates`, `edges` and `test_mode` among them) | pass | pass (16 of 16 items) | dfc8515, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage` (`make bench`) |
-| top bench (12 runs: `depth_changes` with the cancel and arm-again cases, `aligned` with EN at the handshake and the region move, `reset_core` and `reset_all` reading PATH_STAT, `test_mode` and `test_mode_traffic` among them) | pass | pass (18 of 18 items), `top_bytes_per_kcycle` 3303; each new check fails on c5ae4d3 | dfc8515, `signoff run signoff/fec_top.toml --only lock,design,bench,coverage` (`make bench`); runs/rtl_fixes_27.rst |
+| top bench (12 runs: `depth_changes` with the cancel and arm-again cases, `aligned` with EN at the handshake, the region move, settings writes with a beat waiting and a beat waiting while EN changes twice, `backpressure` with partition 0's result slots filled behind a held output, `reset_core` and `reset_all` reading PATH_STAT, `test_mode` and `test_mode_traffic` among them) | pass | pass (18 of 18 items), `top_bytes_per_kcycle` 3303; each new check fails on the RTL before its mend (c5ae4d3 or dfc8515) | this commit's RTL, `signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants` (run i30); runs/rtl_fixes_27.rst, runs/rtl_fixes_30.rst |
 | ring node under reset skew (unit bench, the flops that a ring reset reaches last forced) | no mailbox load, no write after the reset | pass (48 cases; 14 errors on c5ae4d3) | dfc8515, `make bench-unit` |
 | mutants, fec_part | 26 of 30, 14 of 20 | pass, 30 of 30 and 18 of 20 (two survivors listed) | 8385f4a, `--only mutants` (runs/partition_buffer.rst) |
-| mutants, fec_top | 26 of 30, 14 of 20 | pass, 29 of 30 and 19 of 20; two survivors that no legal input can show (signoff/pending) | e445ae5, `--only mutants` |
-| coverage, lines and branches | 90%, 90% | fec_part 99.9%, 98.4%; fec_top 99.8%, 98.5% | dfc8515, `make bench` (`--only lock,design,bench,coverage`) |
+| mutants, fec_top | 26 of 30, 14 of 20 | pass, 29 of 30 (one set aside by the tool) and 19 of 20; two survivors that no legal input can show (signoff/pending) | this commit's RTL, run i30 (`--only ...,mutants`); the same figures on dfc8515's RTL with this bench (run s15) |
+| coverage, lines and branches | 90%, 90% | fec_part 99.9%, 98.4% (dfc8515); fec_top 99.8%, 98.5% (run i30) | `--only lock,design,bench,coverage` |
 | partition logic cells | plan 29,000, at most 58,000 | 30,771 (35,998 synthesized) with the staged buffer, under the ceiling | 35dcd20, `make part-synth` (runs/partition_buffer.rst) |
 | partition global route with the staged buffer and the new tree | 0 overflow | 0 tracks after 3 rounds at 71% utilization after the tree (634 in part-trial-6 at 77%); gated-branch buffers downsized, vertical derating 0.05 and none | part-trial-7 (f92843f and 2735236, runs/part_trial_7.rst) |
 | partition routed with the staged buffer (no routed ECO), sign-off groups | SIGNOFF PASS | drc, lvs, routing, antenna, ir, power, grid, equiv, clocks (latency 1.823 ns, skew 0.581 ns, clock pins 141.4 ps) pass; setup -0.414 ns on 90 endpoints, 23 slew and 12 capacitance pins (open); every hold passes (shift fast +0.004 ns); detailed route took 4 h 15 min | part-trial-7 (2735236 flow, `signoff run ... --only` without the bench groups, runs/part_trial_7.rst, runs/part_trial_7_signoff.txt) |
