@@ -276,3 +276,71 @@ codeword buffer) above.
      - ``flow/clock_offsets.tcl`` (port_align): an early port register takes delay cells ahead of its own clock pin, within the slack after it; a late one below a gate gets a copy of that gate of its own, fed from the net above the gate's repeaters; the top's fourth round (ECO_ROUND_4_PORT_ALIGN = 1)
      - top trial 28 (runs/top_trial_16.rst)
      - in a session on top-trial-24-eco3's database (the flow's extraction), five early registers came to within 0.06 ns of the mean and l_step[555] from 0.828 to 0.193 ns after it (derated slow-corner arrivals). On top trial 28's routed layout sign-off's core_clk port skew passes at every corner (0.848 ns on eco3), and the buffer beside the ring node's ring_clk registers takes the worst clock pin under 150 ps
+
+Review of the shared block buffer
+---------------------------------
+
+Runs of beats right after a codeword end still miss one byte per cycle with the fixed regions
+(829 bytes per kilocycle with 16-beat runs at R = 2). The new buffer plan shares a pool of 68
+blocks of four words among the four paths (the 64 blocks of the SRAM and four blocks of flops),
+links each path's blocks in write order, starts every codeword in a new block and reads decoded
+codewords whole, oldest result first (runs/buffer_plan_30.rst). Unlike the pool of R16 to R18 it
+keeps every bench mix and a sweep of 315 more at 1,000 bytes per kilocycle in its cycle count
+(``model/shared_buffer.py``), which gives the present RTL's measured rates when set to it. The
+plan was then read against the requirements alone and worked through by hand and by a separate
+cycle count. None of the findings shows a deadlock or a rate below one byte per cycle for a legal
+mix at the nominal decode latency. The plan is to be revised for S1 to S7 before its RTL is
+written into the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 22 14
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - S1
+     - a codeword cut when its path's codeword EN falls (N = 255, R = 0, EN falls after byte 102): the plan gives it no result, so its 7 blocks stay at the head of the path's list and the next codeword reads them; its partial last word is never sent
+     - high
+     - ``byte_feed`` sends a cut codeword's partial word as its last word, and the codeword gets a result marked as cut with its word count, so it drains like any other
+     - a cut in mid-block and at a block start in the partition bench's edges run
+     - open
+   * - S2
+     - a core reset in mid-traffic with 40 blocks counted, and a ring reset alone: the plan gives no reset state for the free mask, links, lists, decoded-codeword FIFO, current codeword, read credits and block count
+     - medium
+     - every reset frees all 68 blocks, clears the count and the lists and sets the credits to 4 in one cycle; the minimum reset length covers the read pipeline and the write register
+     - a reset in traffic and an access in the first cycle after it
+     - open
+   * - S3
+     - four paths in step at N = 255, R = 14: each codeword holds 16 blocks as at R = 0 but frees its first block about 21 cycles later, so the least margin is about 13 extra cycles of decode latency, not the plan's 24
+     - medium
+     - margins given for the sweep's mixes with the least one named, or a 69th block (about 16 cycles more)
+     - ``model/shared_buffer.py`` sweep
+     - open
+   * - S4
+     - a word granted in cycle g: the text samples the SRAM read on the edge that ends g, the timing table in g+1; the write side has the same mismatch
+     - low
+     - each step named by the edge that ends a given cycle, the same in text and table
+     - the prototype's bench runs
+     - open
+   * - S5
+     - "open" means "not yet ended" in the deadlock argument and "holding a result slot" where results wait for slots, which makes one sentence contradict itself
+     - low
+     - one meaning, and "holding a slot" for the other
+     - none (text)
+     - open
+   * - S6
+     - the first grant of a codeword frees nothing unless the codeword has one word; its first block frees at the fourth grant
+     - low
+     - sentence reworded
+     - none (text)
+     - open
+   * - S7
+     - the plan's flop table gives 424 added flops where the prototype's generic synthesis gives 459, and the new ``cw_buf`` cell count equals the two old modules' sum
+     - low
+     - write and read registers listed in the table, and the count taken again from the flow's synthesis
+     - ``make part-synth`` on the built RTL
+     - open

@@ -101,10 +101,10 @@ from the flow's own reports or the project's scripts.
 | partition rate, one fast path beside three parked ones (R=16, R=2) | 1000 | 1000 each | db1d043, `test=rates` |
 | partition rate, a path taking a run of beats after each codeword end (every mix at one byte per cycle) | 1000 | miss: 829 with 16-beat runs (N=255 R=2) and 997 with 8-beat runs (R=6); 1000 only with 3-beat runs (12 bytes, R=4 and R=6, db1d043 `test=rates`); fixed 64-word regions cannot carry the longer runs (specification "Peak occupancy and the staging depth"), and the mend is open (issue 30) | dfc8515, `checks/burst_rate.sh` (the partition bench's `bursts` run) |
 | partition bench (12 runs, `rates`, `edges` and `test_mode` among them) | pass | pass (16 of 16 items) | dfc8515, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage` (`make bench`) |
-| top bench (12 runs: `depth_changes` with the cancel and arm-again cases, `aligned` with EN at the handshake, the region move, settings writes with a beat waiting and a beat waiting while EN changes twice, `backpressure` with partition 0's result slots filled behind a held output, `reset_core` and `reset_all` reading PATH_STAT, `test_mode` and `test_mode_traffic` among them) | pass | pass (18 of 18 items), `top_bytes_per_kcycle` 3303; each new check fails on the RTL before its mend (c5ae4d3 or dfc8515) | this commit's RTL, `signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants` (run i30); runs/rtl_fixes_27.rst, runs/rtl_fixes_30.rst |
+| top bench (12 runs: `depth_changes` with the cancel and arm-again cases, `aligned` with EN at the handshake, the region move, settings writes with a beat waiting and a beat waiting while EN changes twice, `backpressure` with partition 0's result slots filled behind a held output, `reset_core` and `reset_all` reading PATH_STAT, `test_mode` and `test_mode_traffic` among them) | pass | pass (18 of 18 items), `top_bytes_per_kcycle` 3303; each new check fails on the RTL before its mend (c5ae4d3 or dfc8515) | d9c638e, `signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants` (run i30); runs/rtl_fixes_27.rst, runs/rtl_fixes_30.rst |
 | ring node under reset skew (unit bench, the flops that a ring reset reaches last forced) | no mailbox load, no write after the reset | pass (48 cases; 14 errors on c5ae4d3) | dfc8515, `make bench-unit` |
 | mutants, fec_part | 26 of 30, 14 of 20 | pass, 30 of 30 and 18 of 20 (two survivors listed) | 8385f4a, `--only mutants` (runs/partition_buffer.rst) |
-| mutants, fec_top | 26 of 30, 14 of 20 | pass, 29 of 30 (one set aside by the tool) and 19 of 20; two survivors that no legal input can show (signoff/pending) | this commit's RTL, run i30 (`--only ...,mutants`); the same figures on dfc8515's RTL with this bench (run s15) |
+| mutants, fec_top | 26 of 30, 14 of 20 | pass, 29 of 30 (one set aside by the tool) and 19 of 20; two survivors that no legal input can show (signoff/pending) | d9c638e, run i30 (`--only ...,mutants`); the same figures on dfc8515's RTL with this bench (run s15) |
 | coverage, lines and branches | 90%, 90% | fec_part 99.9%, 98.4% (dfc8515); fec_top 99.8%, 98.5% (run i30) | `--only lock,design,bench,coverage` |
 | partition logic cells | plan 29,000, at most 58,000 | 30,771 (35,998 synthesized) with the staged buffer, under the ceiling | 35dcd20, `make part-synth` (runs/partition_buffer.rst) |
 | partition global route with the staged buffer and the new tree | 0 overflow | 0 tracks after 3 rounds at 71% utilization after the tree (634 in part-trial-6 at 77%); gated-branch buffers downsized, vertical derating 0.05 and none | part-trial-7 (f92843f and 2735236, runs/part_trial_7.rst) |
