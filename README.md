@@ -8,7 +8,7 @@ card in IHP SG13G2. The top level `fec_top` deinterleaves 16 latency paths throu
 
 The design is not signed off. The RTL was frozen at commit c5ae4d3 (the specification's "RTL
 freeze": 706516d, then the two closure changes of 9202997 and db1d043, each for a listed failing
-run) and has since changed once more, for the five faults of issue 27 (dfc8515, runs/rtl_fixes_27.rst): a fall of a
+run) and has since changed for the five faults of issue 27 (dfc8515, runs/rtl_fixes_27.rst): a fall of a
 path's EN now cancels its depth change, a depth change drains from the path's I and D at the
 arm, `PATH_CTRL.EN` acts on a beat when `in_ready` takes it (and a beat still waiting when its
 path's settings are written is dropped), a core reset clears `PATH_STAT`, and a ring reset can
@@ -17,7 +17,7 @@ is laid out or signed off yet. Every layout and sign-off figure below is of c5ae
 and of a top netlist synthesized at aa4ea00 for make-signoff-1, from before 9202997's clock-gate
 test enable, on which the top trials from 14 to 30 were built (runs/top_gatesim_test_mode.rst);
 those databases are no longer on this machine. Issue 30 then moved the input's restart decision
-to the handshake (runs/rtl_fixes_30.rst), and asks for a codeword buffer that carries long runs
+to the handshake (d9c638e, runs/rtl_fixes_30.rst), and asks for a codeword buffer that carries long runs
 of beats after a codeword end, which is planned and under review (runs/buffer_plan_30.rst) but not
 built, so the RTL is not laid out yet. Partition
 trial 8 (runs/part_trial_8.rst) of dfc8515 reached global route with no overflow and was stopped
