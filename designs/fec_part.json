@@ -55,6 +55,8 @@
     "inc": [],
     "data": [
       "tests/cases/p_basic",
+      "tests/cases/p_cut",
+      "tests/cases/p_block_stage",
       "tests/cases/p_workload",
       "tests/cases/p_short",
       "tests/cases/p_r2",

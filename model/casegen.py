@@ -107,6 +107,94 @@ def write_partition_case(root, name, settings, streams, beats):
     return f"{name}: {len(beats)} dl beats, {sum(map(len, expected))} cw beats; " + "; ".join(summary)
 
 
+def sized_beats(streams, sizes):
+    """Beats in a given order of (path, size), taken from the four byte streams."""
+    offsets = [0] * 4
+    beats = []
+    for path, size in sizes:
+        chunk = streams[path][offsets[path]:offsets[path] + size]
+        offsets[path] += size
+        beats.append((path, (1 << size) - 1, sum(byte << (8 * lane) for lane, byte in enumerate(chunk))))
+    if any(offset != len(data) for offset, data in zip(offsets, streams)):
+        raise ValueError("beat sizes do not match the streams")
+    return beats
+
+
+def packed_beats(codewords):
+    """Output beats of one path from (data bytes, status, defined) per codeword, and for each
+    beat the lanes whose bytes belong to a cut codeword."""
+    lanes = []
+    for data, status, defined in codewords:
+        for index, byte in enumerate(data):
+            last = index == len(data) - 1
+            lanes.append((byte, int(last), status if last else 0, defined))
+    beats = []
+    undefined = []
+    for start in range(0, len(lanes) - 3, 4):
+        group = lanes[start:start + 4]
+        beats.append((sum(byte << (8 * lane) for lane, (byte, _, _, _) in enumerate(group)),
+                      sum(last << lane for lane, (_, last, _, _) in enumerate(group)),
+                      sum(status for _, _, status, _ in group)))
+        undefined.append(sum((not defined) << lane for lane, (_, _, _, defined) in enumerate(group)))
+    return beats, undefined
+
+
+def decoded(line, length, check_bytes):
+    """The (data, status, defined) of each codeword of a received stream."""
+    codewords = []
+    for start in range(0, len(line), length):
+        data, status = rs.decode(line[start:start + length], check_bytes)
+        codewords.append((data, status, True))
+    return codewords
+
+
+def cut_case(root, name):
+    """Path 0 (N=255 R=16) has its EN cleared after 83, 54 and 192 data bytes of a codeword,
+    each time after one whole codeword, and set again, then runs two more codewords. Path 1
+    (N=100 R=8) runs alongside without a break. Every row of cuts.hex is one of path 0, and the
+    testbench pauses the feed before the beat that it names, clears and sets EN, and resumes."""
+    rng = random.Random(167)
+    settings = [(255, 16), (100, 8), (255, 2), (255, 2)]
+    cfg = [cw_cfg(length, check_bytes) for length, check_bytes in settings]
+    segments = [(1, 83), (1, 54), (1, 192), (2, None)]
+    other = stream(rng, 100, 8, 12, lambda index: error_count(rng, 8))
+    share = len(other) // len(segments)
+
+    beats = []
+    codewords = [[], []]
+    cuts = []
+    data_bytes = 0
+    for number, (whole, cut) in enumerate(segments):
+        line = stream(rng, 255, 16, whole, lambda index: error_count(rng, 16))
+        codewords[0] += decoded(line, 255, 16)
+        data_bytes += whole * 239
+        if cut is not None:
+            _, partial = received(rng, 255, 16, error_count(rng, 16))
+            line += partial[:cut]
+            codewords[0].append((partial[:cut], 0, False))
+            data_bytes += cut
+        part = other[number * share:(number + 1) * share]
+        beats += dl_beats(rng, [line, part, [], []], "round")
+        if cut is not None:
+            cuts.append((len(beats) << 20) | (data_bytes // 4))
+    codewords[1] = decoded(other, 100, 8)
+    if data_bytes % 4:
+        raise ValueError(f"{name}: path 0 leaves {data_bytes % 4} bytes in the beat packer")
+
+    expected = [packed_beats(codewords[0]), packed_beats(codewords[1]), ([], []), ([], [])]
+    folder = root / name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder, "cfg.hex", cfg, 8)
+    write_hex(folder, "dl.hex", [(path << 36) | (keep << 32) | data for path, keep, data in beats], 10)
+    write_hex(folder, "cw.hex", [(path << 44) | (last << 40) | (status << 32) | data
+                                 for path, (out, _) in enumerate(expected) for data, last, status in out], 12)
+    write_hex(folder, "undefined.hex", [lanes for _, undefined in expected for lanes in undefined], 1)
+    write_hex(folder, "count.hex", [len(beats)] + [len(out) for out, _ in expected], 8)
+    write_hex(folder, "cuts.hex", cuts, 12)
+    return (f"{name}: {len(beats)} dl beats, {sum(len(out) for out, _ in expected)} cw beats; "
+            f"cuts at dl beats {', '.join(str((cut >> 20) & 0xFFFFF) for cut in cuts)}")
+
+
 # codewords with nonzero syndromes whose Lambda has a degree below L
 def only_first_syndrome(rng, codeword, check_bytes):
     pattern = [rng.randrange(1, 256)]
@@ -394,6 +482,27 @@ def edge_cases(root):
                 beats.append((path, 1, streams[path][offsets[path]]))
                 offsets[path] += 1
     log.append(write_partition_case(root, "p_stall", settings, streams, beats))
+
+    # Paths 0 and 1 (N=240 R=16) take beats in turn with path 1 three bytes behind, so every
+    # block start of path 0, in the last lane of its beat, is followed in the next cycle by one
+    # of path 1 in the first lane. Path 2's first beat takes one block ahead of them, so that
+    # with cw_ready low the 68th block is one of path 0's.
+    rng = random.Random(168)
+    settings = [(240, 16), (240, 16), (20, 0), (255, 2)]
+    streams = [stream(rng, 240, 16, 4, lambda index: error_count(rng, 16)),
+               stream(rng, 240, 16, 4, lambda index: error_count(rng, 16)),
+               stream(rng, 20, 0, 5, lambda index: 0), []]
+    sizes = [(2, 4), (1, 3)]
+    left = len(streams[1]) - 3
+    for _ in range(len(streams[0]) // 4):
+        sizes.append((0, 4))
+        if left:
+            sizes.append((1, min(4, left)))
+            left -= min(4, left)
+    sizes += [(2, 4)] * ((len(streams[2]) - 4) // 4)
+    log.append(write_partition_case(root, "p_block_stage", settings, streams, sized_beats(streams, sizes)))
+
+    log.append(cut_case(root, "p_cut"))
     return log
 
 

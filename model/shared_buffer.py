@@ -90,6 +90,11 @@ def mixes():
     return {mix.name: mix for mix in table}
 
 
+def in_step(length, check_bytes):
+    return Mix(f"in_step_n{length}_r{check_bytes}", [(length, check_bytes)] * 4,
+               four_in_step(length, 13, 1))
+
+
 # Buffers
 
 class RegionBuffer:
@@ -178,7 +183,7 @@ class RegionBuffer:
 
 
 class SharedBuffer:
-    """Blocks of block_words words shared by the four paths, read in completion order.
+    """Blocks of block_words words shared by the four paths, read in result order.
 
     The pool has sram_words / block_words blocks in the SRAM and flop_blocks in flops. With
     fresh_block a codeword starts in a new block, otherwise a path's words fill its blocks
@@ -187,7 +192,7 @@ class SharedBuffer:
 
     name = "shared"
 
-    def __init__(self, block_words=4, flop_blocks=2, fresh_block=True, sram_words=256):
+    def __init__(self, block_words=4, flop_blocks=4, fresh_block=True, sram_words=256):
         self.block_words = block_words
         self.flop_blocks = flop_blocks
         self.fresh_block = fresh_block

@@ -1,8 +1,8 @@
 // Byte serializer between dl_fifo and the decoder.
 // We take one byte a cycle from the current beat, mark it against its path's codeword counter
 // (first, last, data or check) and hand it to rs_engine, while data bytes are packed per path
-// into words for cw_buf. A byte waits until its path has room for the word it completes, in its
-// region or its staging FIFO, and a last byte also waits for one of the eight result slots that
+// into words for cw_buf. A byte that completes the first word of a block waits until one of the
+// 68 shared blocks is free, and a last byte also waits for one of the eight result slots that
 // the paths share. Clearing EN in mid-codeword ends that codeword with one extra byte.
 module byte_feed (
   input  logic        clk,
@@ -30,18 +30,18 @@ module byte_feed (
   output logic        word_valid,
   output logic [1:0]  word_path,
   output logic [31:0] word_data,
+  output logic        word_block,
 
   output logic        end_valid,
   output logic [7:0]  end_n,
   output logic [7:0]  end_ndata,
 
   input  logic        free_valid,
-  input  logic [1:0]  free_path,
   input  logic        load_done
 );
 
-  // 64 region words and 5 staging words of cw_buf
-  localparam logic [6:0] WORD_LIMIT = 7'd69;
+  // 64 SRAM blocks and 4 flop blocks of cw_buf
+  localparam logic [6:0] BLOCK_LIMIT = 7'd68;
   localparam logic [3:0] OPEN_LIMIT = 4'd8;
 
   // per-path state
@@ -49,7 +49,7 @@ module byte_feed (
   logic [7:0]  data_count_q[4];
   logic [1:0]  pack_count_q[4];
   logic [23:0] pack_q      [4];
-  logic [6:0]  used_q      [4];
+  logic [6:0]  blocks_q;
   logic [3:0]  open_q;
 
   logic [1:0]  lane_q;
@@ -70,6 +70,7 @@ module byte_feed (
   logic        s1_last_q;
   logic [4:0]  s1_r_q;
   logic        s1_word_q;
+  logic        s1_block_q;
   logic [31:0] s1_word_data_q;
   logic [7:0]  s1_n_q;
   logic [7:0]  s1_ndata_q;
@@ -95,6 +96,7 @@ module byte_feed (
   logic        is_last;
   logic        is_data;
   logic        word_end;
+  logic        block_start;
   logic        room_ok;
   logic        send;
   logic        take_byte;
@@ -154,8 +156,11 @@ module byte_feed (
   assign word_end = is_data ? (pack_count == 2'd3 || position == last_data || is_last)
                             : (is_close && pack_count != 2'd0);
 
+  // Words 0, 4, 8 and so on start a block, so a block never holds two codewords.
+  assign block_start = word_end && data_count_q[path][3:2] == 2'd0;
+
   assign room_ok = !s1_stall
-                && (!word_end || used_q[path] != WORD_LIMIT)
+                && (!block_start || blocks_q != BLOCK_LIMIT)
                 && (!is_last || open_q != OPEN_LIMIT);
 
   assign send     = candidate && enabled && room_ok;
@@ -223,22 +228,16 @@ module byte_feed (
     end
   end
 
-  // Word and result slot credits
-  // A word is counted from the cycle it is sent, so that one still in the byte stage holds its
-  // place in the staging FIFO.
+  // Block and result slot credits
+  // A block is counted from the cycle its first word is sent, so that one still in the byte
+  // stage holds its place.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_q <= '0;
-      for (int p = 0; p < 4; p++) begin
-        used_q[p] <= '0;
-      end
+      open_q   <= '0;
+      blocks_q <= '0;
     end else begin
-      open_q <= open_q + {3'd0, send && is_last} - {3'd0, load_done};
-      for (int p = 0; p < 4; p++) begin
-        used_q[p] <= used_q[p]
-                   + {6'd0, send && word_end && path == 2'(p)}
-                   - {6'd0, free_valid && free_path == 2'(p)};
-      end
+      open_q   <= open_q + {3'd0, send && is_last} - {3'd0, load_done};
+      blocks_q <= blocks_q + {6'd0, send && block_start} - {6'd0, free_valid};
     end
   end
 
@@ -259,6 +258,7 @@ module byte_feed (
       s1_last_q      <= is_last;
       s1_r_q         <= cfg_r[5*path +: 5];
       s1_word_q      <= word_end;
+      s1_block_q     <= block_start;
       s1_word_data_q <= merged_word;
       s1_n_q         <= position + 8'd1;
       s1_ndata_q     <= data_count_q[path] + {7'd0, is_data};
@@ -276,6 +276,7 @@ module byte_feed (
   assign word_valid = s1_fire && s1_word_q;
   assign word_path  = s1_path_q;
   assign word_data  = s1_word_data_q;
+  assign word_block = s1_block_q;
 
   assign end_valid = s1_fire && s1_last_q;
   assign end_n     = s1_n_q;

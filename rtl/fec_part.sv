@@ -1,7 +1,7 @@
 // Decoder partition: four paths of deinterleaved bytes in, corrected beats out.
 // Beats from the top queue in dl_fifo and are split into one byte a cycle by byte_feed. Every
 // byte goes to rs_engine for the syndromes, and data bytes are also packed into words for the
-// path's region of cw_buf. When a codeword's result arrives, its words are read back and
+// shared blocks of cw_buf. When a codeword's result arrives, its words are read back and
 // corrected by rs_corrector, and cw_out packs them into beats again.
 module fec_part #(
   parameter int BM_PE = 25
@@ -74,11 +74,11 @@ module fec_part #(
   logic        word_valid;
   logic [1:0]  word_path;
   logic [31:0] word_data;
+  logic        word_block;
   logic        end_valid;
   logic [7:0]  end_n;
   logic [7:0]  end_ndata;
   logic        free_valid;
-  logic [1:0]  free_path;
 
   logic        res_valid;
   logic [1:0]  res_path;
@@ -219,11 +219,11 @@ module fec_part #(
     .word_valid     (word_valid),
     .word_path      (word_path),
     .word_data      (word_data),
+    .word_block     (word_block),
     .end_valid      (end_valid),
     .end_n          (end_n),
     .end_ndata      (end_ndata),
     .free_valid     (free_valid),
-    .free_path      (free_path),
     .load_done      (load_valid)
   );
 
@@ -256,13 +256,13 @@ module fec_part #(
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
     .word_valid  (word_valid),
+    .word_block  (word_block),
     .word_path   (word_path),
     .word_data   (word_data),
     .ready_valid (ready_valid),
     .ready_path  (ready_path),
     .ready_words (ready_words),
     .free_valid  (free_valid),
-    .free_path   (free_path),
     .rdata_valid (rdata_valid),
     .rdata_path  (rdata_path),
     .rdata       (rdata),

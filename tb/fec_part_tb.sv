@@ -174,10 +174,16 @@ module fec_part_tb;
   int dl_total = 0;
   int cw_count [4] = '{default: 0};
   int cw_base [4] = '{default: 0};
-  int path_bytes [4] = '{default: 0};
   longint case_bytes = 0;
   int pause_beat = -1;
   logic [31:0] pause_words [1];
+
+  // Lanes of cut codewords, whose bytes and status are undefined, and the cuts of a case
+  localparam int MAX_CUTS = 8;
+  logic [3:0] cw_undefined [MAX_CW_BEATS];
+  logic [47:0] cut_rows [MAX_CUTS];
+  int cut_total = 0;
+  int count_from [4] = '{default: 0};
 
   function automatic int length_of(int path);
     return int'(cfg_words[path][7:0]);
@@ -212,6 +218,23 @@ module fec_part_tb;
       pause_beat = int'(pause_words[0]);
     end
 
+    // optional cuts
+    cw_undefined = '{default: '0};
+    file = $fopen({folder, "/undefined.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh({folder, "/undefined.hex"}, cw_undefined);
+    end
+    cut_rows = '{default: '1};
+    cut_total = 0;
+    file = $fopen({folder, "/cuts.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh({folder, "/cuts.hex"}, cut_rows);
+      while (cut_total < MAX_CUTS && cut_rows[cut_total] !== '1)
+        cut_total++;
+    end
+
     dl_total = int'(case_counts[0]);
     if (dl_total > MAX_DL_BEATS) begin
       fail($sformatf("case has %0d dl beats, the bench holds %0d", dl_total, MAX_DL_BEATS));
@@ -226,13 +249,9 @@ module fec_part_tb;
       finish_run();
     end
 
-    // bytes per path
-    path_bytes = '{default: 0};
     case_bytes = 0;
-    for (int index = 0; index < dl_total; index++) begin
-      path_bytes[dl_beats[index][37:36]] += $countones(dl_beats[index][35:32]);
+    for (int index = 0; index < dl_total; index++)
       case_bytes += $countones(dl_beats[index][35:32]);
-    end
     $display("case %s: %0d dl beats, %0d bytes, cw beats %0d %0d %0d %0d", folder, dl_total, case_bytes,
              cw_count[0], cw_count[1], cw_count[2], cw_count[3]);
   endtask
@@ -371,6 +390,8 @@ module fec_part_tb;
 
   task automatic check_cw_beat();
     logic [47:0] expected;
+    logic [31:0] care;
+    logic [3:0] undefined;
     int path;
     path = int'(cw_path);
     last_progress = cycle;
@@ -381,12 +402,17 @@ module fec_part_tb;
       return;
     end
     expected = cw_beats[cw_base[path] + cw_index[path]];
-    if (cw_data !== expected[31:0] || cw_last !== expected[43:40]
-        || (expected[43:40] != 0 && cw_status !== expected[39:32]))
-      fail($sformatf("path %0d beat %0d: data %08h last %04b status %02h, expected %08h %04b %02h",
+    undefined = cw_undefined[cw_base[path] + cw_index[path]];
+    for (int lane = 0; lane < 4; lane++)
+      care[8 * lane +: 8] = undefined[lane] ? 8'h00 : 8'hff;
+
+    // The status of a beat that ends a cut codeword is not judged, nor is that codeword counted.
+    if ((cw_data & care) !== (expected[31:0] & care) || cw_last !== expected[43:40]
+        || (expected[43:40] != 0 && (expected[43:40] & undefined) == 0 && cw_status !== expected[39:32]))
+      fail($sformatf("path %0d beat %0d: data %08h last %04b status %02h, expected %08h %04b %02h, undefined %04b",
                      path, cw_index[path], cw_data, cw_last, cw_status,
-                     expected[31:0], expected[43:40], expected[39:32]));
-    if (cw_last != 0) begin
+                     expected[31:0], expected[43:40], expected[39:32], undefined));
+    if (cw_last != 0 && (cw_last & undefined) == 0) begin
       lasts_seen[path]++;
       errors_seen[path] += int'(cw_status[3:0]);
       failures_seen[path] += int'(cw_status[7]);
@@ -608,6 +634,14 @@ module fec_part_tb;
     return value > 65535 ? 65535 : int'(value);
   endfunction
 
+  function automatic int bytes_from(int path, int first, int last);
+    int total = 0;
+    for (int index = first; index < last; index++)
+      if (int'(dl_beats[index][37:36]) == path)
+        total += $countones(dl_beats[index][35:32]);
+    return total;
+  endfunction
+
   task automatic check_counters();
     logic [31:0] codewords;
     logic [31:0] located;
@@ -616,7 +650,7 @@ module fec_part_tb;
     for (int path = 0; path < 4; path++) begin
       if (!enabled(path) || path_dropped[path])
         continue;
-      decoded = path_bytes[path] / length_of(path);
+      decoded = bytes_from(path, count_from[path], dl_total) / length_of(path);
       ring_read(8'(8 * path + 1), codewords);
       ring_read(8'(8 * path + 2), located);
       ring_read(8'(8 * path + 3), failed);
@@ -651,6 +685,7 @@ module fec_part_tb;
       errors_seen[path] = 0;
       failures_seen[path] = 0;
       path_dropped[path] = 1'b0;
+      count_from[path] = 0;
     end
     poll_seen = '{default: '0};
     dl_next = 0;
@@ -1122,16 +1157,97 @@ module fec_part_tb;
     end while (dl_next != previous && dl_next < dl_total);
   endtask
 
-  // Beats that the partition takes with cw_ready held low from the start of p_hold and of
-  // p_slots, before the feed stops. In p_hold path 1 stops on byte 40 of its second codeword
-  // with 64 words in its region, 5 staged and 3 bytes packed. In p_slots path 3 stops on the
-  // last byte of its 14th codeword, with five codewords loaded and eight results open.
-  localparam int HOLD_BEATS = 164;
+  // Next case with no reset between. Each path is turned off first with its settings unchanged,
+  // which closes nothing because every case ends on codeword ends.
+  task automatic switch_case(input string name);
+    feeding = 1'b0;
+    for (int path = 0; path < 4; path++)
+      if (enabled(path))
+        ring_write(8'(8 * path), cfg_words[path] & ~32'h0001_0000);
+    case_name = name;
+    load_case();
+    configure_paths();
+  endtask
+
+  // cut codewords
+  function automatic int cut_path(int row);
+    return int'(cut_rows[row][41:40]);
+  endfunction
+
+  function automatic int cut_beat(int row);
+    return int'(cut_rows[row][39:20]);
+  endfunction
+
+  // The feed is paused before the beat that the row names, and the path's EN falls in
+  // mid-codeword. Before EN rises again, every beat of the path must have left except the one
+  // that the cut codeword's last bytes share with the new stream, and the cut codeword must be
+  // counted as one that ended. The rise clears the counters, so the tallies start again there.
+  task automatic cut_codeword(input int row);
+    logic [31:0] value;
+    int path;
+    int whole;
+    int beats_before;
+    int waited;
+    path = cut_path(row);
+    beats_before = int'(cut_rows[row][19:0]);
+    whole = bytes_from(path, count_from[path], cut_beat(row)) / length_of(path);
+
+    // EN falls
+    while (credits != DL_DEPTH)
+      @(posedge core_clk);
+    repeat (20) @(posedge core_clk);
+    ring_write(8'(8 * path), cfg_words[path] & ~32'h0001_0000);
+    ring_read(8'(8 * path), value);
+    if (value[16] !== 1'b0)
+      fail($sformatf("path %0d CW_CFG reads %08h after EN was cleared", path, value));
+
+    // cut codeword out and counted
+    waited = 0;
+    while (cw_index[path] < beats_before && waited < STALL_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (300) @(posedge core_clk);
+    if (cw_index[path] != beats_before)
+      fail($sformatf("path %0d: %0d cw beats out after the cut before dl beat %0d, expected %0d", path,
+                     cw_index[path], cut_beat(row), beats_before));
+    ring_read(8'(8 * path + 1), value);
+    $display("path %0d cut before dl beat %0d: %0d cw beats out, CW_COUNT %0d", path, cut_beat(row),
+             cw_index[path], value[15:0]);
+    if (int'(value[15:0]) != whole + 1)
+      fail($sformatf("path %0d CW_COUNT %0d after the cut before dl beat %0d, expected %0d with the cut one",
+                     path, value[15:0], cut_beat(row), whole + 1));
+
+    // EN rises
+    ring_write(8'(8 * path), cfg_words[path]);
+    ring_read(8'(8 * path + 1), value);
+    if (value[15:0] !== 16'h0)
+      fail($sformatf("path %0d CW_COUNT %0d after EN rose", path, value[15:0]));
+    lasts_seen[path] = 0;
+    errors_seen[path] = 0;
+    failures_seen[path] = 0;
+    for (int register = 1; register <= 3; register++)
+      poll_seen[4 * path + register] = '0;
+    count_from[path] = cut_beat(row);
+    last_progress = cycle;
+  endtask
+
+  // Beats that the partition takes with cw_ready held low from the start of a case, before the
+  // feed stops. In p_hold path 0 stops on byte 68 of its third codeword, which completes the
+  // first word of a block, with all 68 blocks counted: 34 of each path, after the readout has
+  // freed two blocks of path 0's first codeword. In p_slots path 3 stops on the last byte of its
+  // 14th codeword, with five codewords loaded and eight results open.
+  localparam int HOLD_BEATS = 305;
   localparam int SLOT_BEATS = 37;
 
-  // In p_consecutive path 0 stops on the last byte of a codeword while the word before it is
-  // still in the byte stage and counted, with 64 region words and 5 staged.
-  localparam int CONSECUTIVE_BEATS = 90;
+  // In p_consecutive path 0 stops on the last byte of its tenth codeword because eight results
+  // are open. Only 37 blocks are counted then, so the pool is not the limit here.
+  localparam int CONSECUTIVE_BEATS = 139;
+
+  // In p_block_stage path 1 stops on byte 100 of its third codeword, which starts a block, one
+  // cycle after byte 100 of path 0 has started the 68th block. That block is still in the byte
+  // stage and must already be counted, or path 1 would take a 69th.
+  localparam int BLOCK_STAGE_BEATS = 308;
   localparam int PAUSE_CYCLES = 2000;
 
   task automatic test_edges();
@@ -1160,14 +1276,32 @@ module fec_part_tb;
                      credit_cycle[DL_DEPTH - 1] - credit_cycle[0]));
     credit_mark = -1;
 
-    // cw_ready low until path 0's region and staging FIFO are full, then path 1 turned off
-    next_case("p_hold");
+    // codewords cut by EN at a block start, in mid-block and at a block end
+    next_case("p_cut");
+    if (cut_total == 0)
+      fail("p_cut has no cuts");
+    restart_traffic();
+    for (int row = 0; row < cut_total; row++) begin
+      pause_at = cut_beat(row);
+      wait_traffic(pause_at);
+      cut_codeword(row);
+    end
+    pause_at = -1;
+    wait_traffic(dl_total);
+    repeat (300) @(posedge core_clk);
+    if (credits != DL_DEPTH)
+      fail($sformatf("%0d of %0d credits back after p_cut", credits, DL_DEPTH));
+    check_counters();
+
+    // cw_ready low until the pool is full, then path 1 turned off. No reset comes between, so
+    // a block that a cut codeword kept would stop the feed early.
+    switch_case("p_hold");
     ready_hold = 1'b1;
     restart_traffic();
     wait_stopped();
-    $display("p_hold with cw_ready low: %0d beats taken", dl_next);
+    $display("p_hold with cw_ready low after p_cut: %0d beats taken", dl_next);
     if (dl_next != HOLD_BEATS)
-      fail($sformatf("p_hold with cw_ready low took %0d beats, expected %0d", dl_next, HOLD_BEATS));
+      fail($sformatf("p_hold with cw_ready low after p_cut took %0d beats, expected %0d", dl_next, HOLD_BEATS));
     drop_path(1);
     ready_hold = 1'b0;
     wait_traffic(dl_total);
@@ -1180,6 +1314,10 @@ module fec_part_tb;
     ready_hold = 1'b1;
     restart_traffic();
     wait_stopped();
+    $display("p_hold with cw_ready low after a core reset: %0d beats taken", dl_next);
+    if (dl_next != HOLD_BEATS)
+      fail($sformatf("p_hold with cw_ready low after a core reset took %0d beats, expected %0d", dl_next,
+                     HOLD_BEATS));
     first_beat_due = 1'b1;
     first_credit_due = 1'b1;
     pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
@@ -1216,7 +1354,7 @@ module fec_part_tb;
     run_case();
     ready_random = 1'b0;
 
-    // and in consecutive cycles against a full staging FIFO
+    // and in consecutive cycles with eight results open
     next_case("p_consecutive");
     ready_hold = 1'b1;
     restart_traffic();
@@ -1224,6 +1362,19 @@ module fec_part_tb;
     $display("p_consecutive with cw_ready low: %0d beats taken", dl_next);
     if (dl_next != CONSECUTIVE_BEATS)
       fail($sformatf("p_consecutive with cw_ready low took %0d beats, expected %0d", dl_next, CONSECUTIVE_BEATS));
+    ready_hold = 1'b0;
+    wait_traffic(dl_total);
+    repeat (300) @(posedge core_clk);
+    check_counters();
+
+    // a block start refused while the block before it is in the byte stage
+    next_case("p_block_stage");
+    ready_hold = 1'b1;
+    restart_traffic();
+    wait_stopped();
+    $display("p_block_stage with cw_ready low: %0d beats taken", dl_next);
+    if (dl_next != BLOCK_STAGE_BEATS)
+      fail($sformatf("p_block_stage with cw_ready low took %0d beats, expected %0d", dl_next, BLOCK_STAGE_BEATS));
     ready_hold = 1'b0;
     wait_traffic(dl_total);
     repeat (300) @(posedge core_clk);

@@ -51,7 +51,12 @@ class CaseFilesTest(unittest.TestCase):
             self.assertLessEqual(read_hex(folder, "count.hex")[0], 30000, folder.name)
 
     def test_partition_files_decode_to_their_expected_beats(self):
+        # The model has no EN, so a case with cut codewords is left to the partition bench
+        cut_cases = []
         for folder in case_folders("p_"):
+            if (folder / "cuts.hex").exists():
+                cut_cases.append(folder.name)
+                continue
             count = read_hex(folder, "count.hex")
             beats = read_hex(folder, "dl.hex")[:count[0]]
             self.assertEqual(len(beats), count[0])
@@ -63,6 +68,7 @@ class CaseFilesTest(unittest.TestCase):
                 got = [(path << 44) | (last << 40) | (status << 32) | data
                        for data, last, status in model.beats(path)]
                 self.assertEqual(got, values, f"{folder.name} path {path}")
+        self.assertEqual(cut_cases, ["p_cut"])
 
     def test_top_files_decode_to_their_expected_beats(self):
         for folder in case_folders("t_"):

@@ -1,8 +1,9 @@
 import unittest
 from pathlib import Path
 
-from model.shared_buffer import (Mix, Partition, RegionBuffer, SharedBuffer, latency, mixes,
-                                 round_order)
+from model import shared_buffer
+from model.shared_buffer import (Mix, Partition, RegionBuffer, SharedBuffer, in_step, latency,
+                                 mixes, round_order)
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -25,7 +26,17 @@ def run(name, buffer, extra_latency=0):
     return part, rate
 
 
+def case_mix(name):
+    folder = CASES / name
+    words = [int(line, 16) for line in (folder / "cfg.hex").read_text().splitlines()[1:]]
+    lines = (folder / "dl.hex").read_text().splitlines()[1:]
+    order = [((int(line, 16) >> 36) & 3, ((int(line, 16) >> 32) & 15).bit_length()) for line in lines]
+    return Mix(name, [(word & 0xFF, (word >> 8) & 0x1F) for word in words], order)
+
+
 def hold_mix(name):
+    if name == "p_block_stage":
+        return case_mix(name)
     if name == "p_hold":
         return Mix(name, [(255, 0), (255, 16), (255, 2), (255, 2)], round_order([255 * 8, 255 * 8, 0, 0]))
     if name == "p_consecutive":
@@ -65,7 +76,7 @@ class CalibrationTest(unittest.TestCase):
             self.assertEqual(run(name, present())[1], 1000, name)
 
     def test_staging_margin(self):
-        # the staging depth table of the specification, S = 5
+        # margins with five staging words a path
         for name, margin in (("p_one_r16", 10), ("p_one_r2", 15), ("p_parked_r16", 10)):
             self.assertEqual(run(name, present(), margin)[1], 1000, name)
             self.assertLess(run(name, present(), margin + 1)[1], 1000, name)
@@ -93,16 +104,24 @@ class SharedBufferTest(unittest.TestCase):
         self.assertEqual(max(peaks), 67)
 
     def test_latency_margin(self):
-        # p_four_r0 is the tightest mix
+        # p_four_r0 is the tightest bench mix
         self.assertEqual(run("p_four_r0", chosen(), 24)[1], 1000)
         self.assertLess(run("p_four_r0", chosen(), 25)[1], 1000)
         for name in ("p_burst16_r2", "p_burst8_r6", "p_parked_r16", "p_one_r16"):
             self.assertEqual(run(name, chosen(), 24)[1], 1000, name)
 
+    def test_least_margin(self):
+        # 241 data bytes take 16 blocks as at R = 0, and their first block frees later
+        for length, check_bytes, margin in ((255, 14, 13), (254, 13, 15), (253, 12, 16)):
+            mix = in_step(length, check_bytes)
+            self.assertEqual(Partition(mix, chosen(), margin).run(), 1000, mix.name)
+            self.assertLess(Partition(mix, chosen(), margin + 1).run(), 1000, mix.name)
+
     def test_beats_taken_with_output_held(self):
         self.assertEqual(beats_with_output_held("p_hold", chosen()), 305)
         self.assertEqual(beats_with_output_held("p_consecutive", chosen()), 139)
         self.assertEqual(beats_with_output_held("p_slots", chosen()), 37)
+        self.assertEqual(beats_with_output_held("p_block_stage", chosen()), 308)
 
     def test_small_pool_is_caught(self):
         # without the flop blocks the pool is too small for four paths in step
@@ -121,6 +140,29 @@ class SharedBufferTest(unittest.TestCase):
         part, rate = run("p_burst_r4", SharedBuffer(4, 0, fresh_block=True))
         self.assertFalse(part.stalled)
         self.assertGreater(rate, 900)
+
+
+class FoldedArrayTest(unittest.TestCase):
+    def setUp(self):
+        self.saved = shared_buffer.BM_PE
+
+    def tearDown(self):
+        shared_buffer.BM_PE = self.saved
+
+    def test_pool_below_bm_pe_25(self):
+        for bm_pe, rate_r14 in ((13, 998), (9, 985)):
+            shared_buffer.BM_PE = bm_pe
+            self.assertEqual(Partition(in_step(255, 14), chosen()).run(), rate_r14, bm_pe)
+            for name in ("p_one_r16", "p_workload", "p_parked_r16"):
+                self.assertEqual(run(name, chosen())[1], 1000, (bm_pe, name))
+        self.assertEqual(run("p_parked_r16", chosen())[0].buffer.peak_blocks, 67)
+
+    def test_regions_below_bm_pe_25(self):
+        # the bench figures of the BM_PE choice, measured on the regions
+        for bm_pe, rates in ((13, (977, 978)), (9, (920, 926, 955))):
+            shared_buffer.BM_PE = bm_pe
+            for name, rate in zip(("p_one_r16", "p_parked_r16", "p_workload"), rates):
+                self.assertEqual(run(name, present())[1], rate, (bm_pe, name))
 
 
 if __name__ == "__main__":
