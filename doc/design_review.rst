@@ -122,13 +122,13 @@ eight result slots shared by the paths (specification, "Buffer and rate").
      - high
      - pool replaced: each path keeps its own 64-word region, so other paths' codewords never hold its space, and a five-word staging FIFO per path takes the new codeword's words until the first read grant
      - ``fec_part_tb +test=rates`` (cases ``p_burst_r4`` and ``p_burst_r6``)
-     - passes: 1000 bytes per kcycle for both (commit db1d043)
+     - passes: 1000 bytes per kcycle for both (commit db1d043); the regions are since replaced by the shared blocks ("Review of the shared block buffer"), on which both cases also run at 1000
    * - R17
      - pool plan, paths 1 to 3 at N = 255, R = 4 stop after 252 bytes each (189 words of open codewords) and path 0 at N = 255, R = 16 takes all the input: it needs 239 + L bytes against 64 free words, 973 bytes per kcycle; at BM_PE = 9 it needs 302 bytes, more than the 1,024-byte SRAM leaves
      - high
      - fixed regions with staging give path 0 its own 64 words plus 5 staged words and 3 packed bytes (279 bytes against 269 needed at BM_PE = 25); the specification states that no arrangement of the SRAM carries this mix at BM_PE 9 to 12 and that fixed regions miss it from BM_PE 24 down, so BM_PE stays 25
      - ``fec_part_tb +test=rates`` (cases ``p_parked_r16``, ``p_parked_r2``, ``p_one_r16``, ``p_one_r2``, ``p_one_r0``); runs/bm_pe_choice.rst
-     - passes: 1000 bytes per kcycle at BM_PE = 25 (commit db1d043)
+     - passes: 1000 bytes per kcycle at BM_PE = 25 (commit db1d043); with the shared blocks the specification counts the mix in blocks, and it keeps full rate down to BM_PE = 9 in the cycle count ("Below BM_PE = 25")
    * - R18
      - pool plan: per-path readable and block counts too narrow for one path holding the whole pool with ``cw_ready`` low; allocation order, the byte stage's word credit and the reuse cycle not written as rules; shared result slots without a structure; the latency table's scope not stated; no bench case for the buffer's edge states
      - medium
@@ -280,17 +280,19 @@ codeword buffer) above.
 Review of the shared block buffer
 ---------------------------------
 
-Runs of beats right after a codeword end still miss one byte per cycle with the fixed regions
-(829 bytes per kilocycle with 16-beat runs at R = 2). The new buffer plan shares a pool of 68
-blocks of four words among the four paths (the 64 blocks of the SRAM and four blocks of flops),
-links each path's blocks in write order, starts every codeword in a new block and reads decoded
-codewords whole, oldest result first (runs/buffer_plan_30.rst). Unlike the pool of R16 to R18 it
-keeps every bench mix and a sweep of 315 more at 1,000 bytes per kilocycle in its cycle count
-(``model/shared_buffer.py``), which gives the present RTL's measured rates when set to it. The
-plan was then read against the requirements alone and worked through by hand and by a separate
-cycle count. None of the findings shows a deadlock or a rate below one byte per cycle for a legal
-mix at the nominal decode latency. The plan is to be revised for S1 to S7 before its RTL is
-written into the design.
+Runs of beats right after a codeword end missed one byte per cycle with the fixed regions (829
+bytes per kilocycle with 16-beat runs at R = 2 on dfc8515). The shared block buffer that replaces
+them is built in the partition's RTL. The four paths share a pool of 68 blocks of four words (the
+64 blocks of the SRAM and four blocks of flops), each path links its blocks in write order, every
+codeword starts in a new block, and decoded codewords are read whole, oldest result first (the
+record of the shared block buffer plan, and the specification, "Shared blocks"). Unlike the pool
+of R16 to R18 it keeps every bench mix and 459 further mixes at 1,000 bytes per kilocycle in its
+cycle count (``model/shared_buffer.py``), which gives the fixed regions' measured rates when set
+to them. The plan was read against the requirements alone and worked through by hand and by a
+separate cycle count. None of the findings shows a deadlock or a rate below one byte per cycle
+for a legal mix at the nominal decode latency. On the built RTL the partition bench passes (b84053f,
+run s16b), and the ``bursts`` run measures 1,000 bytes per kilocycle for
+``p_burst16_r2`` and ``p_burst8_r6``.
 
 .. list-table::
    :header-rows: 1
@@ -303,44 +305,44 @@ written into the design.
      - Covering test or run
      - Status
    * - S1
-     - a codeword cut when its path's codeword EN falls (N = 255, R = 0, EN falls after byte 102): the plan gives it no result, so its 7 blocks stay at the head of the path's list and the next codeword reads them; its partial last word is never sent
+     - a codeword cut when its path's codeword EN falls (N = 255, R = 0, EN falls after byte 102): the plan gives it no result, so its 7 blocks stay at the head of the path's list and the next codeword reads them, and its partial last word is never sent
      - high
-     - ``byte_feed`` sends a cut codeword's partial word as its last word, and the codeword gets a result marked as cut with its word count, so it drains like any other
-     - a cut in mid-block and at a block start in the partition bench's edges run
-     - open
+     - ``byte_feed``'s close byte, which a fall of EN inside a codeword sends ahead of any other byte, ends the codeword and sends the partial word as its last word. ``end_ndata`` counts only the bytes sent, so ``ready_words`` equals the words sent, and the cut codeword gets an ordinary result and drains through the FIFO of decoded codewords. The result carries no cut mark, since the interface document leaves a cut codeword's bytes and status undefined (specification, "Shared blocks")
+     - ``p_cut`` in the edges run (cuts in mid-block and at a block start). ``p_hold`` in the edges run turns path 1 off with 68 blocks counted, which cuts its codeword at a block start
+     - closed (``p_cut`` and ``p_hold`` pass in the partition bench of b84053f)
    * - S2
      - a core reset in mid-traffic with 40 blocks counted, and a ring reset alone: the plan gives no reset state for the free mask, links, lists, decoded-codeword FIFO, current codeword, read credits and block count
      - medium
-     - every reset frees all 68 blocks, clears the count and the lists and sets the credits to 4 in one cycle; the minimum reset length covers the read pipeline and the write register
-     - a reset in traffic and an access in the first cycle after it
-     - open
+     - the specification gives the reset state ("Deadlock freedom"). A core reset sets the free mask to all 68 blocks and clears the block count, list flags, path lists, FIFO, current codeword, read credits, slot count and pipeline valid flags in one cycle. Links, flop blocks, FIFO entries and pipeline data are read only after they are written. A ring reset alone keeps the path settings and cuts no codeword, and the buffer needs no longer core reset because its flops reset asynchronously
+     - edges run (a core reset with ``p_hold`` stopped at 68 blocks and a beat in the first cycle after it), ``reset_core``, ``reset_ring`` and both seeds of ``reset_all``
+     - closed (all pass in the partition bench of b84053f)
    * - S3
      - four paths in step at N = 255, R = 14: each codeword holds 16 blocks as at R = 0 but frees its first block about 21 cycles later, so the least margin is about 13 extra cycles of decode latency, not the plan's 24
      - medium
-     - margins given for the sweep's mixes with the least one named, or a 69th block (about 16 cycles more)
-     - ``model/shared_buffer.py`` sweep
-     - open
+     - margins computed over the bench mixes and the sweep at 68 blocks. The least is 13 cycles, for four paths in step at N = 255, R = 14, where 67 blocks give 996 bytes per kilocycle. N = 253, R = 12 gives 16 (and N = 254 with R = 13, which the settings do not allow, 15). The specification states the least margin and its mix ("Peak occupancy and the pool size"), and the pool keeps 68 blocks
+     - ``make test-model`` (the margins of 13, 15 and 16 cycles pinned), and the cycle count's sweep of 459 mixes
+     - closed
    * - S4
      - a word granted in cycle g: the text samples the SRAM read on the edge that ends g, the timing table in g+1; the write side has the same mismatch
      - low
-     - each step named by the edge that ends a given cycle, the same in text and table
-     - the prototype's bench runs
-     - open
+     - every step is named by the edge that ends a given cycle, in one wording for text and table. Port B samples the read at the edge that ends g+1, and port A takes a write at the edge that ends t+2 (specification, "Shared blocks")
+     - the partition bench of b84053f
+     - closed
    * - S5
      - "open" means "not yet ended" in the deadlock argument and "holding a result slot" where results wait for slots, which makes one sentence contradict itself
      - low
-     - one meaning, and "holding a slot" for the other
+     - "open" means not yet ended, and "holding a slot" takes the other meaning in the buffer's sections of the specification
      - none (text)
-     - open
+     - closed
    * - S6
      - the first grant of a codeword frees nothing unless the codeword has one word; its first block frees at the fourth grant
      - low
-     - sentence reworded
+     - the specification frees the first block at the grant of its fourth word, three cycles after the first grant ("Decode latency")
      - none (text)
-     - open
+     - closed
    * - S7
      - the plan's flop table gives 424 added flops where the prototype's generic synthesis gives 459, and the new ``cw_buf`` cell count equals the two old modules' sum
      - low
-     - write and read registers listed in the table, and the count taken again from the flow's synthesis
-     - ``make part-synth`` on the built RTL
-     - open
+     - the state table lists every flop, the write register (42) and the flop read register (32) among them, and adds up to the generic Yosys synthesis of the built RTL (``cw_buf`` 873 to 1,352 flops, ``byte_feed`` 307 to 287, 459 more). The plan had counted the unchanged read credits as new and left out 38 flops of the pipelines and the byte stage
+     - ``make part-synth`` on the built RTL (partition trial 9)
+     - closed: the flow's synthesis of b84053f gives 37,526 cells and 7,792 flip-flops, 459 more than the staged buffer's 7,333 (specification, "Cost")

@@ -255,15 +255,16 @@ Region growth (design review R11)  a path grows only into free space right after
 Partition burst rate               880 bytes per kilocycle against 1,000 in case ``p_stall`` of
                                    the partition bench, where paths 0 to 2 end N = 20, R = 16
                                    codewords together and one-byte beats of paths 0 and 3 (N = 6,
-                                   R = 2) follow, so the four-entry syndrome queue fills. Full
-                                   rate there needs about 12 queue entries and 16 result slots
+                                   R = 2) follow, so the four-entry syndrome queue fills. In the
+                                   cycle count full rate there needs six queue entries
 Partition run time                 the partition routes at its frozen outline with no violation,
                                    but its detailed route takes 4 h 15 min, and its part of
                                    ``make signoff`` (about 7 h) has not run end to end (partition
                                    trial 7)
-Mutant survivors                   both bars pass at both levels (fec_part 30 of 30 and 18 of 20,
-                                   fec_top 29 of 30 and 19 of 20), with two survivors at each
-                                   level that no legal input shows at the ports
+Mutant survivors                   both bars pass at both levels (fec_part 30 of 30 and 17 of 20,
+                                   fec_top 29 of 30 and 19 of 20), with three survivors in the
+                                   partition and two in the top that no legal input shows at the
+                                   ports
 SRAM clock offsets                 buffer SRAM -1.193 and -1.221 ns (within plan), but its port
                                    registers spread 0.159 and 0.166 ns against 0.10 (partition
                                    trial 7 after three rounds). Banks -0.470 to -1.883 ns, 3 of 12
@@ -297,7 +298,4 @@ Clock-gate offsets, top            the top closes setup only with 148 offsets at
                                    (0.105 to 0.914 ns, top trial 28) that are not in the planned
                                    schedule, so their registers count as unscheduled. The clock
                                    tree check has not run on top trial 30
-Partition burst runs               829 bytes per kilocycle when each path takes 16 beats in a
-                                   row after its codeword ends (N = 255, R = 2), and 997 with 8
-                                   beats at R = 6 (``checks/burst_rate.sh``)
 ================================== ===============================================================

@@ -9,7 +9,7 @@ per path) that value is 25, for two reasons that each hold on their own:
   iteration per cycle (F = 1), since the array is busy R x ceil((R+9)/BM_PE) + 1 cycles per
   codeword, 33 cycles at BM_PE 13 to 24 and 49 at 9 to 12;
 - the buffer: one path alone at N = 255, R = 16 needs L <= 40 cycles, and L is 30 at F = 1, 46 at
-  F = 2 and 62 at F = 3 (specification, "Buffer and rate").
+  F = 2 and 62 at F = 3 (specification of commit db1d043, "Buffer and rate").
 
 The partition bench was run on commit db1d043 in scratch copies of the repository with only the
 default of ``BM_PE`` in ``fec_part`` changed (``signoff run signoff/fec_part.toml --only bench
@@ -35,11 +35,12 @@ BM_PE 24 and 13 give the same figures, as do 12 and 9, because only F changes th
 (F = 2 from 13 to 24, F = 3 from 9 to 12). Every other run, the ``edges`` run included, passes at
 each value.
 
-The cycle count of the buffer (specification, "Peak occupancy and the staging depth") agrees:
-977 and 978 for one path alone and the parked mix at R = 16 with F = 2, 925 and 921 with F = 3,
-and 959 for four aligned paths at R = 16 with F = 3. It also shows that the parked mix at R = 16
-cannot run at full rate below BM_PE = 13 with any arrangement of the 1,024-byte SRAM, since path
-0 then needs 301 bytes where 268 are left beside the three parked codewords.
+The cycle count set to the buffer of commit db1d043 (specification, "Peak occupancy and the pool
+size") agrees: 977 and 978 for one path alone and the parked mix at R = 16 with F = 2, 925 and
+921 with F = 3, and 959 for four aligned paths at R = 16 with F = 3. It also shows that the
+parked mix at R = 16 cannot run at full rate below BM_PE = 13 with any arrangement of the
+1,024-byte SRAM, since path 0 then needs 301 bytes where 268 are left beside the three parked
+codewords.
 
 Folding would save about 3,200 cells of ``rs_engine`` at BM_PE = 9 (12,015 against 8,812 generic
 cells in an earlier comparison on commit 4af31ae), but every value below 25 loses rate on legal

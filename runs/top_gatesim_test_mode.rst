@@ -42,5 +42,5 @@ judges only the steps in which ``scan_out`` changes, which must be ``scan_clk`` 
 What follows
 ------------
 
-The top is laid out again from synthesis (issue 27). The pending row for these two runs stays
+The top is to be laid out again from synthesis for the RTL mends of dfc8515. The pending row for these two runs stays
 until a top rebuilt from synthesis has run gate level on its final netlist.

@@ -1,7 +1,7 @@
 Top trial 31: the top of the mended RTL to global route
 =======================================================
 
-Trial 31 builds the top of dfc8515's RTL (the top modules that issue 27 changed: ``fec_top``,
+Trial 31 builds the top of dfc8515's RTL (the top modules that the RTL mends of dfc8515 changed: ``fec_top``,
 ``in_port``, ``path_table``, ``reconfig``, ``addr_gen`` and ``ring_node``) from synthesis with the
 top's flow as committed, at 6 threads, on the placed views of partition trial 8 (the partition of
 the same RTL, its LEF and three Liberty views written from its placement, ``ABSTRACT_SOURCE`` =
@@ -38,6 +38,5 @@ clock gates took offsets in top trials 28 to 30. Those offsets come only in the 
 rounds (four to six), which this trial did not reach.
 
 Not run: detailed route, the routed rounds, fill, GDS, and any sign-off group. The trial's
-databases are on the machine that ran it and are not part of the repository. The top for
-issue 27 is to run again from its floorplan on the routed partition's views once partition
+databases are on the machine that ran it and are not part of the repository. The top of the mended RTL is to run again from its floorplan on the routed partition's views once partition
 trial 8 is routed.

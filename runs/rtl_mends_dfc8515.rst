@@ -59,7 +59,8 @@ entry) and a settings write in the cycle of the handshake; a derive that ends af
 (checked only in a scratch simulation). The top's synthesis of this RTL has 131,690 cells against
 129,846 for c5ae4d3's (``make top-synth``).
 
-The partition's burst rate (issue 27, item 6) is not mended: ``checks/burst_rate.sh`` runs the
-partition bench's ``bursts`` run and reads 829 bytes per kilocycle for 16-beat runs after each
-codeword end at R = 2 and 997 for 8-beat runs at R = 6 (specification, "Peak occupancy and the
-staging depth").
+The partition's burst rate (a path that takes a run of beats right after its codeword end) is
+not mended at dfc8515: ``checks/burst_rate.sh`` runs the partition bench's ``bursts`` run and reads
+829 bytes per kilocycle for 16-beat runs after each codeword end at R = 2 and 997 for 8-beat runs
+at R = 6 with the fixed regions of that commit. The shared blocks of b84053f mend it (record of
+the shared block buffer plan).

@@ -8,21 +8,24 @@ card in IHP SG13G2. The top level `fec_top` deinterleaves 16 latency paths throu
 
 The design is not signed off. The RTL was frozen at commit c5ae4d3 (the specification's "RTL
 freeze": 706516d, then the two closure changes of 9202997 and db1d043, each for a listed failing
-run) and has since changed for the five faults of issue 27 (dfc8515, runs/rtl_fixes_27.rst): a fall of a
-path's EN now cancels its depth change, a depth change drains from the path's I and D at the
-arm, `PATH_CTRL.EN` acts on a beat when `in_ready` takes it (and a beat still waiting when its
-path's settings are written is dropped), a core reset clears `PATH_STAT`, and a ring reset can
-no longer load a node's mailbox. Each has a test that fails on c5ae4d3. Neither level of that RTL
-is laid out or signed off yet. Every layout and sign-off figure below is of c5ae4d3's partition
-and of a top netlist synthesized at aa4ea00 for make-signoff-1, from before 9202997's clock-gate
-test enable, on which the top trials from 14 to 30 were built (runs/top_gatesim_test_mode.rst);
-those databases are no longer on this machine. Issue 30 then moved the input's restart decision
-to the handshake (d9c638e, runs/rtl_fixes_30.rst), and asks for a codeword buffer that carries long runs
-of beats after a codeword end, which is planned and under review (runs/buffer_plan_30.rst) but not
-built, so the RTL is not laid out yet. Partition
-trial 8 (runs/part_trial_8.rst) of dfc8515 reached global route with no overflow and was stopped
-in detailed routing, and top trial 31 (runs/top_trial_31.rst) reached global route on trial 8's
-placed views with no overflow and a flow setup of -1.472 ns. Neither has a sign-off run.
+run) and has since changed three times, each with a test that fails on the RTL before it. The
+mends of dfc8515 (runs/rtl_mends_dfc8515.rst): a fall of a path's EN cancels its depth change, a
+depth change drains from the path's I and D at the arm, `PATH_CTRL.EN` acts on a beat when
+`in_ready` takes it (and a beat still waiting when its path's settings are written is dropped), a
+core reset clears `PATH_STAT`, and a ring reset can no longer load a node's mailbox. The mend of
+d9c638e (runs/input_restart_mend.rst): a beat's restart is fixed at its handshake and travels with
+it. The partition's codeword buffer of b84053f (runs/shared_block_buffer_plan.rst, the
+specification's "Shared blocks"): the four paths share 68 blocks of four words, read in result
+order, which carries runs of beats after a codeword end at one byte per cycle (the burst-run row
+of the table below). Every layout and sign-off figure below that names an older run is of
+c5ae4d3's partition and of a top netlist synthesized at aa4ea00 for make-signoff-1, from before
+9202997's clock-gate test enable, on which the top trials from 14 to 30 were built
+(runs/top_gatesim_test_mode.rst); those databases are no longer on this machine. Partition trial
+8 (runs/part_trial_8.rst) of dfc8515 reached global route with no overflow and was stopped in
+detailed routing, and top trial 31 (runs/top_trial_31.rst) reached global route on trial 8's
+placed views with no overflow and a flow setup of -1.472 ns. Partition trial 9
+(runs/part_trial_9.rst) builds the partition of the present RTL: global route with no overflow at 75% and a flow setup of -0.013 ns, then a detailed route that was still running (16,836 violations after its fifth pass) when this table was last written. Neither level of
+the present RTL has a sign-off run.
 `make signoff` has run once end to end from a clean clone (make-signoff-1, commit
 aa4ea00, runs/make_signoff_1.rst): it built both levels to GDS at their frozen outlines, ran the
 full sign-off in both modes at each level and every own target script, in 5 h 28 min. The
@@ -33,8 +36,8 @@ electrical limits, antennas and the clock tree, with one drc marker and 8 lvs fa
 wires meet the partitions' edges. That run is still the only `make signoff` of either level.
 
 Since then the closure work has changed the RTL twice for listed failing runs (the clock gates'
-test enable, and the partition's codeword buffer, which now runs the workloads of the closure issue
-at one byte per cycle except runs of beats after a codeword end longer than 3 beats, which miss it), written a clock budget into the
+test enable, and the partition's codeword buffer, whose staging FIFOs of db1d043 the shared blocks
+have since replaced), written a clock budget into the
 specification, and rebuilt the top's clock as a scripted trunk with its placement guide, fanout
 trees and sign-off-view repair. The partition of the staged buffer's RTL routes at its frozen
 outline (part-trial-7) and, after three incremental routed ECO rounds, the last of them resizing
@@ -95,18 +98,18 @@ from the flow's own reports or the project's scripts.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| partition sustained rate (`bench_bytes_per_kcycle`, four aligned paths N=255 R=16) | >= 1000 | 1000 | 3ed3649, `make ci` (bench group) |
-| partition rate, four aligned paths N=255 R=2 and R=0 | 1000 | 1000, 1000 | db1d043, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage`, `test=rates` |
-| partition rate, one path alone at N=255 R=16, R=2, R=0 | 1000 | 1000, 1000, 1000 | db1d043, `test=rates` |
-| partition rate, one fast path beside three parked ones (R=16, R=2) | 1000 | 1000 each | db1d043, `test=rates` |
-| partition rate, a path taking a run of beats after each codeword end (every mix at one byte per cycle) | 1000 | miss: 829 with 16-beat runs (N=255 R=2) and 997 with 8-beat runs (R=6); 1000 only with 3-beat runs (12 bytes, R=4 and R=6, db1d043 `test=rates`); fixed 64-word regions cannot carry the longer runs (specification "Peak occupancy and the staging depth"), and the mend is open (issue 30) | dfc8515, `checks/burst_rate.sh` (the partition bench's `bursts` run) |
-| partition bench (12 runs, `rates`, `edges` and `test_mode` among them) | pass | pass (16 of 16 items) | dfc8515, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage` (`make bench`) |
-| top bench (12 runs: `depth_changes` with the cancel and arm-again cases, `aligned` with EN at the handshake, the region move, settings writes with a beat waiting and a beat waiting while EN changes twice, `backpressure` with partition 0's result slots filled behind a held output, `reset_core` and `reset_all` reading PATH_STAT, `test_mode` and `test_mode_traffic` among them) | pass | pass (18 of 18 items), `top_bytes_per_kcycle` 3303; each new check fails on the RTL before its mend (c5ae4d3 or dfc8515) | d9c638e, `signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants` (run i30); runs/rtl_fixes_27.rst, runs/rtl_fixes_30.rst |
+| partition sustained rate (`bench_bytes_per_kcycle`, four aligned paths N=255 R=16) | >= 1000 | 1000 | b84053f, `make bench` (bench group, run s16b) |
+| partition rate, four aligned paths N=255 R=2 and R=0 | 1000 | 1000, 1000 | b84053f, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage`, `test=rates` (run s16b) |
+| partition rate, one path alone at N=255 R=16, R=2, R=0 | 1000 | 1000, 1000, 1000 | b84053f, `test=rates` (run s16b) |
+| partition rate, one fast path beside three parked ones (R=16, R=2) | 1000 | 1000 each | b84053f, `test=rates` (run s16b) |
+| partition rate, four paths of one partition at N=255 in turn, each taking a run of beats right after its codeword ends (every mix at one byte per cycle) | 1000 | 1000 with 16-beat runs at R=2 (`p_burst16_r2`) and 1000 with 8-beat runs at R=6 (`p_burst8_r6`) on the shared blocks; the fixed 64-word regions of dfc8515 gave 829 and 997 (and 1000 with 3-beat runs at R=4 and R=6, db1d043 `test=rates`) | b84053f, `checks/burst_rate.sh` (the partition bench's `bursts` run, run s16b); dfc8515 for the earlier figures |
+| partition bench (12 runs, `rates`, `edges` with the cut codewords of `p_cut` and the block start of `p_block_stage`, and `test_mode` among them) | pass | pass (16 of 16 items), 1000 bytes per kcycle; the edges run's limits 305 (`p_hold`, also after `p_cut` with no reset), 139, 37 and 308 beats; each new check fails on a faulty copy of the RTL | b84053f, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage` (`make bench`, run s16b) |
+| top bench (12 runs: `depth_changes` with the cancel and arm-again cases, `aligned` with EN at the handshake, the region move, settings writes with a beat waiting and a beat waiting while EN changes twice, `backpressure` with partition 0's result slots filled behind a held output, `reset_core` and `reset_all` reading PATH_STAT, `test_mode` and `test_mode_traffic` among them) | pass | pass (18 of 18 items), `top_bytes_per_kcycle` 3303; each new check fails on the RTL before its mend (c5ae4d3 or dfc8515) | d9c638e, `signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants` (run i30); runs/rtl_mends_dfc8515.rst, runs/input_restart_mend.rst; with the shared blocks: pass (18 of 18), 3303, run s16 on b84053f's RTL |
 | ring node under reset skew (unit bench, the flops that a ring reset reaches last forced) | no mailbox load, no write after the reset | pass (48 cases; 14 errors on c5ae4d3) | dfc8515, `make bench-unit` |
-| mutants, fec_part | 26 of 30, 14 of 20 | pass, 30 of 30 and 18 of 20 (two survivors listed) | 8385f4a, `--only mutants` (runs/partition_buffer.rst) |
-| mutants, fec_top | 26 of 30, 14 of 20 | pass, 29 of 30 (one set aside by the tool) and 19 of 20; two survivors that no legal input can show (signoff/pending) | d9c638e, run i30 (`--only ...,mutants`); the same figures on dfc8515's RTL with this bench (run s15) |
-| coverage, lines and branches | 90%, 90% | fec_part 99.9%, 98.4% (dfc8515); fec_top 99.8%, 98.5% (run i30) | `--only lock,design,bench,coverage` |
-| partition logic cells | plan 29,000, at most 58,000 | 30,771 (35,998 synthesized) with the staged buffer, under the ceiling | 35dcd20, `make part-synth` (runs/partition_buffer.rst) |
+| mutants, fec_part | 26 of 30, 14 of 20 | pass, 30 of 30 and 17 of 20 (three survivors listed in signoff/pending) | b84053f's RTL with the bench before its new cases `p_cut` and `p_block_stage`, `--only mutants` (run s16) |
+| mutants, fec_top | 26 of 30, 14 of 20 | pass, 29 of 30 (one set aside by the tool) and 19 of 20; two survivors that no legal input can show (signoff/pending) | b84053f's RTL, `--only mutants` (run s16); the same on d9c638e (run i30) |
+| coverage, lines and branches | 90%, 90% | fec_part 99.9%, 98.5% (b84053f, run s16b); fec_top 99.8%, 98.6% (run s16, b84053f's RTL) | `--only lock,design,bench,coverage` |
+| partition logic cells | plan 29,000, at most 58,000 | 32,115 (37,526 synthesized) with the shared blocks, under the ceiling; 30,771 (35,998) with the staged buffer | partition trial 9 (`make part-synth`, runs/part_trial_9.rst); 35dcd20 (runs/partition_buffer.rst) |
 | partition global route with the staged buffer and the new tree | 0 overflow | 0 tracks after 3 rounds at 71% utilization after the tree (634 in part-trial-6 at 77%); gated-branch buffers downsized, vertical derating 0.05 and none | part-trial-7 (f92843f and 2735236, runs/part_trial_7.rst) |
 | partition routed with the staged buffer (no routed ECO), sign-off groups | SIGNOFF PASS | drc, lvs, routing, antenna, ir, power, grid, equiv, clocks (latency 1.823 ns, skew 0.581 ns, clock pins 141.4 ps) pass; setup -0.414 ns on 90 endpoints, 23 slew and 12 capacitance pins (open); every hold passes (shift fast +0.004 ns); detailed route took 4 h 15 min | part-trial-7 (2735236 flow, `signoff run ... --only` without the bench groups, runs/part_trial_7.rst, runs/part_trial_7_signoff.txt) |
 | partition routed with the staged buffer and three routed ECO rounds, full sign-off run | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass (bench, mutants, coverage, gatesim, drc, lvs, routing, antenna, ir, slack, clocks, electrical and goals among them), setup +0.154 ns and hold +0.050 ns at their worst, 15 figures recorded; the third round only resizes (15 cells and 3 leaf clock drivers) and routes 68 nets again, 13 of them on guides over their pins in place of the detours that the second round's nets took. After round 2: 25 groups pass, setup -0.021 ns, 8 slew and 8 capacitance pins, 5 clock pins at 151.47 ps; after round 1: 26 groups pass, setup -0.157 ns | part-trial-7-eco3 (round files of 0a3d6ae on part-trial-7-eco2; `signoff run signoff/fec_part.toml --record` from a clone of 48b9395; runs/part_trial_7.rst, runs/part_trial_7_eco3_signoff.txt) |
