@@ -43,5 +43,9 @@ counts after the first five were 105,687, 96,415, 92,108, 28,926 and 16,836 viol
 tenth above trial 8's after its first passes, most of them Metal2 shorts in the first three
 (64,588 after the first).
 
+``runs/fec_part_trial_9.png`` shows the cells at global route (``make -f flow/route.mk picture``
+on ``5_1_grt.odb``): the buffer SRAM at the north edge and the cells spread evenly over the rest,
+with no empty channel left at 75%.
+
 Not run: any sign-off group on the layout. The trial's databases are on the machine that ran it
 and are not part of the repository.

@@ -85,7 +85,8 @@ the four partition pins and the H-tree over the fields with its lines to the ban
 and fill are not drawn). The routed top of make-signoff-1 is in `runs/fec_top_make_signoff_1.png`. The placement of top-route-4 is in
 `runs/fec_top_place_route4.png`, and the partition's routed layout (route-4, which
 make-signoff-1 reproduced, 1,412 x 1,002 um, the buffer SRAM at the north edge) in
-`runs/fec_part_route4.png`. The partition of the staged buffer's RTL, routed in part-trial-7, is in
+`runs/fec_part_route4.png`. The partition of the shared blocks' RTL at global route (part-trial-9) is in
+`runs/fec_part_trial_9.png`. The partition of the staged buffer's RTL, routed in part-trial-7, is in
 `runs/fec_part_trial_7.png`, and the routed top of top-trial-24-eco3 (macros, trunk and the core
 rows, which fill covers) in `runs/fec_top_trial_24_eco3.png`, and of top-trial-30 in `runs/fec_top_trial_30.png`.
 
