@@ -38,14 +38,38 @@ Metal2 and Metal4. A second global route from the same tree with Metal2 derated 
 shorts) was still removing overflow in its 14th extra iteration of 40 and was stopped. The run
 goes on with the committed derating.
 
-The detailed route started at 15:30 at 12 threads. Its passes took 18 to 28 minutes each, and the
-counts after the first five were 105,687, 96,415, 92,108, 28,926 and 16,836 violations, about a
-tenth above trial 8's after its first passes, most of them Metal2 shorts in the first three
-(64,588 after the first).
+The detailed route started at 15:30 at 12 threads. After 20 passes, at 20:01, it stood at 107
+violations (Metal2 shorts and spacing, 162 of them after pass 19), and it was still running when
+the work of this session was landed. Its counts after each pass:
+
+==== ======== ==== ======== ==== ======== ==== ========
+Pass Count    Pass Count    Pass Count    Pass Count
+==== ======== ==== ======== ==== ======== ==== ========
+1    105,687  6    9,949    11   1,079    16   271
+2    96,415   7    6,469    12   708      17   216
+3    92,108   8    4,176    13   510      18   216
+4    28,926   9    3,130    14   413      19   146
+5    16,836   10   2,383    15   327      20   107
+==== ======== ==== ======== ==== ======== ==== ========
+
+The first passes took 18 to 28 minutes each and the later ones 7 to 20. Trial 8's route of the
+staged buffer stood at 21 after its 20th pass and reached zero in its 23rd. The
+first pass's Metal2 shorts (64,588) show the cause: global route fills Metal2 to 72%, the layer
+that also carries the cells' pin access, and the derating that would leave Metal2 to the pins does
+not route globally (above). A later run needs vertical room in the middle band, for example from
+Metal5 (10% used) through a lower density there, before it is routed again. No routed database,
+antenna round, ECO round, fill or GDS exists for trial 9 yet.
 
 ``runs/fec_part_trial_9.png`` shows the cells at global route (``make -f flow/route.mk picture``
 on ``5_1_grt.odb``): the buffer SRAM at the north edge and the cells spread evenly over the rest,
 with no empty channel left at 75%.
 
-Not run: any sign-off group on the layout. The trial's databases are on the machine that ran it
+Sign-off's gate-level group on the trial's synthesized netlist (``signoff run
+signoff/fec_part.toml --only gatesim -D flow=`` the trial's build folder, 3 jobs) passes all 12
+bench runs on it, ``edges`` with ``p_cut`` and ``p_block_stage`` among them, each from three random
+starts and from all ones. Its item for the final netlist fails, since the trial has no
+``6_final.odb`` yet, and the equivalence group fails for the same reason. These are not sign-off
+results of the layout.
+
+Not run: any other sign-off group on the layout. The trial's databases are on the machine that ran it
 and are not part of the repository.

@@ -56,4 +56,4 @@ top-trial-29,fec_top,"fifth routed round: size repair, chains' first registers a
 top-trial-30,fec_top,"sixth routed round: size repair, link buffers beside their drivers, gate-copy enables off full nets (scripts of ae867bc; 8 and 10 threads) on top-trial-29, own build folder","GDS; full sign-off run with --record (d6558a1)",+0.094 (sign-off),0,-0.088 (sign-off; shift fast; functional hold passes),0,"1 TM1.b marker (sign-off drc)","62,622","SIGNOFF FAIL, 26 groups pass; open: shift hold on 4 links, gate-level test_mode runs, one TopMetal1 spacing fault",top_trial_16.rst
 top-trial-31,fec_top,"dfc8515's RTL from synthesis, the top's flow as committed (6 threads), on partition trial 8's placed views",global route (stopped there by design),-1.472 (flow),-207.7,-0.290 (flow),0,not routed,"131,690 synthesized","53% placed, 55% after the tree; 364 antenna nets before 487 diodes",top_trial_31.rst
 part-trial-8,fec_part,"dfc8515's partition from synthesis, the flow as committed (8 threads; detailed route again at 12)","global route; detailed route stopped twice (session end in its antenna round, then for the input restart and codeword buffer changes to the RTL)",+0.070 (flow; global route),--,+0.071 (flow; after the tree),0,"0 after about 4 h 40 min at 8 threads, before the antenna round (no database kept)","36,052 synthesized","72% at global route, 5.30 m",part_trial_8.rst
-part-trial-9,fec_part,"b84053f's partition (shared blocks) from synthesis, the flow as committed (14 threads to the tree, 7 at global route, 12 in detailed route)","global route; detailed route running at the last update",-0.013 (flow; global route),-0.036 (flow; global route),+0.053 (flow; global route),0,"16,836 after the fifth pass","37,526 synthesized","75% at global route, 5.66 m",part_trial_9.rst
+part-trial-9,fec_part,"b84053f's partition (shared blocks) from synthesis, the flow as committed (14 threads to the tree, 7 at global route, 12 in detailed route)","global route; detailed route at 107 violations after 20 passes, still running at landing",-0.013 (flow; global route),-0.036 (flow; global route),+0.053 (flow; global route),0,"107 after pass 20 (no routed database)","37,526 synthesized","75% at global route, 5.66 m",part_trial_9.rst

@@ -24,7 +24,7 @@ c5ae4d3's partition and of a top netlist synthesized at aa4ea00 for make-signoff
 8 (runs/part_trial_8.rst) of dfc8515 reached global route with no overflow and was stopped in
 detailed routing, and top trial 31 (runs/top_trial_31.rst) reached global route on trial 8's
 placed views with no overflow and a flow setup of -1.472 ns. Partition trial 9
-(runs/part_trial_9.rst) builds the partition of the present RTL: global route with no overflow at 75% and a flow setup of -0.013 ns, then a detailed route that was still running (16,836 violations after its fifth pass) when this table was last written. Neither level of
+(runs/part_trial_9.rst) builds the partition of the present RTL: global route with no overflow at 75% and a flow setup of -0.013 ns, then a detailed route at 12 threads that stood at 107 violations after 20 passes (4 h 30 min) and was still running when this was landed; it has no routed database, no sign-off run and no gate-level run of a final netlist, while sign-off's gate-level runs on its synthesized netlist pass (12 of 12). Neither level of
 the present RTL has a sign-off run.
 `make signoff` has run once end to end from a clean clone (make-signoff-1, commit
 aa4ea00, runs/make_signoff_1.rst): it built both levels to GDS at their frozen outlines, ran the
@@ -107,8 +107,8 @@ from the flow's own reports or the project's scripts.
 | partition bench (12 runs, `rates`, `edges` with the cut codewords of `p_cut` and the block start of `p_block_stage`, and `test_mode` among them) | pass | pass (16 of 16 items), 1000 bytes per kcycle; the edges run's limits 305 (`p_hold`, also after `p_cut` with no reset), 139, 37 and 308 beats; each new check fails on a faulty copy of the RTL | b84053f, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage` (`make bench`, run s16b) |
 | top bench (12 runs: `depth_changes` with the cancel and arm-again cases, `aligned` with EN at the handshake, the region move, settings writes with a beat waiting and a beat waiting while EN changes twice, `backpressure` with partition 0's result slots filled behind a held output, `reset_core` and `reset_all` reading PATH_STAT, `test_mode` and `test_mode_traffic` among them) | pass | pass (18 of 18 items), `top_bytes_per_kcycle` 3303; each new check fails on the RTL before its mend (c5ae4d3 or dfc8515) | d9c638e, `signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants` (run i30); runs/rtl_mends_dfc8515.rst, runs/input_restart_mend.rst; with the shared blocks: pass (18 of 18), 3303, run s16 on b84053f's RTL |
 | ring node under reset skew (unit bench, the flops that a ring reset reaches last forced) | no mailbox load, no write after the reset | pass (48 cases; 14 errors on c5ae4d3) | dfc8515, `make bench-unit` |
-| mutants, fec_part | 26 of 30, 14 of 20 | pass, 30 of 30 and 17 of 20 (three survivors listed in signoff/pending) | b84053f's RTL with the bench before its new cases `p_cut` and `p_block_stage`, `--only mutants` (run s16) |
-| mutants, fec_top | 26 of 30, 14 of 20 | pass, 29 of 30 (one set aside by the tool) and 19 of 20; two survivors that no legal input can show (signoff/pending) | b84053f's RTL, `--only mutants` (run s16); the same on d9c638e (run i30) |
+| mutants, fec_part | 26 of 30, 14 of 20 | pass, 30 of 30 and 17 of 20 (three survivors listed in signoff/pending) | `make ci` from a clean clone of e799e7b (b84053f's RTL and bench); the same with the bench before `p_cut` and `p_block_stage` (run s16) |
+| mutants, fec_top | 26 of 30, 14 of 20 | pass, 29 of 30 (one set aside by the tool) and 19 of 20; two survivors that no legal input can show (signoff/pending) | `make ci` from a clean clone of e799e7b, and run s16, on b84053f's RTL; the same on d9c638e (run i30) |
 | coverage, lines and branches | 90%, 90% | fec_part 99.9%, 98.5% (b84053f, run s16b); fec_top 99.8%, 98.6% (run s16, b84053f's RTL) | `--only lock,design,bench,coverage` |
 | partition logic cells | plan 29,000, at most 58,000 | 32,115 (37,526 synthesized) with the shared blocks, under the ceiling; 30,771 (35,998) with the staged buffer | partition trial 9 (`make part-synth`, runs/part_trial_9.rst); 35dcd20 (runs/partition_buffer.rst) |
 | partition global route with the staged buffer and the new tree | 0 overflow | 0 tracks after 3 rounds at 71% utilization after the tree (634 in part-trial-6 at 77%); gated-branch buffers downsized, vertical derating 0.05 and none | part-trial-7 (f92843f and 2735236, runs/part_trial_7.rst) |
