@@ -238,6 +238,8 @@ k       Name         Access Reset      Fields
 ======= ============ ====== ========== =================================================================
 
 ``NODE_STAT`` is at 0xFF as at the top. The counters clear on core reset and when EN rises.
+A codeword counts when its last byte leaves the corrector, so codewords of the stream before a
+rise of EN that leave after the rise, the cut one among them, count after the clear.
 While EN is 1, ``CW_CFG`` may only be written to clear EN, with N and R unchanged. When EN falls
 inside a codeword, that codeword ends there, and its data bytes so far leave as one codeword
 whose bytes and status are undefined. A path's output stays one packed byte stream across
