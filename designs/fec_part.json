@@ -56,6 +56,7 @@
     "data": [
       "tests/cases/p_basic",
       "tests/cases/p_cut",
+      "tests/cases/p_cut_wait",
       "tests/cases/p_block_stage",
       "tests/cases/p_workload",
       "tests/cases/p_short",

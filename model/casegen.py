@@ -195,6 +195,40 @@ def cut_case(root, name):
             f"cuts at dl beats {', '.join(str((cut >> 20) & 0xFFFFF) for cut in cuts)}")
 
 
+def cut_wait_case(root, name):
+    """Path 1 (N=255 R=16) takes three beats of a codeword, then path 0 (N=6 R=2) takes beats
+    until its codewords hold every result slot with cw_ready low. The testbench pauses the feed
+    before the beat that cuts.hex names, clears path 1's EN while its close byte waits for a
+    slot, sets EN again before any slot frees and then raises cw_ready. Beats of both paths
+    follow in random order."""
+    rng = random.Random(169)
+    settings = [(6, 2), (255, 16), (255, 2), (255, 2)]
+    cfg = [cw_cfg(length, check_bytes) for length, check_bytes in settings]
+    short = stream(rng, 6, 2, 80, lambda index: error_count(rng, 2))
+    _, partial = received(rng, 255, 16, error_count(rng, 16))
+    after = stream(rng, 255, 16, 4, lambda index: error_count(rng, 16))
+
+    first = dl_beats(rng, [[], partial[:12], [], []], "round")
+    filling = dl_beats(rng, [short[:240], [], [], []], "round")
+    rest = dl_beats(rng, [short[240:], after, [], []], "random")
+    beats = first + filling + rest
+    cuts = [(1 << 40) | (len(first + filling) << 20) | (len(partial[:12]) // 4)]
+
+    codewords = [decoded(short, 6, 2), [(partial[:12], 0, False)] + decoded(after, 255, 16)]
+    expected = [packed_beats(codewords[0]), packed_beats(codewords[1]), ([], []), ([], [])]
+    folder = root / name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder, "cfg.hex", cfg, 8)
+    write_hex(folder, "dl.hex", [(path << 36) | (keep << 32) | data for path, keep, data in beats], 10)
+    write_hex(folder, "cw.hex", [(path << 44) | (last << 40) | (status << 32) | data
+                                 for path, (out, _) in enumerate(expected) for data, last, status in out], 12)
+    write_hex(folder, "undefined.hex", [lanes for _, undefined in expected for lanes in undefined], 1)
+    write_hex(folder, "count.hex", [len(beats)] + [len(out) for out, _ in expected], 8)
+    write_hex(folder, "cuts.hex", cuts, 12)
+    return (f"{name}: {len(beats)} dl beats, {sum(len(out) for out, _ in expected)} cw beats; "
+            f"path 1 cut at dl beat {len(first + filling)}")
+
+
 # codewords with nonzero syndromes whose Lambda has a degree below L
 def only_first_syndrome(rng, codeword, check_bytes):
     pattern = [rng.randrange(1, 256)]
@@ -503,6 +537,7 @@ def edge_cases(root):
     log.append(write_partition_case(root, "p_block_stage", settings, streams, sized_beats(streams, sizes)))
 
     log.append(cut_case(root, "p_cut"))
+    log.append(cut_wait_case(root, "p_cut_wait"))
     return log
 
 

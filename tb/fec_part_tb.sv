@@ -1232,6 +1232,64 @@ module fec_part_tb;
     last_progress = cycle;
   endtask
 
+  // The cut codeword's close byte waits for a result slot while EN rises again. The cut codeword
+  // must still end on its last data byte, and the new stream must start a codeword of its own.
+  // The cut one leaves after the rise, so it is counted after the clear.
+  localparam int CLOSE_WAIT_CYCLES = 200;
+
+  task automatic cut_while_waiting();
+    logic [31:0] codewords;
+    logic [31:0] located;
+    logic [31:0] failed;
+    int path;
+    int whole;
+    path = cut_path(0);
+    ready_hold = 1'b1;
+    restart_traffic();
+    pause_at = cut_beat(0);
+    wait_stopped();
+    $display("%s with cw_ready low: %0d beats taken before the cut", case_name, dl_next);
+    if (dl_next >= pause_at)
+      fail($sformatf("%s: the feed reached the cut at dl beat %0d with cw_ready low", case_name, pause_at));
+
+    // EN falls and rises while the close byte waits
+    ring_write(8'(8 * path), cfg_words[path] & ~32'h0001_0000);
+    repeat (CLOSE_WAIT_CYCLES) @(posedge core_clk);
+    ring_write(8'(8 * path), cfg_words[path]);
+    lasts_seen[path] = 0;
+    errors_seen[path] = 0;
+    failures_seen[path] = 0;
+    for (int register = 1; register <= 3; register++)
+      poll_seen[4 * path + register] = '0;
+    count_from[path] = cut_beat(0);
+
+    pause_at = -1;
+    ready_hold = 1'b0;
+    last_progress = cycle;
+    wait_traffic(dl_total);
+    repeat (300) @(posedge core_clk);
+    if (credits != DL_DEPTH)
+      fail($sformatf("%0d of %0d credits back after %s", credits, DL_DEPTH, case_name));
+
+    // the other paths as usual, the cut path with its cut codeword
+    path_dropped[path] = 1'b1;
+    check_counters();
+    path_dropped[path] = 1'b0;
+    whole = bytes_from(path, count_from[path], dl_total) / length_of(path);
+    ring_read(8'(8 * path + 1), codewords);
+    ring_read(8'(8 * path + 2), located);
+    ring_read(8'(8 * path + 3), failed);
+    $display("path %0d counters: %0d codewords, %0d errors, %0d failed", path,
+             codewords[15:0], located[15:0], failed[15:0]);
+    if (int'(codewords[15:0]) != whole + 1 || lasts_seen[path] != whole)
+      fail($sformatf("path %0d CW_COUNT %0d and %0d codewords ended on cw_, expected %0d with the cut one and %0d",
+                     path, codewords[15:0], lasts_seen[path], whole + 1, whole));
+    if (located[15:0] < errors_seen[path] || located[15:0] > errors_seen[path] + 8
+        || failed[15:0] < failures_seen[path] || failed[15:0] > failures_seen[path] + 1)
+      fail($sformatf("path %0d ERR_COUNT %0d FAIL_COUNT %0d, beats gave %0d and %0d", path,
+                     located[15:0], failed[15:0], errors_seen[path], failures_seen[path]));
+  endtask
+
   // Beats that the partition takes with cw_ready held low from the start of a case, before the
   // feed stops. In p_hold path 0 stops on byte 68 of its third codeword, which completes the
   // first word of a block, with all 68 blocks counted: 34 of each path, after the readout has
@@ -1379,6 +1437,10 @@ module fec_part_tb;
     wait_traffic(dl_total);
     repeat (300) @(posedge core_clk);
     check_counters();
+
+    // a cut whose close byte waits for a slot while EN rises again
+    next_case("p_cut_wait");
+    cut_while_waiting();
 
     // a decoded result that waits in the array for the check-position search
     next_case("p_wait");

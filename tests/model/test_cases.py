@@ -68,7 +68,7 @@ class CaseFilesTest(unittest.TestCase):
                 got = [(path << 44) | (last << 40) | (status << 32) | data
                        for data, last, status in model.beats(path)]
                 self.assertEqual(got, values, f"{folder.name} path {path}")
-        self.assertEqual(cut_cases, ["p_cut"])
+        self.assertEqual(cut_cases, ["p_cut", "p_cut_wait"])
 
     def test_top_files_decode_to_their_expected_beats(self):
         for folder in case_folders("t_"):
