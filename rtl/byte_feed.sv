@@ -79,6 +79,7 @@ module byte_feed (
   logic        s1_fire;
 
   logic [3:0]  close_request;
+  logic [3:0]  close_pending_q;
   logic        close_any;
   logic [1:0]  close_path;
 
@@ -107,9 +108,25 @@ module byte_feed (
   assign s1_fire  = s1_valid_q && in_ready;
 
   // Close requests
+  // A request is held from the first cycle in which EN reads 0 inside a codeword until its close
+  // byte is sent, because EN can rise again while the close byte waits for a slot or a block.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      close_request[p] = !cfg_en[p] && position_q[p] != 8'd0;
+      close_request[p] = close_pending_q[p] || (!cfg_en[p] && position_q[p] != 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_pending_q <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (send && is_close && close_path == 2'(p)) begin
+          close_pending_q[p] <= 1'b0;
+        end else if (close_request[p]) begin
+          close_pending_q[p] <= 1'b1;
+        end
+      end
     end
   end
 
