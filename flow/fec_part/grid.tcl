@@ -19,7 +19,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PART_TM1_WIDTH) -pitch $::env(PART_TM1_PITCH) \
     -offset $::env(PART_TM1_OFFSET) -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks from the rails are two cuts wide. Full-width stacks under each 4 um strap blocked
+# about ten Metal2 and Metal4 tracks at every row, 12% of the vertical layers that the block's
+# middle runs short of, while a rail crossing carries only microamps.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # Codeword buffer
 # Its supply pins are Metal4 columns, so denser Metal5 straps cross them and climb to TopMetal1.
