@@ -115,11 +115,11 @@ export ECO_SIZE_CAP_SHARE = 0.97
 
 # Global routing derating by layer (Metal2 and Metal4 run vertically)
 # Every net between the south pins and the codeword buffer at the north edge crosses the block's
-# middle, where vertical tracks run short. With full-width supply stacks, more derating on Metal2
-# ended with overflow (0.15 in trial 6, 0.3 in trial 9), and 0.05 left Metal2 at 72%, where the detailed router's first
-# pass put 64,588 shorts among the cells' pin access (trial 9). The narrow stacks of grid.tcl free
-# about 12% of Metal2 and Metal4, so Metal2 is derated by 0.15 again and ends at 71% of the
-# smaller figure with Metal4 at 60%, no overflow (trial 10).
+# middle, where vertical tracks run short. With full-width supply stacks, more derating on
+# Metal2 ended with overflow (0.15 in trial 6, 0.3 in trial 9), and 0.05 left Metal2 at 72%,
+# where the detailed router's first pass put 64,588 shorts among the cells' pin access (trial 9).
+# The narrow stacks of grid.tcl free about 12% of Metal2 and Metal4, so Metal2 is derated by 0.15
+# again and ends at 71% of the smaller figure with Metal4 at 60%, no overflow (trial 10).
 export GRT_ADJUSTMENTS = Metal2 0.15 Metal3 0.25 Metal4 0.0 Metal5 0.1
 
 # Placement
