@@ -1,5 +1,5 @@
 Partition route 2: a wider outline, a routed ECO and the first sign-off run of fec_part
-======================================================================================
+=======================================================================================
 
 Route 1 ran short of vertical tracks along the horizontal cut through the middle of the
 partition, where the datapath climbs to the buffer SRAM and comes back down to the south pins.

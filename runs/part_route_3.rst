@@ -1,5 +1,5 @@
 Partition route 3: element-wise ribm arrays, sign-off's capacitance in the flow, a rebuild from a clean clone
-===========================================================================================================
+=============================================================================================================
 
 Route 2 left the register-level comparison of sign-off failing, because flat synthesis widened
 the ribm delta and theta arrays into one memory row and named each flop after its row. Route 3

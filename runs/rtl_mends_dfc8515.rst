@@ -1,5 +1,5 @@
 RTL fixes after the freeze: depth changes, EN at the handshake, PATH_STAT reset, ring reset
-=========================================================================================
+===========================================================================================
 
 Five faults found at the ports of the frozen RTL (c5ae4d3) were mended together, each after a
 test that fails on c5ae4d3. The top bench allows at most 12 runs, so the new checks live inside
@@ -11,31 +11,31 @@ bench, now run by ``make ci`` (``make bench-unit``).
 Each test was run on a copy of c5ae4d3 with the new bench, cases and run list (``signoff run
 signoff/fec_top.toml --only bench``), and on the mended RTL (``--only design,bench``).
 
-===================================== ============================================ ===============
-Fault and check                       c5ae4d3                                      mended
-===================================== ============================================ ===============
-EN falls while a depth change is      ``armed: path 7 PATH_STAT 0001000f after EN   pass
+===================================== =============================================== ===============
+Fault and check                       c5ae4d3                                         mended
+===================================== =============================================== ===============
+EN falls while a depth change is      ``armed: path 7 PATH_STAT 0001000f after EN     pass
 armed or draining (depth_changes)     fell``, ``RCFG_ARM 00010026``, ``draining:
                                       path 7 PATH_STAT 00020027``, wrong bytes from
                                       path 7's beat 0
-Arm alone after a completed change,   ``path 5 beat 410: data d0a6544f ...           pass
+Arm alone after a completed change,   ``path 5 beat 410: data d0a6544f ...            pass
 and after a PATH_CFG write of the     expected fe565489`` (case ``t_change_again``)
 path (depth_changes)
-Beat taken while EN is 0 waits while  ``path 6 beat 0: data fec99987 ... expected    pass
+Beat taken while EN is 0 waits while  ``path 6 beat 0: data fec99987 ... expected     pass
 EN rises; beat taken while EN is 1    82240742``, ``PATH_STAT 00000018, 5 beats
 waits while EN falls (aligned)        taken since EN rose``; the other two rounds
                                       alone stop with no progress
-Beat waiting when its path's          (after the EN fix, before the drop) ``path 15  pass
+Beat waiting when its path's          (after the EN fix, before the drop) ``path 15   pass
 PATH_BASE moves onto another path's   beat 0: data ea245942 ... expected 82240742``
 region (aligned)
-PATH_STAT after power-up and after a  ``path 0 PATH_STAT 00006529`` at power-up,     pass
+PATH_STAT after power-up and after a  ``path 0 PATH_STAT 00006529`` at power-up,      pass
 core reset in traffic (reset_core,    ``00000256`` after a core reset
 reset_all)
-Ring reset with a transfer in flight  14 errors: with ``busy_q`` cleared early and   pass
+Ring reset with a transfer in flight  14 errors: with ``busy_q`` cleared early and    pass
 and a packet waiting, the reset's     the ready flops late, the mailbox loaded the
 flops forced late (ring node unit     waiting packet, and in 4 of 6 such hits the
 bench, 48 cases)                      core applied it as a write
-===================================== ============================================ ===============
+===================================== =============================================== ===============
 
 The changes:
 

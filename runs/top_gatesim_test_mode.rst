@@ -1,5 +1,5 @@
 Top gate-level test_mode runs: a netlist older than the clock gates' test enable
-===============================================================================
+================================================================================
 
 Top trial 30's full sign-off run failed the ``test_mode`` and ``test_mode_traffic`` runs at gate
 level on the synthesized and the final netlist, at every seed, while the same runs passed on the

@@ -1,5 +1,5 @@
 Top route 2: banks on end, the top routed to GDS and its first sign-off run
-==========================================================================
+===========================================================================
 
 Top route 1 left 20,509 tracks of global-route overflow in the bank region: two bank blocks of
 two columns by three rows, whose lower rows faced each other across a 70 um channel, with the
@@ -145,8 +145,8 @@ power passed, and ir passed as well: static drop 1.71 mV (0.143%) on VDD and 0.8
 ============== =========================================================================
 Group          Result
 ============== =========================================================================
-design, structure, crossings, placement, parasitics, corners, sdc, constrained, exceptions
-               pass
+design         pass, as do structure, crossings, placement, parasitics, corners, sdc,
+               constrained and exceptions
 grid, power    pass on the reconnected database
 size           fail: 62,622 cells against at most 36,000 (listed as top_cells)
 macros         fail: the partition LEF that the top was routed with is the pin-access copy,
