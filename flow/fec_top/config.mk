@@ -164,8 +164,8 @@ export TOP_GUIDE_DENSITY = 0.5
 # After global placement, the registers and tie cells on each bank's pins go beside those pins
 # (see bank_ports.tcl).
 export PLACE_POST_GPL_TCL = $(FEC_ROOT)/flow/fec_top/bank_ports.tcl
-# The H-trees of fanout_trees.tcl are for the core reset and the scan enable (4,440 and 9,845
-# sinks). At a bar of 1,000 the present RTL's beat_tag[2], the path table's select with 1,044
+# The H-trees of fanout_trees.tcl are for the core reset and nets of its size; in the present
+# netlist two nets of 4,440 and 9,845 sinks take them. At a bar of 1,000 the present RTL's beat_tag[2], the path table's select with 1,044
 # sinks, took one too, and its eight buf_16 stages and the leaves' buffers put 4.6 ns ahead of the
 # address generator's logic: placement read -2.280 ns, TNS -229.9 ns. With the bar at 2,000 only
 # the two trees remain and placement reads -0.294 ns, TNS -1.089 ns (top trial 32).
