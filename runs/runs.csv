@@ -57,3 +57,5 @@ top-trial-30,fec_top,"sixth routed round: size repair, link buffers beside their
 top-trial-31,fec_top,"dfc8515's RTL from synthesis, the top's flow as committed (6 threads), on partition trial 8's placed views",global route (stopped there by design),-1.472 (flow),-207.7,-0.290 (flow),0,not routed,"131,690 synthesized","53% placed, 55% after the tree; 364 antenna nets before 487 diodes",top_trial_31.rst
 part-trial-8,fec_part,"dfc8515's partition from synthesis, the flow as committed (8 threads; detailed route again at 12)","global route; detailed route stopped twice (session end in its antenna round, then for the input restart and codeword buffer changes to the RTL)",+0.070 (flow; global route),--,+0.071 (flow; after the tree),0,"0 after about 4 h 40 min at 8 threads, before the antenna round (no database kept)","36,052 synthesized","72% at global route, 5.30 m",part_trial_8.rst
 part-trial-9,fec_part,"b84053f's partition (shared blocks) from synthesis, the flow as committed (14 threads to the tree, 7 at global route, 12 in detailed route)","global route; detailed route at 107 violations after 20 passes, still running at landing",-0.013 (flow; global route),-0.036 (flow; global route),+0.053 (flow; global route),0,"107 after pass 20 (no routed database)","37,526 synthesized","75% at global route, 5.66 m",part_trial_9.rst
+part-trial-10,fec_part,"6108c68's partition (checkout of 6251485) from synthesis, the flow of b26c065 with narrow supply stacks (14 threads to placement, 12 after; run s18)","detailed route and two antenna rounds; final and GDS without the routed rounds, sign-off groups (--only, no bench, coverage, mutants, record); routed rounds running at landing",-0.907 (sign-off; -0.647 flow at global route),-22.19 (sign-off),+0.018 (sign-off; shift fast),0,"0 (flow); sign-off drc passes","37,477 synthesized","75% at global route, 5.60 m; SIGNOFF FAIL 23 groups pass, open: setup on 96 endpoints, 10 slew and 15 capacitance pins",part_trial_10.rst
+top-trial-32,fec_top,"6251485's top from synthesis on partition trial 10's placed views, the top's flow with the fanout-tree bar of 8530566 (3 threads; run s18)",global route (not routed),-2.221 (flow),-761.1,-0.864 (flow),0,not routed,"133,357 synthesized","53% placed (-0.294 ns), 55% after the tree (-0.596 ns); 32a with beat_tag[2] on an H-tree: -2.280 ns placed, -2.811 ns at global route",top_trial_32.rst

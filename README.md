@@ -8,7 +8,7 @@ card in IHP SG13G2. The top level `fec_top` deinterleaves 16 latency paths throu
 
 The design is not signed off. The RTL was frozen at commit c5ae4d3 (the specification's "RTL
 freeze": 706516d, then the two closure changes of 9202997 and db1d043, each for a listed failing
-run) and has since changed three times, each with a test that fails on the RTL before it. The
+run) and has since changed four times, each with a test that fails on the RTL before it. The
 mends of dfc8515 (runs/rtl_mends_dfc8515.rst): a fall of a path's EN cancels its depth change, a
 depth change drains from the path's I and D at the arm, `PATH_CTRL.EN` acts on a beat when
 `in_ready` takes it (and a beat still waiting when its path's settings are written is dropped), a
@@ -17,15 +17,46 @@ d9c638e (runs/input_restart_mend.rst): a beat's restart is fixed at its handshak
 it. The partition's codeword buffer of b84053f (runs/shared_block_buffer_plan.rst, the
 specification's "Shared blocks"): the four paths share 68 blocks of four words, read in result
 order, which carries runs of beats after a codeword end at one byte per cycle (the burst-run row
-of the table below). Every layout and sign-off figure below that names an older run is of
-c5ae4d3's partition and of a top netlist synthesized at aa4ea00 for make-signoff-1, from before
-9202997's clock-gate test enable, on which the top trials from 14 to 30 were built
-(runs/top_gatesim_test_mode.rst); those databases are no longer on this machine. Partition trial
-8 (runs/part_trial_8.rst) of dfc8515 reached global route with no overflow and was stopped in
-detailed routing, and top trial 31 (runs/top_trial_31.rst) reached global route on trial 8's
-placed views with no overflow and a flow setup of -1.472 ns. Partition trial 9
-(runs/part_trial_9.rst) builds the partition of the present RTL: global route with no overflow at 75% and a flow setup of -0.013 ns, then a detailed route at 12 threads that stood at 107 violations after 20 passes (4 h 30 min) and was still running when this was landed; it has no routed database, no sign-off run and no gate-level run of a final netlist, while sign-off's gate-level runs on its synthesized netlist pass (12 of 12). Neither level of
-the present RTL has a sign-off run.
+of the table below). The mend of 6108c68 (runs/cut_close_mend.rst): byte_feed holds each path's
+close request until its close byte is sent, so a rise of `CW_CFG.EN` while the cut codeword's
+close byte waits no longer loses that codeword's end.
+
+No routed, signed-off layout of either level holds any of these four changes. The last finished
+layouts are partition trial 7 after its third routed ECO round (SIGNOFF PASS at 48b9395, on
+c5ae4d3's RTL; runs/part_trial_7.rst) and top trial 30 (SIGNOFF FAIL with 26 groups passing at
+d6558a1, on make-signoff-1's top netlist of aa4ea00; runs/top_trial_16.rst). Every layout and
+sign-off figure below that names an older run is of those RTLs; those databases are no longer on
+this machine. The present RTL's layouts got this far (run s18, from a checkout of 6251485, whose
+RTL equals 6108c68's):
+
+- Partition trial 10 (runs/part_trial_10.rst, the flow of b26c065 with supply stacks two cuts wide)
+routed to no detailed-route violation and no antenna net: the route took 1 h 32 min at 12
+threads (trial 9: 107 violations after 4 h 30 min with the old stacks), then two antenna rounds
+of 597 and 43 diodes, each routed again, 3 h 55 min in all. Its final database and GDS straight
+from that route, without the routed ECO rounds, ran every sign-off group but bench, coverage,
+mutants and record (runs/part_trial_10_signoff.txt): 23 groups pass, drc, lvs, antenna, ir,
+routing, clocks, equiv and gatesim (24 of 24, the synthesized and the final netlist) among them,
+every hold check passes (+0.018 ns at the worst, shift mode, fast corner), and setup (-0.907 ns on
+96 endpoints, the byte feed's close and send decisions into the delay-line FIFO's count), 10 slew
+and 15 capacitance pins are open. The flow's three routed ECO rounds were running on that route
+when this was landed (the first round's repair read its own setup from -0.935 to -0.586 ns, with its 0.15 ns margin, and its route was at 732 violations after nine passes at 04:18 UTC); the partition of the present RTL is not signed off.
+- Top trial 32 (runs/top_trial_32.rst), synthesized from this RTL and built on trial 10's placed
+views, reached global route with no overflow and a flow setup of -2.221 ns (TNS -761.1 ns, hold
+-0.864 ns), after 8530566 took the path table's select off its H-tree (placement
+-2.280 ns with it, -0.294 ns without); it is not routed, since the routed partition's views came
+too late in run s18. The top's synthesized netlist of this RTL passes sign-off's 12 gate-level
+runs, test_mode and test_mode_traffic among them (run s18); no top of this RTL has a final netlist.
+
+Earlier trials of the changed RTL, each stopped short of a routed database: partition trial 8 of
+dfc8515 (runs/part_trial_8.rst), partition trial 9 of b84053f (runs/part_trial_9.rst, 107
+detailed-route violations after 20 passes with the old supply stacks) and top trial 31 of dfc8515
+on trial 8's placed views (runs/top_trial_31.rst, global route, flow setup -1.472 ns). The routed
+rounds that finished the last layouts are stages of the present flow and stay in it: the
+partition's three (flow/eco_round.tcl and flow/eco_size.tcl; rounds 1 and 2 ran with the files
+of 254950e and round 3 with those of 0a3d6ae), and the top's six (with flow/scan_links.tcl and
+flow/clock_offsets.tcl; rounds 4 to 6 with the files of d356d74, 94893c8 and ae867bc). No script
+or patch of the tree is left outside the flow.
+
 `make signoff` has run once end to end from a clean clone (make-signoff-1, commit
 aa4ea00, runs/make_signoff_1.rst): it built both levels to GDS at their frozen outlines, ran the
 full sign-off in both modes at each level and every own target script, in 5 h 28 min. The
@@ -85,7 +116,7 @@ the four partition pins and the H-tree over the fields with its lines to the ban
 and fill are not drawn). The routed top of make-signoff-1 is in `runs/fec_top_make_signoff_1.png`. The placement of top-route-4 is in
 `runs/fec_top_place_route4.png`, and the partition's routed layout (route-4, which
 make-signoff-1 reproduced, 1,412 x 1,002 um, the buffer SRAM at the north edge) in
-`runs/fec_part_route4.png`. The partition of the shared blocks' RTL at global route (part-trial-9) is in
+`runs/fec_part_route4.png`. The present RTL's partition, routed in part-trial-10, is in `runs/fec_part_trial_10.png`, and the partition of the shared blocks' RTL at global route (part-trial-9) in
 `runs/fec_part_trial_9.png`. The partition of the staged buffer's RTL, routed in part-trial-7, is in
 `runs/fec_part_trial_7.png`, and the routed top of top-trial-24-eco3 (macros, trunk and the core
 rows, which fill covers) in `runs/fec_top_trial_24_eco3.png`, and of top-trial-30 in `runs/fec_top_trial_30.png`.
@@ -99,18 +130,22 @@ from the flow's own reports or the project's scripts.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| partition sustained rate (`bench_bytes_per_kcycle`, four aligned paths N=255 R=16) | >= 1000 | 1000 | b84053f, `make bench` (bench group, run s16b) |
+| partition sustained rate (`bench_bytes_per_kcycle`, four aligned paths N=255 R=16) | >= 1000 | 1000 | 6108c68, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage` (run s17); b84053f, `make bench` (run s16b) |
 | partition rate, four aligned paths N=255 R=2 and R=0 | 1000 | 1000, 1000 | b84053f, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage`, `test=rates` (run s16b) |
 | partition rate, one path alone at N=255 R=16, R=2, R=0 | 1000 | 1000, 1000, 1000 | b84053f, `test=rates` (run s16b) |
 | partition rate, one fast path beside three parked ones (R=16, R=2) | 1000 | 1000 each | b84053f, `test=rates` (run s16b) |
 | partition rate, four paths of one partition at N=255 in turn, each taking a run of beats right after its codeword ends (every mix at one byte per cycle) | 1000 | 1000 with 16-beat runs at R=2 (`p_burst16_r2`) and 1000 with 8-beat runs at R=6 (`p_burst8_r6`) on the shared blocks; the fixed 64-word regions of dfc8515 gave 829 and 997 (and 1000 with 3-beat runs at R=4 and R=6, db1d043 `test=rates`) | b84053f, `checks/burst_rate.sh` (the partition bench's `bursts` run, run s16b); dfc8515 for the earlier figures |
-| partition bench (12 runs, `rates`, `edges` with the cut codewords of `p_cut` and the block start of `p_block_stage`, and `test_mode` among them) | pass | pass (16 of 16 items), 1000 bytes per kcycle; the edges run's limits 305 (`p_hold`, also after `p_cut` with no reset), 139, 37 and 308 beats; each new check fails on a faulty copy of the RTL | b84053f, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage` (`make bench`, run s16b) |
+| partition bench (12 runs, `rates`, `edges` with the cut codewords of `p_cut` and `p_cut_wait` and the block start of `p_block_stage`, and `test_mode` among them) | pass | pass (16 of 16 items), 1000 bytes per kcycle, bench cycles 16,624; `p_cut_wait` (a cut while the close byte waits for a result slot, EN set again 200 cycles later) fails on 7640665's RTL and passes on 6108c68's; each earlier new check fails on a faulty copy of the RTL | 6108c68, `signoff run signoff/fec_part.toml --only lock,design,bench,coverage` (run s17, runs/cut_close_mend.rst); b84053f before `p_cut_wait` (run s16b) |
 | top bench (12 runs: `depth_changes` with the cancel and arm-again cases, `aligned` with EN at the handshake, the region move, settings writes with a beat waiting and a beat waiting while EN changes twice, `backpressure` with partition 0's result slots filled behind a held output, `reset_core` and `reset_all` reading PATH_STAT, `test_mode` and `test_mode_traffic` among them) | pass | pass (18 of 18 items), `top_bytes_per_kcycle` 3303; each new check fails on the RTL before its mend (c5ae4d3 or dfc8515) | d9c638e, `signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants` (run i30); runs/rtl_mends_dfc8515.rst, runs/input_restart_mend.rst; with the shared blocks: pass (18 of 18), 3303, run s16 on b84053f's RTL |
 | ring node under reset skew (unit bench, the flops that a ring reset reaches last forced) | no mailbox load, no write after the reset | pass (48 cases; 14 errors on c5ae4d3) | dfc8515, `make bench-unit` |
-| mutants, fec_part | 26 of 30, 14 of 20 | pass, 30 of 30 and 17 of 20 (three survivors listed in signoff/pending) | `make ci` from a clean clone of e799e7b (b84053f's RTL and bench); the same with the bench before `p_cut` and `p_block_stage` (run s16) |
-| mutants, fec_top | 26 of 30, 14 of 20 | pass, 29 of 30 (one set aside by the tool) and 19 of 20; two survivors that no legal input can show (signoff/pending) | `make ci` from a clean clone of e799e7b, and run s16, on b84053f's RTL; the same on d9c638e (run i30) |
-| coverage, lines and branches | 90%, 90% | fec_part 99.9%, 98.5% (b84053f, run s16b); fec_top 99.8%, 98.6% (run s16, b84053f's RTL) | `--only lock,design,bench,coverage` |
-| partition logic cells | plan 29,000, at most 58,000 | 32,115 (37,526 synthesized) with the shared blocks, under the ceiling; 30,771 (35,998) with the staged buffer | partition trial 9 (`make part-synth`, runs/part_trial_9.rst); 35dcd20 (runs/partition_buffer.rst) |
+| mutants, fec_part | 26 of 30, 14 of 20 | pass, 30 of 30 and 17 of 20 (three survivors listed in signoff/pending) | 6108c68's RTL and bench (run s17, `--only mutants`); `make ci` from a clean clone of e799e7b (b84053f's RTL and bench) |
+| mutants, fec_top | 26 of 30, 14 of 20 | pass, 29 of 30 (one set aside by the tool) and 19 of 20; two survivors that no legal input can show (signoff/pending) | 6108c68's RTL (run s17, `--only mutants`); `make ci` from a clean clone of e799e7b on b84053f's RTL; the same on d9c638e (run i30) |
+| coverage, lines and branches | 90%, 90% | fec_part 99.9%, 98.5%; fec_top 99.8%, 98.6% (both on 6108c68's RTL, run s17; the same on b84053f's, runs s16b and s16) | `--only lock,design,bench,coverage` |
+| partition logic cells | plan 29,000, at most 58,000 | 37,477 synthesized with the held close request (6108c68), under the ceiling; 32,115 (37,526 synthesized) with the shared blocks; 30,771 (35,998) with the staged buffer | partition trial 10 (run s18, runs/part_trial_10.rst); partition trial 9 (runs/part_trial_9.rst); 35dcd20 (runs/partition_buffer.rst) |
+| partition of the present RTL (6108c68's), routed, before the routed ECO rounds | SIGNOFF PASS | detailed route to 0 violations in 1 h 32 min at 12 threads (71,215 after the first pass), then two antenna rounds (597 and 43 diodes) to 0 and no antenna net, 3 h 55 min in all (trial 9 with the old stacks: 107 after 20 passes); sign-off groups without bench, coverage, mutants and record: SIGNOFF FAIL, 23 pass (drc, lvs, antenna, ir, routing, clocks, equiv, gatesim 24 of 24 on the synthesized and final netlists); setup -0.907 ns on 96 endpoints, 10 slew and 15 capacitance pins (open); every hold passes (+0.018 ns) | part-trial-10 (run s18 from a checkout of 6251485, flow of b26c065; runs/part_trial_10.rst, runs/part_trial_10_signoff.txt) |
+| partition global route with narrow supply stacks (present RTL) | 0 overflow | 0 tracks; Metal2 70.97% of 295,464 tracks, Metal4 60.38% (72.50% of 302,409 and 64.25% with the old stacks on the same tree, run s17); flow setup -0.647 ns, hold +0.055 ns, 75% | part-trial-10 (run s18, runs/part_trial_10.rst) |
+| top of the present RTL at global route (partition trial 10's placed views) | 0 overflow, setup >= 0 | 0 tracks; flow setup -2.221 ns, TNS -761.1 ns, hold -0.864 ns (open; address generator `a_i` to `a2_read_address`, and the crossbar into partition 2); placement -0.294 ns with the path table's select off its H-tree (8530566), -2.280 ns with it | top-trial-32 (run s18, runs/top_trial_32.rst) |
+| top gate-level runs on a netlist of the present RTL | pass | 12 of 12 on the synthesized netlist, `test_mode` and `test_mode_traffic` among them; no final netlist (open) | top-trial-32's synthesis (run s18, `signoff run signoff/fec_top.toml --only gatesim`) |
 | partition global route with the staged buffer and the new tree | 0 overflow | 0 tracks after 3 rounds at 71% utilization after the tree (634 in part-trial-6 at 77%); gated-branch buffers downsized, vertical derating 0.05 and none | part-trial-7 (f92843f and 2735236, runs/part_trial_7.rst) |
 | partition routed with the staged buffer (no routed ECO), sign-off groups | SIGNOFF PASS | drc, lvs, routing, antenna, ir, power, grid, equiv, clocks (latency 1.823 ns, skew 0.581 ns, clock pins 141.4 ps) pass; setup -0.414 ns on 90 endpoints, 23 slew and 12 capacitance pins (open); every hold passes (shift fast +0.004 ns); detailed route took 4 h 15 min | part-trial-7 (2735236 flow, `signoff run ... --only` without the bench groups, runs/part_trial_7.rst, runs/part_trial_7_signoff.txt) |
 | partition routed with the staged buffer and three routed ECO rounds, full sign-off run | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass (bench, mutants, coverage, gatesim, drc, lvs, routing, antenna, ir, slack, clocks, electrical and goals among them), setup +0.154 ns and hold +0.050 ns at their worst, 15 figures recorded; the third round only resizes (15 cells and 3 leaf clock drivers) and routes 68 nets again, 13 of them on guides over their pins in place of the detours that the second round's nets took. After round 2: 25 groups pass, setup -0.021 ns, 8 slew and 8 capacitance pins, 5 clock pins at 151.47 ps; after round 1: 26 groups pass, setup -0.157 ns | part-trial-7-eco3 (round files of 0a3d6ae on part-trial-7-eco2; `signoff run signoff/fec_part.toml --record` from a clone of 48b9395; runs/part_trial_7.rst, runs/part_trial_7_eco3_signoff.txt) |
