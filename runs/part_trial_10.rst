@@ -119,8 +119,10 @@ threads. The first round's extraction and repair took four minutes: its repair r
 -0.935 ns on 336 endpoints (TNS -42.5 ns, with the round's 0.15 ns setup margin, from the router's
 extraction) and left -0.586 ns (TNS -4.2 ns) after 67 buffers and 52 upsized cells, the worst
 endpoint still ``u_dl_fifo/count_q[3]``. Its route session had routed the changed nets to 732
-violations after nine passes at 04:18 UTC, when this record was written; rounds 2 and 3, the
-final step, GDS and a sign-off run of the rounds' result had not run.
+violations after nine passes at 04:18 UTC and to none before 04:48; its antenna check then found
+20 nets over the ratio, and the round's antenna round, 20 diodes routed again, was running when
+this trial was landed. Rounds 2 and 3, the final step, GDS and a sign-off run of the rounds'
+result had not run.
 
 ``runs/fec_part_trial_10.png`` shows the routed partition's cells (``make -f flow/route.mk
 picture`` on the final database without the rounds): the buffer SRAM at the north edge and the

@@ -39,7 +39,7 @@ routing, clocks, equiv and gatesim (24 of 24, the synthesized and the final netl
 every hold check passes (+0.018 ns at the worst, shift mode, fast corner), and setup (-0.907 ns on
 96 endpoints, the byte feed's close and send decisions into the delay-line FIFO's count), 10 slew
 and 15 capacitance pins are open. The flow's three routed ECO rounds were running on that route
-when this was landed (the first round's repair read its own setup from -0.935 to -0.586 ns, with its 0.15 ns margin, and its route was at 732 violations after nine passes at 04:18 UTC); the partition of the present RTL is not signed off.
+when this was landed (the first round's repair read its own setup from -0.935 to -0.586 ns, with its 0.15 ns margin, and its route reached no violation, after which its antenna round of 20 diodes was routing at landing); the partition of the present RTL is not signed off.
 - Top trial 32 (runs/top_trial_32.rst), synthesized from this RTL and built on trial 10's placed
 views, reached global route with no overflow and a flow setup of -2.221 ns (TNS -761.1 ns, hold
 -0.864 ns), after 8530566 took the path table's select off its H-tree (placement
